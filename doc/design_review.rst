@@ -1,0 +1,132 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the ULSC plan and their cover
+.. ============================================================================
+
+===========================================
+ULSC uplink synchronization controller: design review
+===========================================
+
+1. Findings
+===========
+
+The plan was reviewed by reading, against the requirements, before design work started, and a second reading of the
+plan followed. Each finding below gives the failing case, its severity, the fix now in the specification, and the test
+or run that covers it. A cover marked "open" does not exist yet or has not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - An asynchronous reset that lands just before the core edge that captures an OAM write lets the core see the
+       request with some address bits cleared, and another user's entry is overwritten. A core reset clears the
+       command valid inside the burst builder's capture window.
+     - Each reset port reaches only its synchronizer's first stage, and every domain reset asserts and releases on
+       an edge of its own clock. Each domain sees the other's reset through a timed register.
+     - Bench runs reset_core, reset_axil, reset_both and reset_phases; recovery and removal slack in sign-off
+       (open until the first routed run).
+   * - R2
+     - high
+     - SRAMs power up unknown, so the first window reads unknown configuration and state and sends a command with
+       unknown fields, or drives the command valid unknown.
+     - After each core reset all eleven banks are zeroed with the estimate ready low, and the receiver discards beats
+       up to the first tlast. A disabled user sends no command.
+     - Bench runs reset_core and malformed (stream starting mid-window); gate-level simulation from random and all-ones
+       starts and a four-state simulation after reset (open).
+   * - R3
+     - high
+     - A first path on a rising edge (3000, 6000, 8999 with the peak at f + 2) puts the parabola's vertex thousands of
+       lanes away. The end lanes lack a neighbour, and a threshold above every lane leaves no first path.
+     - The offset is limited to two eighths by comparisons, and is zero at the end lanes and where the parabola is not
+       concave. A no-path flag holds SS.
+     - Model tests at SEARCH_SPAN 24, 28 and 32; bench run first_path at the design's span.
+   * - R4
+     - medium
+     - With the command ready low for 300 cycles the fifth command finds the FIFO full, but the state was already
+       written as if it had been sent.
+     - FIFO occupancy after E13 enters the decision. A command that cannot enter is dropped and counted, and the state
+       keeps its loop fields.
+     - Bench run stall.
+   * - R5
+     - medium
+     - Firmware writes a user's state between the pipeline's read and its write-back, and the write-back erases it. A
+       32-bit write into a 64-bit word with the bit mask tied high needs a read-modify-write that races the same way.
+     - OAM writes to an entry in flight are held until the write-back. The bit-mask pins carry the write strobes.
+     - Bench run oam_inflight.
+   * - R6
+     - medium
+     - An OAM read of a profile bank during traffic has no register but the pipeline's old-profile register, so either
+       the reply or the update is corrupted.
+     - A separate OAM read register on each bank's output, each loaded only by its owner's reads.
+     - Bench run oam_inflight (reads of all eleven banks during traffic).
+   * - R7
+     - medium
+     - A one-cycle core pulse can fall between two AXI4-Lite clock edges and be missed, and a one-cycle AXI4-Lite pulse
+       is seen by two core edges and acts twice.
+     - Every crossing signal is a level held until acknowledged.
+     - Bench runs oam_inflight and reset_phases, with the bench's check that each request gets exactly one response.
+   * - R8
+     - medium
+     - Channels of 130 um start near 68% cell density and each west mouth carries about 416 signals against about 309
+       tracks a layer.
+     - Channels S1 and S2 widened to 200 um. Lane compares and partial reductions move into the slices.
+     - Placement and global-route run of the designed floorplan, with channel density and overflow in its run record.
+   * - R9
+     - medium
+     - An SRAM clock offset of 0.3 ns plus a register-tree spread of 0.33 ns exceeds the 0.6 ns skew limit, and the
+       plan's input hold figure was below the Liberty's.
+     - SRAM clock pins balanced with the registers, one delay cell planned per driven SRAM input, hold figures taken
+       from the Liberty.
+     - Clock-tree run with the insertion and skew report over registers and SRAM clock pins, and the hold-buffer area
+       report (open).
+   * - R10
+     - medium
+     - The corridor was drawn at the core's centre line, where a script would cover half of the west column.
+     - The corridor is placed 784.48 um east of the west column, and the clock pin follows it.
+     - Floorplan check in CI (macro positions, keep-outs, pin sides).
+   * - R11
+     - medium
+     - During a long core reset every address is in the core domain, so firmware cannot read anything.
+     - A status register in the AXI4-Lite domain shows the core's reset and initialization state at all times. Core
+       addresses still wait, because no port may accept a transfer while the logic behind it is in reset.
+     - Bench run reset_core (status polled during reset, a core access in the first cycle after initialization).
+   * - R12
+     - high
+     - An OAM write held for a write-back waits forever when the window was read at beat 16 and then failed its tlast
+       check, was cut by an estimator reset, or belongs to a disabled user that writes no state.
+     - The banks are read at E2, after the window has passed its checks, and the hold ends at the fixed write-back
+       edge (E6 or E15) whether or not a write occurs.
+     - Bench run oam_inflight (writes to disabled users' entries and to users whose window fails its checks).
+   * - R13
+     - medium
+     - With ALPHA 7 the profile update's plain shift leaves a dead zone: a noise lane of 100 under a cleared profile
+       stays at 0, the noise floor reads 0 and the SIR far too high.
+     - A pseudo-random dither from 0 to 2^ALPHA - 1 is added before the shift, from a specified shift register with
+       a reset seed, so the model stays bit-exact.
+     - Model test of the dead-zone example; every bench run compares the dithered profile bit-exactly.
+   * - R14
+     - medium
+     - The divided clock can reach its port later than the core clock, and a hold-critical path between the clocks
+       fails in silicon although it signs off with aligned ports.
+     - A maximum skew of 0.10 ns between the clock ports is an integration requirement, and it is added to the setup
+       and hold uncertainty between the two clocks in every mode.
+     - The func and shift constraints, timed by sign-off's slack check (open until the first routed run).
+   * - R15
+     - medium
+     - With the clock gates' test enable driven by scan_en or test_mode, every gate stays open in capture, and a stuck
+       functional enable cannot be detected.
+     - The test enable is scan_en alone, so the gates follow their functional enables during capture.
+     - Floorplan and scan check in CI: every clock gate's test enable is driven from scan_en.
+   * - R16
+     - high
+     - The AXI4-Lite side sees the core reset one AXI4-Lite cycle late, so it can accept a core request while the core
+       is already in reset, with no defined outcome.
+     - The core reset raises a warning first and asserts four core cycles later. The AXI4-Lite side lowers its ready
+       signals on the warning, and a request accepted before that ends with SLVERR.
+     - Bench run reset_phases (core reset at every cycle of a transfer).

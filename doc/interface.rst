@@ -1,0 +1,257 @@
+.. ============================================================================
+.. interface.rst  ULSC ports, command word and register map
+.. ============================================================================
+
+=============================================
+ULSC uplink synchronization controller: interface
+=============================================
+
+1. Ports
+========
+
+The block has one estimate stream in, one command stream out, an AXI4-Lite slave for OAM and the scan ports. The
+table lists every port of ``ulsc``.
+
+================ ===== ===== ========== ====== ===================================================================
+Port             Dir   Width Clock      Edge   Function
+================ ===== ===== ========== ====== ===================================================================
+core_clk         in    1                south  133 MHz core clock
+core_rst_n       in    1     async      south  core reset, active low, at least 3 core_clk periods
+axil_clk         in    1                south  66.5 MHz AXI4-Lite clock, two core periods, rising edges aligned
+axil_rst_n       in    1     async      south  AXI4-Lite reset, active low, at least 3 axil_clk periods
+s_est_tvalid     in    1     core_clk   west   estimate beat valid
+s_est_tready     out   1     core_clk   west   low only in core reset and bank initialization
+s_est_tdata      in    160   core_clk   west   antenna a: I in [20a+9:20a], Q in [20a+19:20a+10], two's complement
+s_est_tuser      in    9     core_clk   west   {cell[2:0], slot[2:0], user[2:0]}, constant over a window
+s_est_tlast      in    1     core_clk   west   last beat (beat 31) of a user's window
+m_cmd_tvalid     out   1     core_clk   east   command valid
+m_cmd_tready     in    1     core_clk   east   burst builder ready
+m_cmd_tdata      out   16    core_clk   east   command word (section 2)
+s_axil_awvalid   in    1     axil_clk   south  write address valid
+s_axil_awready   out   1     axil_clk   south  write address ready
+s_axil_awaddr    in    16    axil_clk   south  write byte address
+s_axil_wvalid    in    1     axil_clk   south  write data valid
+s_axil_wready    out   1     axil_clk   south  write data ready
+s_axil_wdata     in    32    axil_clk   south  write data
+s_axil_wstrb     in    4     axil_clk   south  write byte strobes
+s_axil_bvalid    out   1     axil_clk   south  write response valid
+s_axil_bready    in    1     axil_clk   south  write response ready
+s_axil_bresp     out   2     axil_clk   south  write response
+s_axil_arvalid   in    1     axil_clk   south  read address valid
+s_axil_arready   out   1     axil_clk   south  read address ready
+s_axil_araddr    in    16    axil_clk   south  read byte address
+s_axil_rvalid    out   1     axil_clk   south  read data valid
+s_axil_rready    in    1     axil_clk   south  read data ready
+s_axil_rdata     out   32    axil_clk   south  read data
+s_axil_rresp     out   2     axil_clk   south  read response
+scan_en          in    1     static     south  scan shift enable, clock gate test enable
+test_mode        in    1     static     south  test mode, reset bypass
+scan_in          in    8                south  scan chain inputs
+scan_out         out   8                south  scan chain outputs, stitched by the layout flow
+================ ===== ===== ========== ====== ===================================================================
+
+1.1 Estimate stream
+-------------------
+
+The estimate stream is AXI4-Stream without backpressure in normal operation. ``s_est_tready`` is high except during
+core reset and bank initialization, and a beat is taken at each edge at which ``s_est_tvalid`` and ``s_est_tready``
+are high. Window framing and the checks on each window are given in the specification, section 4.1.
+
+1.2 Command stream
+------------------
+
+``m_cmd_tvalid`` rises at E15 of a window whose user is enabled, and stays high until the burst builder accepts the
+word. Words leave in the order of their windows. ``m_cmd_tvalid`` is low during core reset and initialization, and a
+core reset discards the queued words.
+
+2. Command word
+===============
+
+The table gives the fields of ``m_cmd_tdata``.
+
+======= ========== =====================================================================
+Bits    Field      Meaning
+======= ========== =====================================================================
+15:8    USER       user address, (cell x 5 + slot) x 8 + user, 0 to 239
+7:6     SS         0 hold, 1 advance, 2 retard
+5       TPC        1 up, 0 down
+4       NO_PATH    no lane above the threshold; SS is hold
+3       SIR_LOW    a path was found but the SIR is below the floor; SS is hold
+2:0     SEQUENCE   number of commands put into the FIFO since core reset, modulo 8
+======= ========== =====================================================================
+
+The first command after a core reset carries sequence 0. A dropped command takes no sequence number, so the burst
+builder can count drops.
+
+3. AXI4-Lite slave
+==================
+
+3.1 Transfers
+-------------
+
+The slave has a 16-bit byte address and 32-bit data, and handles one transfer at a time. A write is accepted when
+both its address and its data are valid, and ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle. A
+read is accepted with ``s_axil_arready``. Requests to the status and identification registers are answered in the
+``axil_clk`` domain. Requests to core addresses are handed to the core domain and answered when the core returns.
+
+While ``axil_rst_n`` is in effect every output of the slave is low. While the core domain is in reset, warning or
+bank initialization, the slave keeps its ready signals low for every core address, so such a request waits. Firmware
+polls STATUS before it touches core addresses.
+
+3.2 Responses
+-------------
+
+The table gives the response codes.
+
+======= ========= ===================================================================================
+Code    Name      Cause
+======= ========= ===================================================================================
+0       OKAY      the access was made
+2       SLVERR    address not a multiple of 4, write to a read-only address, or a request aborted by a
+                  core reset that began before it completed
+3       DECERR    no register or bank at the address
+======= ========= ===================================================================================
+
+An address with no register or bank answers DECERR even when it is not a multiple of 4. A request for an error
+inside a core region waits like any core request while the core is busy, and is then refused. An access that ends
+with SLVERR or DECERR has no effect, except that an access aborted by a core reset may have been
+made before the reset cleared it.
+
+4. Address map
+==============
+
+4.1 Regions
+-----------
+
+The table gives the address map. Every region not listed answers DECERR.
+
+=============== =============== ======= ======== =====================================================
+Start           End             Domain  Access   Contents
+=============== =============== ======= ======== =====================================================
+0x0000          0x0007          axil    RO       STATUS, IDENT
+0x0010          0x0027          core    RW, RO   CONTROL and counters
+0x1000          0x17FF          core    RW       configuration bank, entry u at 0x1000 + 8u
+0x1800          0x1FFF          core    RW       state bank, entry u at 0x1800 + 8u
+0x2000          0x23FF          core    RO       log bank, entry u at 0x2000 + 4u
+0x4000 + 0x800b 0x47FF + 0x800b core    RW       profile bank b (0 to 7), entry u at 0x4000 + 0x800b + 8u
+=============== =============== ======= ======== =====================================================
+
+All 256 entries of each bank are accessible. A 64-bit entry is two words: the word at offset 0 holds bits 31:0 and
+the word at offset 4 holds bits 63:32. A write to a bank drives the bit mask from the strobes, so only the bytes with
+a strobe set are written.
+
+4.2 Registers
+-------------
+
+The table lists the registers. Register writes honour the strobes. Unlisted bits read as zero and ignore writes.
+
+======= ============== ======== ====== ======================================================== ============
+Address Name           Domain   Access Fields                                                   Reset
+======= ============== ======== ====== ======================================================== ============
+0x0000  STATUS         axil     RO     [0] CORE_RESET: core in reset or reset warning           see text
+                                       [1] CORE_INIT: banks being initialized
+                                       [2] CORE_READY: neither of the above
+0x0004  IDENT          axil     RO     [31:16] 0x554C, [15:8] revision 0x01, [7:0] L            0x554C01xx
+0x0010  CONTROL        core     RW     [2:0] POWER_SHIFT, [6:4] ALPHA, [11:8] PEAK_FRACTION,    0x000C0836
+                                       [21:16] NOISE_FRACTION
+0x0014  RANGE_DROPS    core     RO     [15:0] windows dropped for cell or slot out of range     0
+0x0018  FRAME_ERRORS   core     RO     [15:0] windows with a framing error                      0
+0x001C  CMD_DROPS      core     RO     [15:0] commands dropped with the FIFO full               0
+0x0020  WINDOWS        core     RO     [15:0] good windows                                      0
+0x0024  COMMANDS       core     RO     [15:0] commands accepted at the command port             0
+======= ============== ======== ====== ======================================================== ============
+
+The counters wrap at 2^16 and are cleared by the core reset. WINDOWS, FRAME_ERRORS and RANGE_DROPS count at the E0
+of their window, CMD_DROPS at E14 and COMMANDS at the edge that accepts the command, so a read during traffic returns
+the count before or after the window in flight. CONTROL is sampled where each field is used (POWER_SHIFT per beat at
+E2, ALPHA at E5, the fractions at E8), so a CONTROL write lands between windows only if firmware makes it in an idle
+gap. Otherwise the window in flight may use either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8
+(one half) and NOISE_FRACTION 12 (three times the noise floor). The STATUS bits follow the core's state, seen through
+a register of the ``axil_clk`` domain, and read 1, 0, 0 while the core is held in reset.
+
+5. Bank entries
+===============
+
+5.1 Configuration entry
+-----------------------
+
+The table gives the configuration entry of one user. Bits not listed are stored and ignored.
+
+======= ============ ==============================================================================
+Bits    Field        Meaning
+======= ============ ==============================================================================
+6:0     TARGET       target position, eighths of a chip
+7       ENABLE       1: the loop runs and commands are sent
+15:8    SIR_TARGET   TPC goes up while peak x 4 < noise x SIR_TARGET (quarters)
+23:16   SIR_FLOOR    SS is held while peak x 4 < noise x SIR_FLOOR (quarters)
+26:24   SS_STEP      SS step of the user equipment, eighths of a chip
+31:28   SS_PERIOD    trusted windows averaged for each SS decision; 0 holds SS
+32      RESTART      1: the loop uses a zero state in place of the stored one
+======= ============ ==============================================================================
+
+5.2 State entry
+---------------
+
+The table gives the state entry, which the pipeline writes at E15 of each good window of an enabled user.
+
+======= ============== ===========================================================================
+Bits    Field          Meaning
+======= ============== ===========================================================================
+11:0    ACC            sum of timing errors in the current period, signed
+15:12   COUNT          trusted windows in the current period
+23:16   SS_TOTAL       net SS steps sent, advance +1, retard -1, signed, wrapping
+31:24   TPC_TOTAL      net TPC steps sent, up +1, down -1, signed, wrapping
+38:32   LAST_POSITION  position of the last window
+39      LAST_NO_PATH   no-path flag of the last window
+47:40   WINDOW_COUNT   windows that wrote the state, wrapping
+48      LAST_DROPPED   the last window's command was dropped
+63:49   zero
+======= ============== ===========================================================================
+
+5.3 Log entry
+-------------
+
+The table gives the log entry, written at E14 of every good window.
+
+======= ============ ======================================
+Bits    Field        Meaning
+======= ============ ======================================
+6:0     POSITION     first-path position, eighths of a chip
+7       NO_PATH      no lane above the threshold
+23:8    PEAK         peak of the updated profile
+31:24   NOISE_HIGH   noise floor, bits 15:8
+======= ============ ======================================
+
+5.4 Profile entry
+-----------------
+
+Profile bank b holds lanes b, b + 8, b + 16 and b + 24 of each user, lane b + 8k in bits 16k + 15 to 16k. Lanes at or
+above L read as zero after the first good window.
+
+6. Requests that meet
+=====================
+
+The table gives the outcome wherever requests can meet on one address or resource.
+
+==================================================== ===================================================================
+Case                                                 Outcome
+==================================================== ===================================================================
+OAM write to a profile or state entry of a user      held until the write-back edge (E6 or E15) and made after it, so
+with a good window between its E2 read and its       the OAM value is stored. The hold ends at that edge whether or not
+write-back                                           the pipeline writes.
+OAM write whose AXI4-Lite transfer completes at or   as above, or made before the next read of that entry, so the OAM
+after E0 of the user's window                        value is always the one stored after that window
+OAM write that reaches the bank before E2            the window reads the OAM value and updates it
+OAM read of a profile or state entry in flight       returns the value before or after the write-back; the order is free
+OAM write to a configuration entry                   used by every window whose E2 read follows the write; with a
+                                                     window in flight the order is free
+OAM access and pipeline access on one bank edge      the pipeline's goes first; the OAM access takes the next free edge
+OAM read of the log entry written at E14             before or after the write; the order is free
+core reset while a core request is in flight         SLVERR; the access may have been made, and reset and
+                                                     initialization clear it
+core request while the core is in reset or           waits with ready low until initialization ends
+initialization
+axil_rst_n while a core request is in flight         the core drops the request; a write already made in a bank stays
+both resets                                          both of the above; the order of release is free
+STATUS read at any time outside axil_rst_n           answered at once in the axil_clk domain
+==================================================== ===================================================================

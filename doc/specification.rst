@@ -1,0 +1,477 @@
+.. ============================================================================
+.. specification.rst  ULSC functional and physical specification
+.. ============================================================================
+
+=====================================================
+ULSC uplink synchronization controller: specification
+=====================================================
+
+1. Design
+=========
+
+The ULSC is the uplink synchronization controller of a TD-SCDMA baseband chip in IHP SG13G2. One instance serves six
+carrier-sectors of an eight-antenna array, each with five uplink slots of eight users, so 240 users in all. The joint
+channel estimator streams one half-chip sample position for all eight antennas per beat. Each user's window is 32
+beats, a cell-slot is 256 beats, and the stream runs at one beat per core cycle with no backpressure.
+
+For every window the block forms the power of each sample, averages the user's 32-sample window into its stored
+power-delay profile, finds the first path to an eighth of a chip, and sends one command word with the SS step and the
+TPC bit to the downlink burst builder. The command is accepted at most 18 core cycles after the window's last beat
+while the burst builder is ready. The typical latency is 16 cycles.
+
+The block is one flat level, ``ulsc``, clocked at 133 MHz (``core_clk``) with an AXI4-Lite port on a 66.5 MHz clock
+(``axil_clk``). It has about 32,000 instances and eleven SRAMs. The production revision ``ulsc_prod`` is an ECO of the
+routed ``ulsc`` database. The ports, the command word and the register map are given in the interface specification
+(ULSC interface specification).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+Both clocks come from one source. ``axil_clk`` is exactly two ``core_clk`` periods with rising edges aligned, so the
+paths between the two clocks are timed as synchronous single-cycle paths of one core period. No synchronizer is used
+between them. The table gives the clock figures.
+
+============ ========== ============ =========================================
+Clock        Period     Frequency    Source
+============ ========== ============ =========================================
+core_clk     7.518 ns   133 MHz      core_clk port
+axil_clk     15.036 ns  66.5 MHz     axil_clk port, divided from the same source
+============ ========== ============ =========================================
+
+A signal that crosses between the clocks is a level held until the other side acknowledges it. A one-cycle core
+pulse could be missed by the slower side, and a one-cycle ``axil_clk`` pulse would be seen twice, so neither is used.
+
+The clock ports of the chip may arrive at the block up to 0.10 ns apart in either direction, because the divided
+clock leaves a divider. This skew is an integration requirement on the chip's clock network. The block's constraints
+add it to the setup and hold uncertainty of every path between the two clocks, in every mode.
+
+2.2 Resets
+----------
+
+Each reset port reaches only the first stage of a two-flop synchronizer in its own domain (``ulsc_reset_sync``). The
+domain reset therefore asserts and releases on an edge of the domain's own clock, and the clocks run during reset.
+Each domain sees the other's reset state through a register of its own domain, timed as a synchronous path. In test
+mode the port drives the domain reset directly.
+
+The core domain reset is delayed behind a reset warning. The synchronized core reset raises the warning at once and
+asserts the core domain reset four core cycles later. The warning stays raised through reset and bank initialization.
+The AXI4-Lite side samples the warning and lowers its ready signals for core addresses within two core cycles, so no
+request is accepted while the core logic is in reset. A request that the AXI4-Lite side accepted before its ready fell,
+and that has not completed, ends with SLVERR. Its access may or may not have reached the core, and the reset and the
+bank initialization clear any effect it had.
+
+The table gives what each reset alone does.
+
+========================= ============================================================================================
+Reset                     Effect
+========================= ============================================================================================
+core_rst_n alone          All core registers are reset, the command FIFO is emptied and ``m_cmd_tvalid`` falls. The
+                          banks are zeroed (section 6.3). ``s_est_tready`` is low until initialization ends. OAM
+                          requests to core addresses end with SLVERR or wait, as above. The status register stays
+                          readable.
+axil_rst_n alone          The AXI4-Lite slave is reset and its valid and ready outputs are low. The core keeps
+                          processing windows and drops any OAM request in flight. A write already made in a bank
+                          stays.
+both                      Both of the above. The order in which they release is free.
+========================= ============================================================================================
+
+The minimum reset lengths cover both synchronizers in each direction and the AXI4-Lite abort handshake. A shorter pulse
+may be missed.
+
+============ ============================= ==================================================================
+Reset        Minimum length                Reason
+============ ============================= ==================================================================
+core_rst_n   3 core_clk periods (22.6 ns)  one period to be captured, two for the synchronizer; the warning
+                                           that the AXI4-Lite side sees lasts through bank initialization
+axil_rst_n   3 axil_clk periods (45.1 ns)  two for the synchronizer, one for the core to see it through its
+                                           register and drop the request in flight
+============ ============================= ==================================================================
+
+2.3 Modes
+---------
+
+The timing modes are named ``func`` and ``shift``. Scan capture is timed in ``func``.
+
+====== ========= ========= ======================================
+Mode   core_clk  axil_clk  Case analysis
+====== ========= ========= ======================================
+func   7.518 ns  15.036 ns scan_en = 0, test_mode = 0
+shift  20 ns     20 ns     scan_en = 1, test_mode = 1, in phase
+====== ========= ========= ======================================
+
+3. Units
+========
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+======================= ======================================================================================
+Module                  Function
+======================= ======================================================================================
+ulsc                    top level
+ulsc_est_rx             input registers, beat count, window framing, tag and tlast checks, user address
+ulsc_combiner           16 squarers, adder tree, programmable shift with saturation to a 16-bit power sample
+ulsc_profile            eight profile slices, the dither generator and the read-modify-write schedule
+ulsc_profile_slice      one profile bank and its lanes: window register, old-profile register, update, partial
+                        maximum and sum, lane compares against the broadcast threshold, OAM read register
+ulsc_peak               peak with the earliest index, lane sum, noise floor, threshold
+ulsc_first_path         earliest lane above threshold, neighbour fetch, parabolic interpolation
+ulsc_loop               configuration and state banks, timing error, SS and TPC decision, state write-back
+ulsc_cmd_tx             four-entry command FIFO and the valid/ready port
+ulsc_oam                register file, OAM access to all eleven banks, log bank
+ulsc_axil               AXI4-Lite slave in the axil_clk domain, status register
+ulsc_sram_256x64        wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+ulsc_sram_256x32        wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+ulsc_clock_gate         wrapper of sg13g2_slgcp_1
+ulsc_reset_sync         two-flop reset synchronizer with test-mode bypass
+======================= ======================================================================================
+
+The only sizing parameter is ``SEARCH_SPAN`` (L), the number of sample positions searched and averaged, from 24 to
+32. A window always has 32 beats, so throughput does not depend on L. Lane l holds beat l of the window. Lane l is
+stored in profile bank l mod 8 at field l div 8, so bank b holds lanes b, b + 8, b + 16 and b + 24. Each lane is
+16 bits. Fields of lanes at or above L are written with zeros.
+
+4. Processing
+=============
+
+All arithmetic below is on integers. ``>>`` on a signed value is an arithmetic shift (rounding toward minus infinity).
+
+4.1 Window framing
+------------------
+
+A beat is accepted when ``s_est_tvalid`` and ``s_est_tready`` are both high. Idle cycles may occur between beats. After
+bank initialization the receiver discards beats up to and including the first beat with ``tlast``, so that the first
+window it takes is whole.
+
+From then on a window is the run of accepted beats that ends with a beat carrying ``tlast``. A window is good when it
+has exactly 32 beats, ``tlast`` is set on its last beat only, ``tuser`` is equal on all its beats, and its cell and
+slot are in range (cell 0 to 5, slot 0 to 4). A window that reaches 32 beats without ``tlast`` has a framing error and
+continues, with all its beats discarded, until the next ``tlast``. A window that ends early, or whose ``tuser``
+changes, also has a framing error. Each window with a framing error increments FRAME_ERRORS once. A well-framed window
+whose cell or slot is out of range increments RANGE_DROPS. Only good windows update any bank or send a command, and
+WINDOWS counts them. Beats discarded before the first ``tlast`` are not counted, and a window with both a framing
+error and a tag out of range counts only as a framing error.
+
+The user address is ``(cell x 5 + slot) x 8 + user``, from 0 to 239.
+
+4.2 Power
+---------
+
+For beat k of a window, with I and Q of antenna a as 10-bit two's complement numbers, the power sample is
+
+.. code-block:: text
+
+   raw(k)   = sum over a = 0..7 of I(a)^2 + Q(a)^2          (23 bits, at most 4,194,304)
+   power(k) = min(65535, raw(k) >> POWER_SHIFT)           (POWER_SHIFT from CONTROL, 0..7)
+
+4.3 Profile update with dither
+------------------------------
+
+For each lane l < L, with old(l) the stored lane and p = power(l) of the window:
+
+.. code-block:: text
+
+   diff(l)  = p - old(l)                                  (17-bit signed)
+   new(l)   = old(l) + ((diff(l) + dither(l)) >> ALPHA)   (ALPHA from CONTROL, 0..7)
+
+``new(l)`` always lies between ``old(l)`` and ``p``, so it needs no saturation. A plain shift leaves a dead zone in
+which a small difference never moves the stored lane, so a noise lane of 100 under a cleared profile would stay at
+zero with ALPHA = 7. The dither is a pseudo-random value from 0 to 2^ALPHA - 1 that makes the rounding unbiased on
+average, with no fraction bits stored.
+
+The dither comes from one 32-bit shift register S, shared by all lanes:
+
+.. code-block:: text
+
+   dither(l) = (rotate_right(S, l) & 0x7F) & (2^ALPHA - 1)
+   S_next    = {S[30:0], S[31] ^ S[21] ^ S[1] ^ S[0]}
+
+S is reset to 0x9E3779B9 by the core reset. Every good window uses the current S for all its lanes and then advances
+S by one step. Bad windows leave S alone.
+
+4.4 Peak, noise floor and threshold
+-----------------------------------
+
+After the update, over the new lanes P(0) to P(L-1):
+
+.. code-block:: text
+
+   peak      = max P(l)                                   (the earliest index wins a tie)
+   sum       = sum of P(l)                                (21 bits)
+   noise     = min(65535, (sum x NOISE_SCALE) >> 10)      NOISE_SCALE = floor(1024 / L + 1/2)
+   threshold = max((peak x PEAK_FRACTION) >> 4, (noise x NOISE_FRACTION) >> 2)
+
+NOISE_SCALE is 32 at L = 32, 37 at L = 28 and 43 at L = 24. PEAK_FRACTION (0 to 15, in sixteenths) and
+NOISE_FRACTION (0 to 63, in quarters) come from CONTROL.
+
+4.5 First path and interpolation
+--------------------------------
+
+Lane l is above the threshold when P(l) > threshold. The first path f is the lowest such lane. When no lane is above
+the threshold, the no-path flag is set, the position is 0, and SS is held. An all-zero window and a saturated window
+in which noise floor and peak meet both give no path.
+
+The interpolation uses the neighbours of f, with a missing neighbour taken as 0:
+
+.. code-block:: text
+
+   ym = P(f - 1),  y0 = P(f),  yp = P(f + 1)
+   n  = yp - ym                                           (17-bit signed)
+   d  = 2 x y0 - ym - yp                                  (18-bit signed)
+
+The vertex of the parabola lies n / 2d lanes from f, and one lane is four eighths of a chip. The offset is that value
+in eighths, rounded and limited to two eighths (half a lane) either way. It is found by comparisons, with no divider:
+
+================================================ ==============
+Condition, in order                              Offset
+================================================ ==============
+f = 0, f = L - 1, or d <= 0                      0
+4 x abs(n) < d                                   0
+4 x abs(n) < 3 x d                               +1 if n > 0, -1 if n < 0
+otherwise                                        +2 if n > 0, -2 if n < 0
+================================================ ==============
+
+The position is ``4 x f + offset`` eighths of a chip, from 0 to 4 x (L - 1). A first path on a rising edge, with lane
+f - 1 near zero and lanes f, f + 1 and f + 2 at 3000, 6000 and 8999, gives d = 0 and an offset of 0.
+
+4.6 Loop
+--------
+
+Each user has a configuration entry and a state entry (interface specification, section 5). A user whose enable is
+clear still updates its profile and log, but its state is not written and it sends no command. For an enabled user the
+loop reads the state entry, or zeros in its place while RESTART is set, and decides:
+
+.. code-block:: text
+
+   sir_low  = not no_path and (peak x 4 < noise x SIR_FLOOR)
+   trusted  = not no_path and not sir_low
+   tpc_up   = no_path or (peak x 4 < noise x SIR_TARGET)
+   error    = position - TARGET                           (8-bit signed)
+
+   if trusted:   acc' = acc + error,  count' = count + 1
+   else:         acc' = acc,          count' = count
+
+   if SS_PERIOD = 0:                          ss = hold,  acc' = 0,  count' = 0
+   elif trusted and count' = SS_PERIOD:
+       if 2 x acc' >= SS_PERIOD x SS_STEP:    ss = advance
+       elif 2 x acc' <= -(SS_PERIOD x SS_STEP): ss = retard
+       else:                                  ss = hold
+       acc' = 0,  count' = 0
+   else:                                      ss = hold
+
+ACC and COUNT wrap at their field widths (12 and 4 bits). With RESTART set, the values read are the zeros that
+replace the stored state. A positive error means that the path arrives later than its target, so the user equipment is told to advance its
+transmission. SS is held while the SIR is too low to trust or no path is found.
+
+The command is offered to the FIFO. When the FIFO is full (section 5.2) the command is dropped, CMD_DROPS is
+incremented, and the state is written as if no command had been sent: acc, count, SS_TOTAL and TPC_TOTAL keep the
+values read. Otherwise the command enters the FIFO with the next sequence number, SS_TOTAL moves by +1 for advance and
+-1 for retard, and TPC_TOTAL by +1 for up and -1 for down. In both cases LAST_POSITION, LAST_NO_PATH and LAST_DROPPED
+are written and WINDOW_COUNT is incremented.
+
+4.7 Log
+-------
+
+Every good window writes its user's log entry with the position, the no-path flag, the peak and the upper byte of the
+noise floor, whether the user is enabled or not.
+
+5. Pipeline and latency
+=======================
+
+5.1 Schedule
+------------
+
+Edge E0 registers the window's last beat in the input register. The table gives the work registered at each later
+core edge. A bank access is listed at the edge at which the macro captures it.
+
+====== ==================================================================================================
+Edge   Work registered at this edge
+====== ==================================================================================================
+E0     last beat in the input register; window checks complete
+E1     16 squares
+E2     power sum, shift and saturation; read of the eight profile banks, configuration and state
+E3     power sample broadcast to the lanes; bank read data in the pipeline's read registers
+E4     window register of the last lane
+E5     L lane updates, the profile write data; dither register advances
+E6     profile write to all eight banks; partial maxima and sums in each slice
+E7     peak, earliest peak index and lane sum
+E8     noise floor and threshold, the larger of the two scaled fractions
+E9     above-threshold vector from the L lane compares
+E10    earliest lane above the threshold, no-path flag
+E11    three neighbour values
+E12    interpolation numerator and denominator, SIR products
+E13    position in eighths, log write data
+E14    log bank write; timing error, SS and TPC decision, state write data
+E15    state bank write; command word into the FIFO, m_cmd_tvalid high
+E16    command accepted when m_cmd_tready is high
+====== ==================================================================================================
+
+The command reaches the port at E15 and is accepted at E16, which leaves two cycles of the 18-cycle budget. A stage
+that grows must be paid for by another.
+
+Lane l's window register loads at the edge E4 - (31 - l) of its window, four edges after its beat. Lane 0 of the next
+window loads at E5, the same edge at which the update registers take the lane values of the current window.
+
+5.2 Command FIFO
+----------------
+
+The FIFO has four entries. A command is dropped when the FIFO holds four commands after edge E13 of its window. A
+command enters at E15, and one command leaves at each edge at which ``m_cmd_tvalid`` and ``m_cmd_tready`` are both
+high. Queued commands leave in order. The latency of a command is the number of core edges from E0 of its window to
+the edge that accepts it, and with the burst builder ready it is 16.
+
+5.3 Bank schedule
+-----------------
+
+Every SRAM has one port, and the banks are scheduled by edge so that no bypass is needed. The table gives the
+pipeline's accesses relative to E0 of a good window.
+
+================== ================ ===================
+Bank               Read             Write
+================== ================ ===================
+profile 0 to 7     E2               E6
+configuration      E2               none
+state              E2               E15 (enabled users)
+log                none             E14
+================== ================ ===================
+
+Consecutive good windows are at least 32 edges apart, so a read at E2 always follows the previous window's writes,
+even for the same user. Reading after E0, once the window has passed its checks, means that a window that fails its
+checks reads nothing and writes nothing.
+
+Pipeline accesses have priority. An OAM access takes the next edge at which its bank is free. An OAM write to a
+profile or state entry whose user has a good window between its E2 read and its write-back (E6 for a profile bank,
+E15 for the state bank) is held until that write-back edge, so that it lands after the pipeline's write and is not lost.
+The hold ends at E6 or E15 whether or not the pipeline writes, so every accepted write completes in bounded time. OAM
+writes drive the bank's bit-mask pins from the AXI4-Lite write strobes, so a 32-bit write into a 64-bit word is one
+masked write. OAM read data lands in its own register on each bank's output, beside the pipeline's, and each register
+is loaded only by its owner's reads.
+
+6. Memories
+===========
+
+6.1 Banks
+---------
+
+The block has eleven single-port SRAMs.
+
+================ ================================= ===== ==========================================================
+Bank             Macro                             Count Contents
+================ ================================= ===== ==========================================================
+profile 0 to 7   RM_IHPSG13_1P_256x64_c2_bm_bist   8     four 16-bit lanes of every user, address = user address
+configuration    RM_IHPSG13_1P_256x64_c2_bm_bist   1     target, SIR target and floor, SS step and period, enable,
+                                                         restart
+state            RM_IHPSG13_1P_256x64_c2_bm_bist   1     loop accumulator and counters, last results
+log              RM_IHPSG13_1P_256x32_c2_bm_bist   1     last first-path result of every user
+================ ================================= ===== ==========================================================
+
+6.2 Timing budgets
+------------------
+
+Read data appears 5.15 ns after the clock at the slow corner, so every data output pin feeds a register with no logic
+between. The read path budget at the slow corner is 7.518 - 5.15 - 0.25 (uncertainty) - 0.26 (5% derate on the read)
+- 0.1 (register setup) = 1.76 ns for wire, skew and margin, so the SRAM clock pins need no offset and the whole 0.6 ns
+skew limit stays with the register tree.
+
+Input hold at the macro pins is 1.1 to 1.4 ns at the slow corner and about 0.4 ns at the fast corner. Each driven SRAM
+input is therefore planned with one delay cell, about 13,000 um2 for the eleven banks, or 2.5% of cell area against
+the 8% limit on hold buffers. The bit-mask pins carry the write strobes, the BIST pins are tied to their functional
+values, and A_DLY is tied high as the macro's datasheet asks.
+
+6.3 Initialization
+------------------
+
+The banks power up with unknown contents. After every core reset the core writes zeros to all eleven banks in
+parallel, one address per cycle for 256 cycles, before it raises ``s_est_tready``. The user enables in the
+configuration bank are then clear. OAM requests to core addresses wait until initialization ends.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.4:1, width to height, at 52% starting utilization of standard cells and macros over the
+core. The eleven macros hold 981,294 um2 (ten of 784.48 x 118.78 um and one of 416.64 x 118.78 um). With about
+525,000 um2 of cells the core area is (981,294 + 525,000) / 0.52 = 2,896,700 um2, so the core is about 2,014 x
+1,438 um. The outline is fixed at RTL freeze from the measured cell area.
+
+7.2 Regions
+-----------
+
+Every macro stands in its normal orientation or mirrored about the x axis, so that its Metal4 supply pins run north
+to south under Metal5 straps. Macros block Metal1 to Metal4, so no signal crosses a macro row from north to south.
+Every bank's pin edge faces a logic channel. Macros stay clear of the port regions, which are the whole west and south
+edges and the east edge at channel S3. The table lists the regions from north to south.
+
+=========================== ========================================================================
+Region                      Contents
+=========================== ========================================================================
+row R1, north edge          profile banks 0 and 1, pins down
+channel S1 (200 um)         slices 0 to 3
+row R2                      profile banks 2 and 3, pins up
+row R3                      profile banks 4 and 5, pins down
+channel S2 (200 um)         slices 4 to 7
+row R4                      profile banks 6 and 7, pins up
+row R5                      configuration and state banks, pins down
+channel S3 (130 um)         ulsc_loop, log writes, ulsc_cmd_tx at its east mouth
+row R6                      log bank, pins up, west half only
+south band                  ulsc_axil, ulsc_oam, clock and reset entry
+west column (385 um wide)   ulsc_est_rx, ulsc_combiner, ulsc_peak, ulsc_first_path
+=========================== ========================================================================
+
+Rows R2 and R3, and R4 and R5, stand back to back 10 um apart. The two banks of a row stand side by side with a 60 um
+vertical corridor between them, and the rows end at the east core edge. The corridor therefore starts 784.48 um east
+of the west column, and the west column takes the rest of the core width, 2,014 - 2 x 784.48 - 60 = 385 um. The stack
+is 6 x 118.78 + 200 + 200 + 130 + 2 x 10 = 1,263 um, which leaves a south band of about 175 um that joins the free
+east part of R6. The corridor joins all channels to the south band.
+
+Each slice compares its own lanes against the broadcast threshold and reduces them to a partial maximum and sum, so
+only partial results, above-threshold bits and the neighbour values leave a channel's west mouth. A channel mouth of
+200 um carries about 416 tracks a layer on Metal2 to Metal5 at the 0.48 um pitch, against about 300 signals.
+
+7.3 Pins
+--------
+
+The estimate pins sit on the west edge level with the combiner, the command pins on the east edge at channel S3, and
+the AXI4-Lite, scan, clock and reset pins on the south edge. ``core_clk`` enters at the corridor's x.
+
+8. Power and clock structure
+============================
+
+8.1 Power grid
+--------------
+
+Signals are routed on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes, and its block
+pins are the TopMetal1 stripes. Metal5 straps cross each bank's Metal4 supply pins. TopMetal2 belongs to the chip.
+Static IR drop is within 3% on each rail, the block's share of the chip's budget.
+
+8.2 Clock tree
+--------------
+
+The core clock enters on the south edge at the corridor's x. Its trunk runs north in the corridor with a branch into
+each channel, east and west, and the west column is fed from the channel mouths. Insertion delay is at most 3.0 ns and
+skew at most 0.6 ns at the slow corner, over all registers and SRAM clock pins, with the SRAM clock pins balanced with
+the registers. With the Liberty fanout limit of 8, about 4,000 sinks need five levels below the trunk, log8(4,000) =
+4.0 rounded up, plus the trunk, so the tree is about six levels deep and the trunk uses the strongest buffers.
+
+8.3 Clock gates
+---------------
+
+Clock gates (``ulsc_clock_gate``) enable each lane's window register at its beat, the old-profile and update registers
+once a window, and the pipeline stages by their valid bits. Their test enable is ``scan_en`` alone, so the gates open
+for shift and follow their functional enables during capture, where a stuck enable can be detected.
+
+9. Scan and production revision
+===============================
+
+Eight chains are stitched by location after global placement, balanced within 10 flops. A chain that passes from
+``axil_clk`` to ``core_clk`` registers gets a lockup latch. No chain lets a synchronizer's first stage feed anything
+but its second stage. Shift runs at 50 MHz. The SRAMs are not scanned.
+
+The production revision is a script on the routed ``ulsc`` database with a hold uncertainty of 60 ps and a core-net
+transition limit of 0.8 ns. The clock tree, macros, pins and registers stay frozen, at most 4% of instances are added,
+resized or moved, and hold buffers stay within 8% of standard-cell area. The base layout therefore keeps free sites in
+every region and channel.
