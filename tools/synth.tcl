@@ -1,0 +1,53 @@
+# ==============================================================================
+# synth.tcl  Synthesis of ulsc by gatesyn
+# ==============================================================================
+
+set out_dir [lindex $argv 0]
+set sources [lrange $argv 1 end]
+
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef -library [concat $::env(CELL_LEF) $::env(MACRO_LEFS)]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+
+# ------------------------------------------------------------------------------
+# Register rules
+# ------------------------------------------------------------------------------
+
+# Registers stay one for one with the RTL, so that the logic check pairs them by name
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+read_rtl -top ulsc $sources
+link_design ulsc
+
+# Clock gates whose enable is constant would go without this
+set_dont_touch [get_cells -hierarchical *u_cell]
+
+read_sdc -read_dir /opt/signoff constraints/ulsc_func.sdc
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+report_results
+report_checks -path_delay max -group_path_count 10 -format end
+
+write_netlist -noattr $out_dir/ulsc.v
+write_cell_counts -netlist $out_dir/ulsc.v -top ulsc $out_dir/cells.txt

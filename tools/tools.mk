@@ -1,0 +1,10 @@
+# ==============================================================================
+# tools.mk  Tool commands of the flow
+# ==============================================================================
+
+THREADS      := 8
+
+SYNTHESIS    := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT       := laypnr -threads $(THREADS) -no_init -exit
+EQCHECK_JOB  := python3 tools/eqcheck.py
