@@ -1,0 +1,111 @@
+# ==============================================================================
+# Makefile  Build targets of the ULSC block
+# ==============================================================================
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/settings.mk
+
+export FLOW_DIR := build/flow
+export FLOW_SDC := constraints/ulsc_func.sdc
+export NETLIST  ?= $(FLOW_DIR)/synth/ulsc.v
+
+RTL     := $(wildcard rtl/ulsc_pkg.sv) $(sort $(filter-out rtl/ulsc_pkg.sv,$(wildcard rtl/ulsc*.sv)))
+SDC     := constraints/ulsc_func.sdc constraints/ulsc_shift.sdc
+LOGS    := $(FLOW_DIR)/logs
+HASHES  := $(FLOW_DIR)/hash
+RUN     := python3 flow/run_stage.py
+
+# Content stamps: a stage reruns only when the text of an input changes
+hashed = $(patsubst %,$(HASHES)/%.sha256,$(1))
+
+$(HASHES)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad FORCE
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/synth/ulsc.v
+
+$(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk)
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+FLOW_COMMON := $(call hashed,flow/lib.tcl flow/run_stage.py flow/settings.mk $(SDC))
+
+floorplan: $(FLOW_DIR)/pdn.odb
+
+$(FLOW_DIR)/floorplan.odb: $(NETLIST) $(call hashed,flow/floorplan.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/floorplan.log $(LAYOUT) flow/floorplan.tcl
+
+$(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/floorplan.odb $(call hashed,flow/scan_swap.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/scan_swap.log $(LAYOUT) flow/scan_swap.tcl
+
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/scan_swap.odb $(call hashed,flow/pins.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/pins.log $(LAYOUT) flow/pins.tcl
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb $(call hashed,flow/pdn.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/pdn.log $(LAYOUT) flow/pdn.tcl
+
+$(FLOW_DIR)/global.odb: $(FLOW_DIR)/pdn.odb $(call hashed,flow/place.tcl) $(FLOW_COMMON)
+	PLACE_STEP=global $(RUN) $(LOGS)/global.log $(LAYOUT) flow/place.tcl
+
+$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/global.odb $(call hashed,flow/scan_stitch.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/scan_stitch.log $(LAYOUT) flow/scan_stitch.tcl
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/stitched.odb $(call hashed,flow/place.tcl) $(FLOW_COMMON)
+	PLACE_STEP=detail $(RUN) $(LOGS)/placed.log $(LAYOUT) flow/place.tcl
+
+place: $(FLOW_DIR)/reports/placed.txt
+
+$(FLOW_DIR)/placed.v $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.odb
+
+$(FLOW_DIR)/reports/placed.txt: $(FLOW_DIR)/placed.odb $(call hashed,flow/report.tcl) $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(RUN) $(LOGS)/report.log $(LAYOUT) flow/report.tcl
+	@cat $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+eqcheck: $(FLOW_DIR)/placed.v
+	$(EQCHECK_JOB) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/placed.v $(FLOW_DIR)/synth/stages $(RTL)
+
+early: $(FLOW_DIR)/placed.def
+	signoff run signoff/ulsc.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.mk --pdn flow/pdn.tcl \
+                   --lef $(CELL_LEF) $(MACRO_LEFS)
+BAD_CASE        := tests/cases/floorplan_bad
+
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def
+
+# A layout with one bank turned must be refused
+check-floorplan-bad: $(FLOW_DIR)/placed.def
+	@mkdir -p $(FLOW_DIR)/floorplan_bad
+	python3 $(BAD_CASE)/derive.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_bad/placed.def
+	! $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
+	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
+	@echo "check-floorplan-bad: the turned bank was refused"

@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py  Placed layout against floorplan and scan targets
+# ==============================================================================
+"""Usage: check_floorplan.py --settings flow/settings.mk --pdn flow/pdn.tcl --def PLACED.def --lef FILE..."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+WEST_PORTS  = re.compile(r"s_est_")
+EAST_PORTS  = re.compile(r"m_cmd_")
+SUPPLY_PINS = {"VDD", "VSS"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+MIN_CHANNEL = 100.0
+ROW_HEIGHT = 3.78
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        found = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*(#.*)?$", line)
+        if found:
+            settings[found[1]] = found[2]
+    return settings
+
+
+def read_sizes(paths):
+    sizes, macro = {}, None
+    for path in paths:
+        for line in open(path, errors="replace"):
+            if found := re.match(r"\s*MACRO\s+(\S+)", line):
+                macro = found[1]
+            elif macro and (found := re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)):
+                sizes[macro] = (float(found[1]), float(found[2]))
+            elif macro and (found := re.match(r"\s*CLASS\s+(\w+)", line)):
+                sizes.setdefault(macro + ":class", found[1])
+    return sizes
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    section, statement = None, ""
+    for line in open(path):
+        head = line.split()
+        if not head:
+            continue
+        if head[0] == "END" and len(head) > 1 and head[1] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            section = None
+            continue
+        if head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            section, statement = head[0], ""
+            continue
+        if section is None:
+            if head[0] == "UNITS":
+                layout["dbu"] = float(head[3])
+            elif head[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                layout["die"] = numbers
+            elif head[0] == "ROW":
+                layout["rows"].append(head)
+            continue
+        if section == "SPECIALNETS":
+            layout["special_layers"].update(re.findall(r"\b(Metal\d|TopMetal\d)\b", line))
+            continue
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        text, statement = statement.strip(), ""
+        if section == "COMPONENTS":
+            found = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            if found:
+                name = found[1].replace("\\", "")
+                layout["components"][name] = (found[2], int(found[4]), int(found[5]), found[6])
+        elif section == "PINS":
+            name = re.match(r"- (\S+)", text)[1].replace("\\", "")
+            layers = re.findall(r"\+ LAYER (\S+)", text)
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            layout["pins"][name] = (layers, (int(placed[1]), int(placed[2])) if placed else None)
+        elif section == "NETS":
+            found = re.match(r"- (\S+)(.*)", text)
+            name = found[1].replace("\\", "")
+            connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", found[2])]
+            layout["nets"][name] = connections
+    return layout
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def judge(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name:<12} {detail}")
+        self.failures += 0 if ok else 1
+
+
+def boxes(layout, sizes):
+    dbu = layout["dbu"]
+    macros, cells = {}, {}
+    for name, (master, x, y, orient) in layout["components"].items():
+        if master not in sizes:
+            raise SystemExit(f"no LEF size for {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+        (macros if sizes.get(master + ":class") == "BLOCK" else cells)[name] = (master, box, orient)
+    return macros, cells
+
+
+def check_utilization(check, layout, macros, cells, settings):
+    dbu = layout["dbu"]
+    rows = layout["rows"]
+    left = min(int(row[3]) for row in rows) / dbu
+    bottom = min(int(row[4]) for row in rows) / dbu
+    right = max(int(row[3]) + int(row[7]) * int(row[11]) for row in rows) / dbu
+    top = max(int(row[4]) for row in rows) / dbu + ROW_HEIGHT
+    core = (right - left) * (top - bottom)
+    used = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in list(macros.values()) + list(cells.values()))
+    share = 100.0 * used / core
+    low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
+    check.judge("utilization", low <= share <= high, f"{share:.1f}% of {core:.0f} um2, window {low:g} to {high:g}%")
+    return (left, bottom, right, top)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_keepouts(check, macros, cells, settings):
+    halo = float(settings["MACRO_HALO"]) - 0.01
+    intruders = []
+    for name, (_, box, _) in macros.items():
+        zone = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        intruders += [(cell, name) for cell, (_, cell_box, _) in cells.items() if overlaps(zone, cell_box)]
+    check.judge("keepouts", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
+
+
+def check_orientation(check, macros, core):
+    wrong, blind = [], []
+    for name, (_, box, orient) in macros.items():
+        if orient not in ("N", "FS"):
+            wrong.append(f"{name} {orient}")
+            continue
+        # Pins on the master's south edge: N faces down, FS faces up
+        if orient == "N":
+            front = (box[0], box[1] - MIN_CHANNEL, box[2], box[1])
+        else:
+            front = (box[0], box[3], box[2], box[3] + MIN_CHANNEL)
+        inside = front[1] >= core[1] - 0.01 and front[3] <= core[3] + 0.01
+        blocked = [other for other, (_, other_box, _) in macros.items() if other != name and overlaps(front, other_box)]
+        if not inside or blocked:
+            blind.append(name)
+    check.judge("orientation", not wrong and not blind and len(macros) == 11,
+                f"{len(macros)} macros, not N or FS: {wrong[:3]}, pin edge not facing a channel: {blind[:3]}")
+
+
+def check_pins(check, layout):
+    dbu = layout["dbu"]
+    die = [value / dbu for value in layout["die"]]
+    misplaced = []
+    for name, (layers, place) in layout["pins"].items():
+        if name in SUPPLY_PINS:
+            continue
+        if place is None:
+            misplaced.append(f"{name} unplaced")
+            continue
+        x, y = place[0] / dbu, place[1] / dbu
+        edge = "west" if x <= die[0] + 1 else "east" if x >= die[2] - 1 else "south" if y <= die[1] + 1 else "north"
+        wanted = "west" if WEST_PORTS.match(name) else "east" if EAST_PORTS.match(name) else "south"
+        if edge != wanted:
+            misplaced.append(f"{name} on {edge}")
+    check.judge("pins", not misplaced, f"{len(layout['pins'])} ports, off their edge: {misplaced[:4]}")
+
+
+def check_layers(check, layout, settings, pdn_text):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    high_pins = [name for name, (layers, _) in layout["pins"].items()
+                 if name not in SUPPLY_PINS and any(layer not in SIGNAL_LAYERS for layer in layers)]
+    grid_top_metal2 = re.search(r"^\s*[^#\n]*\bTopMetal2\b", pdn_text, re.MULTILINE)
+    ok = (top in SIGNAL_LAYERS and not high_pins and "TopMetal2" not in layout["special_layers"] and not grid_top_metal2)
+    check.judge("layers", ok, f"signal layers up to {top}, signal pins above Metal5: {high_pins[:3]}, "
+                f"grid layers {sorted(layout['special_layers'])}")
+
+
+def check_scan(check, layout, settings):
+    masters = {name: master for name, (master, _, _, _) in layout["components"].items()}
+    pins_of, readers = defaultdict(dict), defaultdict(list)
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+            readers[net].append((inst, pin))
+
+    # Next scan element behind a net, through the buffers and inverter pairs that repair put in
+    def next_hops(net):
+        hops, waiting, seen = [], [(net, 0)], set()
+        while waiting:
+            current, inverted = waiting.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in readers[current]:
+                master = masters.get(inst, "")
+                if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD" or \
+                        (pin == "D" and master.startswith("sg13g2_dllrq")):
+                    hops.append((inst, pin) if not inverted else (inst, "inverted"))
+                elif pin == "A" and master.startswith("sg13g2_buf") and "X" in pins_of[inst]:
+                    waiting.append((pins_of[inst]["X"], inverted))
+                elif pin == "A" and master.startswith("sg13g2_inv") and "Y" in pins_of[inst]:
+                    waiting.append((pins_of[inst]["Y"], 1 - inverted))
+        return hops
+
+    expected = int(settings["SCAN_CHAINS"])
+    lengths, faults = [], []
+    for chain in range(expected):
+        net = pins_of["PIN"].get(f"scan_in[{chain}]")
+        length, seen, ended = 0, set(), False
+        while net is not None:
+            hops = next_hops(net)
+            if hops == [("PIN", f"scan_out[{chain}]")]:
+                ended = True
+                break
+            if len(hops) != 1 or hops[0][0] == "PIN" or hops[0][1] == "inverted":
+                faults.append(f"chain {chain} forks or stops after {length} registers: {hops[:2]}")
+                break
+            inst = hops[0][0]
+            if inst in seen:
+                faults.append(f"chain {chain} loops at {inst}")
+                break
+            seen.add(inst)
+            length += masters[inst].startswith("sg13g2_sdf")
+            net = pins_of[inst].get("Q")
+            if "stage_first" in inst:
+                after = next_hops(net) if net else []
+                if any("stage_second" not in hop for hop, _ in after):
+                    faults.append(f"{inst} feeds {after[:2]}")
+        if not ended:
+            faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+        lengths.append(length)
+    spread = max(lengths) - min(lengths) if lengths else 0
+    ok = len(lengths) == expected and not faults and spread <= int(settings["SCAN_BALANCE"]) and min(lengths) > 0
+    check.judge("scan", ok, f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} registers, "
+                f"{sum(lengths)} in all, {faults[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--pdn", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes = read_sizes(args.lef)
+    layout = read_def(args.def_file)
+    macros, cells = boxes(layout, sizes)
+
+    check = Checker()
+    core = check_utilization(check, layout, macros, cells, settings)
+    check_keepouts(check, macros, cells, settings)
+    check_orientation(check, macros, core)
+    check_pins(check, layout)
+    check_layers(check, layout, settings, open(args.pdn).read())
+    check_scan(check, layout, settings)
+    print(f"check_floorplan: {check.failures} failed")
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
