@@ -1,0 +1,89 @@
+// ============================================================================
+// ulsc_combiner.sv  Antenna power sum, shift and saturation
+// ============================================================================
+
+module ulsc_combiner (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         beat_valid,
+  input  logic [4:0]   beat_index,
+  input  logic [159:0] beat_data,
+  input  logic [2:0]   power_shift,
+  output logic         power_valid,
+  output logic [4:0]   power_index,
+  output logic [15:0]  power
+);
+
+  localparam int COMPONENTS = 16;
+
+  // ==========================================================================
+  // Squares (E1)
+  // ==========================================================================
+
+  logic                        square_valid;
+  logic [4:0]                  square_index;
+  logic [COMPONENTS-1:0][18:0] square;
+  logic                        square_clk;
+
+  ulsc_clock_gate u_gate_square (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  for (genvar c = 0; c < COMPONENTS; c++) begin : g_square
+    logic signed [9:0] component;
+
+    assign component = beat_data[10*c +: 10];
+
+    always_ff @(posedge square_clk) begin
+      square[c] <= 19'(component * component);
+    end
+  end
+
+  always_ff @(posedge square_clk) begin
+    square_index <= beat_index;
+  end
+
+  // ==========================================================================
+  // Sum, shift and saturation (E2)
+  // ==========================================================================
+
+  logic [22:0] total;
+  logic [22:0] shifted;
+  logic        power_clk;
+
+  always_comb begin
+    total = 23'd0;
+    for (int c = 0; c < COMPONENTS; c++) begin
+      total = total + 23'(square[c]);
+    end
+  end
+
+  assign shifted = total >> power_shift;
+
+  ulsc_clock_gate u_gate_power (
+    .clk       (clk),
+    .enable    (square_valid),
+    .scan_en   (scan_en),
+    .gated_clk (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power_index <= square_index;
+    power       <= (shifted[22:16] != 7'd0) ? 16'hFFFF : shifted[15:0];
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      square_valid <= 1'b0;
+      power_valid  <= 1'b0;
+    end else begin
+      square_valid <= beat_valid;
+      power_valid  <= square_valid;
+    end
+  end
+
+endmodule

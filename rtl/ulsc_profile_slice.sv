@@ -1,0 +1,216 @@
+// ============================================================================
+// ulsc_profile_slice.sv  Profile bank with its lanes
+// ============================================================================
+
+module ulsc_profile_slice #(
+  parameter  int BANK        = 0,
+  parameter  int SEARCH_SPAN = 32,
+  localparam int LANES       = (SEARCH_SPAN - BANK + 7) / 8
+) (
+  input  logic         clk,
+  input  logic         scan_en,
+
+  // power broadcast
+  input  logic         sample_valid,
+  input  logic [4:0]   sample_index,
+  input  logic [15:0]  sample,
+
+  // lane update
+  input  logic         old_load,
+  input  logic         update_load,
+  input  logic [2:0]   alpha,
+  input  logic [6:0]   dither_mask,
+  input  logic [7*LANES-1:0] dither_bits,
+
+  // bank port
+  input  logic         bank_enable,
+  input  logic         bank_write,
+  input  logic [7:0]   bank_address,
+  input  logic         bank_write_lanes,
+  input  logic [63:0]  bank_wdata,
+  input  logic [63:0]  bank_wmask,
+
+  // partial maximum and sum
+  input  logic         partial_load,
+  output logic [15:0]  partial_max,
+  output logic [1:0]   partial_field,
+  output logic [17:0]  partial_sum,
+
+  // threshold compares
+  input  logic         compare_load,
+  input  logic [19:0]  threshold,
+  output logic [3:0]   above,
+
+  // neighbour fetch
+  input  logic [4:0]   first_lane,
+  output logic [15:0]  neighbour,
+
+  // OAM read
+  input  logic         oam_capture,
+  output logic [63:0]  oam_rdata
+);
+
+  localparam int FIELDS = 4;
+
+  logic [63:0]             rdata;
+  logic [63:0]             lane_wdata;
+  logic [63:0]             write_data;
+  logic [FIELDS-1:0][15:0] new_value;
+  logic                    old_clk;
+  logic                    update_clk;
+  logic                    partial_clk;
+  logic                    compare_clk;
+  logic                    oam_clk;
+
+  // lanes
+  for (genvar k = 0; k < FIELDS; k++) begin : g_lane
+    localparam int LANE = BANK + 8 * k;
+
+    if (k < LANES) begin : g_live
+      logic        window_enable;
+      logic        window_clk;
+      logic [15:0] window_value;
+      logic [15:0] old_value;
+      logic [15:0] update_value;
+      logic [6:0]  dither;
+      logic [22:0] blend;
+      logic        above_value;
+
+      // window register, loaded at its beat
+      assign window_enable = sample_valid & (sample_index == 5'(LANE));
+
+      ulsc_clock_gate u_gate_window (
+        .clk       (clk),
+        .enable    (window_enable),
+        .scan_en   (scan_en),
+        .gated_clk (window_clk)
+      );
+
+      always_ff @(posedge window_clk) begin
+        window_value <= sample;
+      end
+
+      // old profile
+      always_ff @(posedge old_clk) begin
+        old_value <= rdata[16*k +: 16];
+      end
+
+      // old + ((sample - old + dither) >> alpha) as one sum, shifted once
+      assign dither = dither_bits[7*k +: 7] & dither_mask;
+      assign blend  = ({7'd0, old_value} << alpha) + {7'd0, window_value} + {16'd0, dither} - {7'd0, old_value};
+
+      always_ff @(posedge update_clk) begin
+        update_value <= 16'(blend >> alpha);
+      end
+
+      // threshold compare
+      always_ff @(posedge compare_clk) begin
+        above_value <= {4'd0, update_value} > threshold;
+      end
+
+      assign new_value[k]        = update_value;
+      assign lane_wdata[16*k +: 16] = update_value;
+      assign above[k]            = above_value;
+    end else begin : g_absent
+      assign new_value[k]        = '0;
+      assign lane_wdata[16*k +: 16] = '0;
+      assign above[k]            = 1'b0;
+    end
+  end
+
+  // read and update registers, once a window
+  ulsc_clock_gate u_gate_old (
+    .clk       (clk),
+    .enable    (old_load),
+    .scan_en   (scan_en),
+    .gated_clk (old_clk)
+  );
+
+  ulsc_clock_gate u_gate_update (
+    .clk       (clk),
+    .enable    (update_load),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  ulsc_clock_gate u_gate_compare (
+    .clk       (clk),
+    .enable    (compare_load),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  // bank
+  assign write_data = bank_write_lanes ? lane_wdata : bank_wdata;
+
+  ulsc_sram_256x64 u_bank (
+    .clk     (clk),
+    .enable  (bank_enable),
+    .write   (bank_write),
+    .address (bank_address),
+    .wdata   (write_data),
+    .wmask   (bank_wmask),
+    .rdata   (rdata)
+  );
+
+  // OAM read register
+  ulsc_clock_gate u_gate_oam (
+    .clk       (clk),
+    .enable    (oam_capture),
+    .scan_en   (scan_en),
+    .gated_clk (oam_clk)
+  );
+
+  always_ff @(posedge oam_clk) begin
+    oam_rdata <= rdata;
+  end
+
+  // partial maximum, earliest field on a tie
+  logic        pick_1;
+  logic        pick_3;
+  logic        pick_high;
+  logic [15:0] max_low;
+  logic [15:0] max_high;
+  logic [17:0] sum_next;
+
+  assign pick_1    = new_value[1] > new_value[0];
+  assign pick_3    = new_value[3] > new_value[2];
+  assign max_low   = pick_1 ? new_value[1] : new_value[0];
+  assign max_high  = pick_3 ? new_value[3] : new_value[2];
+  assign pick_high = max_high > max_low;
+  assign sum_next  = 18'(new_value[0]) + 18'(new_value[1]) + 18'(new_value[2]) + 18'(new_value[3]);
+
+  ulsc_clock_gate u_gate_partial (
+    .clk       (clk),
+    .enable    (partial_load),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_max   <= pick_high ? max_high : max_low;
+    partial_field <= pick_high ? {1'b1, pick_3} : {1'b0, pick_1};
+    partial_sum   <= sum_next;
+  end
+
+  // neighbour fetch: at most one of lanes f-1, f, f+1 is in this bank
+  logic [4:0] lane_low;
+  logic [4:0] lane_high;
+  logic [1:0] neighbour_field;
+
+  assign lane_low  = first_lane - 5'd1;
+  assign lane_high = first_lane + 5'd1;
+
+  always_comb begin
+    if (first_lane[2:0] == 3'(BANK)) begin
+      neighbour_field = first_lane[4:3];
+    end else if (lane_low[2:0] == 3'(BANK)) begin
+      neighbour_field = lane_low[4:3];
+    end else begin
+      neighbour_field = 2'(lane_high >> 3);
+    end
+  end
+
+  assign neighbour = new_value[neighbour_field];
+
+endmodule
