@@ -31,7 +31,8 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad FORCE \
+        cases cases-check model-tests signoff-function ci
 
 all: place
 
@@ -109,3 +110,34 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 	! $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
 	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
 	@echo "check-floorplan-bad: the turned bank was refused"
+
+# ------------------------------------------------------------------------------
+# Model, cases and function
+# ------------------------------------------------------------------------------
+
+CASES       := workload malformed stall oam_inflight first_path reset_a reset_b random
+CASES_FRESH := build/model/cases
+
+# Bench cases, generated from the model and committed
+cases:
+	python3 model/gen_cases.py
+
+# The committed cases must equal a fresh generation
+cases-check:
+	@rm -rf $(CASES_FRESH)
+	python3 model/gen_cases.py --out $(CASES_FRESH)
+	@for name in $(CASES); do diff -rq tests/cases/$$name $(CASES_FRESH)/$$name || exit 1; done
+	@echo "cases-check: tests/cases equals a fresh generation"
+
+model-tests:
+	python3 -m pytest -q model/test_model.py
+
+signoff-function:
+	signoff run signoff/ulsc.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh

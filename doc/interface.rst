@@ -94,6 +94,10 @@ both its address and its data are valid, and ``s_axil_awready`` and ``s_axil_wre
 read is accepted with ``s_axil_arready``. Requests to the status and identification registers are answered in the
 ``axil_clk`` domain. Requests to core addresses are handed to the core domain and answered when the core returns.
 
+``s_axil_rdata`` and ``s_axil_rresp`` change only with the rise of ``s_axil_rvalid`` and hold their values until the
+next read response, and ``s_axil_bresp`` likewise holds until the next write response. A request that the core reset
+aborts is answered within 8 ``axil_clk`` cycles of the reset warning.
+
 While ``axil_rst_n`` is in effect every output of the slave is low. While the core domain is in reset, warning or
 bank initialization, the slave keeps its ready signals low for every core address, so such a request waits. Firmware
 polls STATUS before it touches core addresses.
@@ -112,7 +116,7 @@ Code    Name      Cause
 3       DECERR    no register or bank at the address
 ======= ========= ===================================================================================
 
-An address with no register or bank answers DECERR even when it is not a multiple of 4. A request for an error
+A read that ends with SLVERR or DECERR returns zero data. An address with no register or bank answers DECERR even when it is not a multiple of 4. A request for an error
 inside a core region waits like any core request while the core is busy, and is then refused. An access that ends
 with SLVERR or DECERR has no effect, except that an access aborted by a core reset may have been
 made before the reset cleared it.

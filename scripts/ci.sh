@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh  Continuous integration steps and their tally
+# ==============================================================================
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Model and cases
+step model-tests     python3 -m pytest -q model/test_model.py
+step cases-current   make --no-print-directory cases-check
+
+# Function
+step signoff-function make --no-print-directory signoff-function
+
+# Flow through placement
+step flow-place      make --no-print-directory place
+step equivalence     make --no-print-directory eqcheck
+step signoff-early   make --no-print-directory early
+step floorplan-check make --no-print-directory check-floorplan
+step floorplan-bad   make --no-print-directory check-floorplan-bad
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
