@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ulsc #(
-  parameter int SEARCH_SPAN = 32
+  parameter int SEARCH_SPAN = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

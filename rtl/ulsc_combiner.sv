@@ -21,9 +21,10 @@ module ulsc_combiner (
   // Squares (E1)
   // ==========================================================================
 
+  // bit 1 of a square is always zero and is not stored
   logic                        square_valid;
   logic [4:0]                  square_index;
-  logic [COMPONENTS-1:0][18:0] square;
+  logic [COMPONENTS-1:0][17:0] square;
   logic                        square_clk;
 
   ulsc_clock_gate u_gate_square (
@@ -34,12 +35,14 @@ module ulsc_combiner (
   );
 
   for (genvar c = 0; c < COMPONENTS; c++) begin : g_square
-    logic signed [9:0] component;
+    logic [18:0] component;
+    logic [18:0] product;
 
-    assign component = beat_data[10*c +: 10];
+    assign component = {{9{beat_data[10*c+9]}}, beat_data[10*c +: 10]};
+    assign product   = component * component;
 
     always_ff @(posedge square_clk) begin
-      square[c] <= 19'(component * component);
+      square[c] <= {product[18:2], product[0]};
     end
   end
 
@@ -58,7 +61,7 @@ module ulsc_combiner (
   always_comb begin
     total = 23'd0;
     for (int c = 0; c < COMPONENTS; c++) begin
-      total = total + 23'(square[c]);
+      total = total + 23'({square[c][17:1], 1'b0, square[c][0]});
     end
   end
 

@@ -41,8 +41,8 @@ module ulsc_profile #(
   output logic [63:0]  oam_rdata
 );
 
-  localparam int          BANKS         = 8;
-  localparam logic [31:0] DITHER_RESET  = 32'h9E3779B9;
+  localparam int          BANKS        = 8;
+  localparam logic [31:0] DITHER_RESET = 32'h9E3779B9;
 
   // ==========================================================================
   // Power broadcast (E3)
@@ -117,22 +117,15 @@ module ulsc_profile #(
     user_address <= window_user;
   end
 
-  // dither register, advanced by every good window at E5
+  // Dither register, advanced by every good window at E5. It stays on the free
+  // clock so that a reset held from power-up still loads it at the next edge.
   logic [31:0] dither_state;
   logic [6:0]  dither_mask;
-  logic        dither_clk;
 
-  ulsc_clock_gate u_gate_dither (
-    .clk       (clk),
-    .enable    (update_pending),
-    .scan_en   (scan_en),
-    .gated_clk (dither_clk)
-  );
-
-  always_ff @(posedge dither_clk or posedge reset) begin
+  always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       dither_state <= DITHER_RESET;
-    end else begin
+    end else if (update_pending) begin
       dither_state <= {dither_state[30:0], dither_state[31] ^ dither_state[21] ^ dither_state[1] ^ dither_state[0]};
     end
   end
@@ -234,9 +227,9 @@ module ulsc_profile #(
       .oam_rdata        (slice_oam_rdata[b])
     );
 
-    assign partial_max[16*b +: 16]  = slice_max[b];
-    assign partial_lane[5*b +: 5]   = {slice_field[b], 3'(b)};
-    assign partial_sum[18*b +: 18]  = slice_sum[b];
+    assign partial_max[16*b +: 16] = slice_max[b];
+    assign partial_lane[5*b +: 5]  = {slice_field[b], 3'(b)};
+    assign partial_sum[18*b +: 18] = slice_sum[b];
 
     for (genvar k = 0; k < 4; k++) begin : g_above
       assign above[8*k + b] = slice_above[b][k];

@@ -95,7 +95,8 @@ module ulsc_profile_slice #(
         old_value <= rdata[16*k +: 16];
       end
 
-      // old + ((sample - old + dither) >> alpha) as one sum, shifted once
+      // Written as (old x 2^alpha + sample - old + dither) >> alpha, which equals
+      // old + ((sample - old + dither) >>> alpha) and needs one carry chain, not two.
       assign dither = dither_bits[7*k +: 7] & dither_mask;
       assign blend  = ({7'd0, old_value} << alpha) + {7'd0, window_value} + {16'd0, dither} - {7'd0, old_value};
 
@@ -108,13 +109,13 @@ module ulsc_profile_slice #(
         above_value <= {4'd0, update_value} > threshold;
       end
 
-      assign new_value[k]        = update_value;
+      assign new_value[k]           = update_value;
       assign lane_wdata[16*k +: 16] = update_value;
-      assign above[k]            = above_value;
+      assign above[k]               = above_value;
     end else begin : g_absent
-      assign new_value[k]        = '0;
+      assign new_value[k]           = '0;
       assign lane_wdata[16*k +: 16] = '0;
-      assign above[k]            = 1'b0;
+      assign above[k]               = 1'b0;
     end
   end
 
