@@ -32,6 +32,8 @@ def main():
                  "--remove-port", "scan_out"]
     for lib in libs:
         reference += ["--lib", lib]
+    if os.environ.get("SEARCH_SPAN"):
+        reference += ["-G", f"SEARCH_SPAN={os.environ['SEARCH_SPAN']}"]
     subprocess.run(reference + sources, cwd=folder, check=True)
 
     (inputs / "placed.v").write_text(without_scan_out(netlist.read_text()))
@@ -53,7 +55,7 @@ reset: {{core_rst_n: 0, axil_rst_n: 0}}
 reset_cycles: 12
 hints: ['in/stages']
 budget_wall_s: {BUDGET_SECONDS}
-threads: 8
+threads: {os.environ.get('THREADS', '8')}
 report_json: report.json
 log_file: eqcheck.log
 """

@@ -5,7 +5,7 @@
 set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -33,7 +33,13 @@ set_keep_registers
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top ulsc $sources
+# A search span from make overrides the RTL default
+set parameters {}
+if {[info exists ::env(SEARCH_SPAN)] && $::env(SEARCH_SPAN) ne ""} {
+    lappend parameters -parameter SEARCH_SPAN=$::env(SEARCH_SPAN)
+}
+
+read_rtl -top ulsc {*}$parameters $sources
 link_design ulsc
 
 # Clock gates whose enable is constant would go without this

@@ -2,7 +2,7 @@
 # tools.mk  Tool commands of the flow
 # ==============================================================================
 
-THREADS      := 8
+export THREADS ?= 8
 
 SYNTHESIS    := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
