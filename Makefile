@@ -9,7 +9,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/settings.mk
 
-export FLOW_DIR := build/flow
+# SPAN overrides the RTL's SEARCH_SPAN; give each span its own FLOW_DIR
+SPAN     ?=
+export FLOW_DIR    ?= build/flow
+export SEARCH_SPAN := $(SPAN)
 export FLOW_SDC := constraints/ulsc_func.sdc
 export NETLIST  ?= $(FLOW_DIR)/synth/ulsc.v
 
@@ -29,9 +32,15 @@ $(HASHES)/%.sha256: FORCE
 
 FORCE:
 
+# The span in use, rewritten only when it changes
+$(FLOW_DIR)/span.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SPAN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad FORCE \
+.PHONY: all synth floorplan place span-sweep eqcheck early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
         cases cases-check model-tests signoff-function ci
 
 all: place
@@ -42,7 +51,7 @@ all: place
 
 synth: $(FLOW_DIR)/synth/ulsc.v
 
-$(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk)
+$(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk) $(FLOW_DIR)/span.txt
 	@mkdir -p $(@D) $(LOGS)
 	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
@@ -87,6 +96,26 @@ $(FLOW_DIR)/reports/placed.txt: $(FLOW_DIR)/placed.odb $(call hashed,flow/report
 	@cat $@
 
 # ------------------------------------------------------------------------------
+# Search span
+# ------------------------------------------------------------------------------
+
+SPANS           := 24 28 32
+SPAN_TARGET     := 32000
+SPAN_THREADS    := 4
+
+# Two spans at a time, each in its own folder
+span-sweep:
+	$(MAKE) -j 2 $(addprefix span-,$(SPANS))
+	python3 flow/span_table.py $(SPAN_TARGET) $(SPANS) > $(FLOW_DIR)/span_sweep.txt
+	@cat $(FLOW_DIR)/span_sweep.txt
+
+span-%:
+	@mkdir -p build/flow-span$*
+	$(MAKE) place SPAN=$* FLOW_DIR=build/flow-span$* NETLIST=build/flow-span$*/synth/ulsc.v THREADS=$(SPAN_THREADS) \
+	    > build/flow-span$*/place.log 2>&1 || \
+	    (tail -20 build/flow-span$*/place.log; exit 1)
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -110,6 +139,14 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 	! $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
 	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
 	@echo "check-floorplan-bad: the turned bank was refused"
+
+# A grid whose Metal5 stripes reach no TopMetal1 stripe must be refused
+check-pdn-bad: $(FLOW_DIR)/pins.odb
+	@mkdir -p $(FLOW_DIR)/pdn_bad
+	grep -v "layers {Metal5 TopMetal1}" flow/pdn.tcl | grep -v "^write_stage" > $(FLOW_DIR)/pdn_bad/pdn.tcl
+	! $(RUN) $(FLOW_DIR)/pdn_bad/pdn.log $(LAYOUT) $(FLOW_DIR)/pdn_bad/pdn.tcl > $(FLOW_DIR)/pdn_bad/check.txt
+	grep -q "a supply is unconnected" $(FLOW_DIR)/pdn_bad/check.txt
+	@echo "check-pdn-bad: the unjoined grid was refused"
 
 # ------------------------------------------------------------------------------
 # Model, cases and function

@@ -22,13 +22,37 @@ if {[string trim $findings] ne ""} {
     error "constraint coverage:\n$findings"
 }
 
+# A check whose clock pin is constant never latches, as at the SRAMs' BIST port with its clock tied low
+proc held_endpoint {pin} {
+    set clock_pins {}
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] eq "setup"} {
+            lappend clock_pins [$edge from_pin]
+        }
+    }
+    $edges finish
+    foreach clock_pin $clock_pins {
+        if {[sta::pin_sim_logic_value $clock_pin] ni {0 1}} {
+            return 0
+        }
+    }
+    expr {[llength $clock_pins] > 0}
+}
+
 # So does an endpoint that no path reaches, where set_max_delay bounds none either
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints }
 set loose {}
+set held  0
 foreach line [split $findings "\n"] {
     set pin [string trim $line]
     if {$pin eq "" || [string match Warning* $pin]} continue
     set pins [get_pins -quiet $pin]
+    if {[llength $pins] == 1 && [held_endpoint $pins]} {
+        incr held
+        continue
+    }
     if {![llength $pins]} {
         set pins [get_ports -quiet $pin]
     }
@@ -93,6 +117,7 @@ puts $out [format "%-34s %12d"      "scan registers"     [dict get $counts regis
 puts $out [format "%-34s %12d"      "clock gates"        [dict get $counts clock_gates]]
 puts $out [format "%-34s %12d"      "tie cells"          [dict get $counts ties]]
 puts $out [format "%-34s %12d"      "macros"             [dict get $counts macros]]
+puts $out [format "%-34s %12d"      "endpoints on a held clock" $held]
 puts $out [format "%-34s %12.0f um2" "cell area"         $cell_area]
 puts $out [format "%-34s %12.0f um2" "macro area"        $macro_area]
 puts $out [format "%-34s %12.0f um2" "core area"         $core_area]

@@ -13,7 +13,7 @@ from pathlib import Path
 # Messages that must stop the flow although the tool goes on
 FORBIDDEN = [
     (r"STA-0366|not found", "a constraint matches nothing"),
-    (r"\[(ERROR|WARNING) PDN-\d+\].*(unconnected|not connected|floating)", "a supply is unconnected"),
+    (r"\[(ERROR|WARNING) (PDN|PSM)-\d+\].*([Uu]nconnected|not connected|floating|[Cc]ut off)", "a supply is unconnected"),
 ]
 
 

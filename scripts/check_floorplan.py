@@ -13,6 +13,7 @@ WEST_PORTS  = re.compile(r"s_est_")
 EAST_PORTS  = re.compile(r"m_cmd_")
 SUPPLY_PINS = {"VDD", "VSS"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 MIN_CHANNEL = 100.0
 ROW_HEIGHT = 3.78
 
@@ -179,9 +180,12 @@ def check_layers(check, layout, settings, pdn_text):
     high_pins = [name for name, (layers, _) in layout["pins"].items()
                  if name not in SUPPLY_PINS and any(layer not in SIGNAL_LAYERS for layer in layers)]
     grid_top_metal2 = re.search(r"^\s*[^#\n]*\bTopMetal2\b", pdn_text, re.MULTILINE)
-    ok = (top in SIGNAL_LAYERS and not high_pins and "TopMetal2" not in layout["special_layers"] and not grid_top_metal2)
+    missing = sorted(GRID_LAYERS - layout["special_layers"])
+    supply_layers = sorted({layer for name in SUPPLY_PINS for layer in layout["pins"].get(name, ([], None))[0]})
+    ok = (top in SIGNAL_LAYERS and not high_pins and "TopMetal2" not in layout["special_layers"] and not grid_top_metal2
+          and not missing and supply_layers == ["TopMetal1"])
     check.judge("layers", ok, f"signal layers up to {top}, signal pins above Metal5: {high_pins[:3]}, "
-                f"grid layers {sorted(layout['special_layers'])}")
+                f"grid layers {sorted(layout['special_layers'])}, missing {missing}, supply pins on {supply_layers}")
 
 
 def check_scan(check, layout, settings):
