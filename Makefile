@@ -41,7 +41,7 @@ $(FLOW_DIR)/span.txt: FORCE
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place span-sweep eqcheck early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci
+        cases cases-check model-tests signoff-function ci xcheck
 
 all: place
 
@@ -165,6 +165,9 @@ cases-check:
 	python3 model/gen_cases.py --out $(CASES_FRESH)
 	@for name in $(CASES); do diff -rq tests/cases/$$name $(CASES_FRESH)/$$name || exit 1; done
 	@echo "cases-check: tests/cases equals a fresh generation"
+
+xcheck:
+	bash tools/xcheck.sh rtl build/xcheck
 
 model-tests:
 	python3 -m pytest -q model/test_model.py

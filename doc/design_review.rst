@@ -37,8 +37,8 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
        unknown fields, or drives the command valid unknown.
      - After each core reset all eleven banks are zeroed with the estimate ready low, and the receiver discards beats
        up to the first tlast. A disabled user sends no command.
-     - Bench runs reset_core and malformed (stream starting mid-window); gate-level simulation from random and all-ones
-       starts and a four-state simulation after reset (open).
+     - Bench runs reset_core and malformed (stream starting mid-window); the four-state X check (make xcheck) on the
+       RTL; gate-level simulation from random and all-ones starts (open).
    * - R3
      - high
      - A first path on a rising edge (3000, 6000, 8999 with the peak at f + 2) puts the parabola's vertex thousands of

@@ -96,7 +96,8 @@ read is accepted with ``s_axil_arready``. Requests to the status and identificat
 
 ``s_axil_rdata`` and ``s_axil_rresp`` change only with the rise of ``s_axil_rvalid`` and hold their values until the
 next read response, and ``s_axil_bresp`` likewise holds until the next write response. A request that the core reset
-aborts is answered within 8 ``axil_clk`` cycles of the reset warning.
+aborts is answered within 8 ``axil_clk`` cycles of the reset warning. With the core ready, a core request is answered
+within 32 core cycles of its acceptance, a held write included.
 
 While ``axil_rst_n`` is in effect every output of the slave is low. While the core domain is in reset, warning or
 bank initialization, the slave keeps its ready signals low for every core address, so such a request waits. Firmware

@@ -501,6 +501,53 @@ def test_state_write_in_flight_lands_after_write_back():
     assert State.from_entry(before.state[0]).ss_total in (32, 33, 34)
 
 
+def test_held_write_of_a_disabled_user_lands_at_e15():
+    lines = [sync_line()] + window_lines(0, path_window()) + [Line() for _ in range(100)]
+    value = State(acc=-5, count=2, ss_total=4, tpc_total=-9, window_count=17).to_entry()
+    block = enabled_block(enable=0)
+    block.run(lines, [OamWrite(33 + 2, 0x1800, value & 0xFFFFFFFF, 0xF)])
+    assert block.oam_writes[0].applied == 33 + 15
+    assert block.state[0] == value & 0xFFFFFFFF
+
+
+@pytest.mark.parametrize("failing", ["early", "late", "tag"])
+def test_write_after_a_failed_window_is_not_held(failing):
+    window = path_window()
+    if failing == "early":
+        bad = window_lines(0, window[:20])
+    elif failing == "late":
+        bad = window_lines(0, window + window[:8])
+    else:
+        bad = window_lines(0, window[:17], last=False) + window_lines(1, window[17:])
+    lines = [sync_line()] + bad + [Line() for _ in range(100)]
+    e0    = len(bad) + 1
+    block = enabled_block()
+    block.run(lines, [OamWrite(e0 + 1, 0x1800, 0x1234_5678, 0xF),
+                      OamWrite(e0 + 70, gen_cases.profile_address(2, 0), 0x0BAD_F00D, 0xF)])
+    assert [write.applied for write in block.oam_writes] == [e0 + 1, e0 + 70]
+    assert block.state[0] == 0x1234_5678
+    assert block.read_word(gen_cases.profile_address(2, 0)) == 0x0BAD_F00D
+    assert block.counters[ADDRESS_FRAME_ERRORS] == 1
+
+
+def test_oam_inflight_covers_held_writes_without_write_back():
+    case  = gen_cases.case_oam_inflight(32)
+    block = case.simulate()
+    without = []
+    for write in block.oam_writes:
+        user = model.entry_user(write.address)
+        if model.decode(write.address) not in ("state", "profile"):
+            continue
+        failed = [end for end in block.bad_ends if 0 <= write.cycle - end[2] <= 15]
+        window = [window for window in block.windows if window.user == user and 0 <= write.cycle - window.e0 <= 14]
+        if failed or (window and not window[0].config.enable):
+            without.append(write.address)
+    assert len([address for address in without if model.decode(address) == "state"]) >= 4
+    assert len([address for address in without if model.decode(address) == "profile"]) >= 4
+    finals = {entry[0] for entry in case.final}
+    assert all(address in finals for address in without if model.decode(address) == "profile")
+
+
 def test_read_expectation_spans_write_back():
     block = enabled_block()
     block.run([sync_line()] + window_lines(0, path_window()) + [Line() for _ in range(100)])

@@ -22,11 +22,21 @@ module ulsc_tb;
   localparam int          AXIL_RESET_CYCLES = 3;
   localparam int          LONG_RESET_CYCLES = 600;
   localparam int          ACCESS_LIMIT      = 400;
+  localparam int          ABORT_LIMIT       = 8;
+  localparam int          OAM_ACCESS_LIMIT  = 64;
+  localparam int          OAM_ANSWER_LIMIT  = 32;
   localparam int          ACCESS_CYCLES     = 40;
   localparam int          CUT_QUIET         = 60;
   localparam int          DRAIN_LIMIT       = 2000;
   localparam int          TAIL_CYCLES       = 64;
   localparam longint      SAMPLE_LEAD_PS    = 100;
+
+  // A domain reset acts two synchronizer edges after the port is captured,
+  // and the core's four cycles behind its warning (specification 2.2)
+  localparam int          SYNC_STAGES       = 2;
+  localparam int          WARNING_CYCLES    = 4;
+  localparam int          CORE_RESET_ACT    = SYNC_STAGES + WARNING_CYCLES;
+  localparam int          AXIL_RESET_ACT    = 2 * SYNC_STAGES - 1;
 
   localparam logic [1:0]  OKAY              = 2'd0;
   localparam logic [1:0]  SLVERR            = 2'd2;
@@ -184,6 +194,7 @@ module ulsc_tb;
   int           latency_max;
   int           latency_min;
   int           latency_checked;
+  longint       answer_cycles_max;
   int           reset_count_at_start;
 
   // Core reset tracking, with no output judged before the first reset acts
@@ -227,6 +238,23 @@ module ulsc_tb;
   logic         rready_previous;
   logic [1:0]   rresp_previous;
   logic [31:0]  rdata_previous;
+  bit           active_previous;
+
+  // Core request in flight when a core reset comes, answered within
+  // ABORT_LIMIT axil_clk cycles of the reset warning
+  bit           core_request_open;
+  bit           core_request_answered;
+  longint       core_request_edge;
+
+  // Core edges from the last address handshake to its response
+  longint       request_edge;
+  longint       answer_cycles;
+  longint       abort_latency_max;
+
+  // Unknown outputs, judged from the first edge after both resets have acted
+  bit           axil_reset_seen;
+  bit           unknown_armed;
+  bit           unknown_reported;
 
   // Agent requests. Each agent serves its requests one at a time and counts
   // them done. Fork is avoided because the split C++ of the sign-off build
@@ -361,8 +389,40 @@ module ulsc_tb;
   always @(posedge core_tick) begin
     if (monitors_on) begin
       core_monitor();
+      unknown_monitor();
     end
   end
+
+  // Control outputs, and the data that a valid or a holding rule covers,
+  // must be 0 or 1 once both domain resets have acted. Only a four-state
+  // simulation can fail this.
+  function automatic void unknown_monitor();
+    string names;
+    if (!unknown_armed) begin
+      if (core_reset_count == 0 || !axil_reset_seen) return;
+      if (core_edge < core_reset_edge + CORE_RESET_ACT || core_edge < axil_reset_edge + AXIL_RESET_ACT) return;
+      unknown_armed = 1'b1;
+      note($sformatf("outputs checked for unknown values from edge %0d on", core_edge));
+    end
+    if (unknown_reported) return;
+
+    names = "";
+    if ($isunknown(m_cmd_tvalid))                           names = {names, " m_cmd_tvalid"};
+    if ($isunknown(s_est_tready))                           names = {names, " s_est_tready"};
+    if ($isunknown(s_axil_awready))                         names = {names, " s_axil_awready"};
+    if ($isunknown(s_axil_wready))                          names = {names, " s_axil_wready"};
+    if ($isunknown(s_axil_bvalid))                          names = {names, " s_axil_bvalid"};
+    if ($isunknown(s_axil_arready))                         names = {names, " s_axil_arready"};
+    if ($isunknown(s_axil_rvalid))                          names = {names, " s_axil_rvalid"};
+    if ($isunknown(s_axil_bresp))                           names = {names, " s_axil_bresp"};
+    if ($isunknown(s_axil_rresp))                           names = {names, " s_axil_rresp"};
+    if ($isunknown(s_axil_rdata))                           names = {names, " s_axil_rdata"};
+    if (m_cmd_tvalid === 1'b1 && $isunknown(m_cmd_tdata))   names = {names, " m_cmd_tdata"};
+    if (names != "") begin
+      unknown_reported = 1'b1;
+      fail({"unknown after both resets acted:", names});
+    end
+  endfunction
 
   function automatic void core_monitor();
     longint edge_now;
@@ -561,6 +621,7 @@ module ulsc_tb;
     if (axil_rst_n !== 1'b1) begin
       if (axil_low_ticks == 0) axil_reset_edge = edge_now;
       axil_low_ticks++;
+      axil_reset_seen = 1'b1;
     end else begin
       axil_low_ticks = 0;
     end
@@ -574,6 +635,32 @@ module ulsc_tb;
           s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0) begin
         fail("AXI4-Lite slave output high while axil_rst_n is in effect");
       end
+      if (s_axil_bresp !== 2'd0 || s_axil_rresp !== 2'd0 || s_axil_rdata !== 32'd0) begin
+        fail($sformatf("AXI4-Lite response outputs not low while axil_rst_n is in effect: bresp %b rresp %b rdata %h",
+                       s_axil_bresp, s_axil_rresp, s_axil_rdata));
+      end
+    end
+
+    // Read data and responses change only when a new response is offered
+    if (active && active_previous && axil_reset_acted) begin
+      if (!(s_axil_rvalid === 1'b1 && (rvalid_previous !== 1'b1 || rready_previous === 1'b1)) &&
+          (s_axil_rdata !== rdata_previous || s_axil_rresp !== rresp_previous)) begin
+        fail($sformatf("s_axil_rdata/rresp changed from %h/%b to %h/%b between read responses (rvalid %b)",
+                       rdata_previous, rresp_previous, s_axil_rdata, s_axil_rresp, s_axil_rvalid));
+      end
+      if (!(s_axil_bvalid === 1'b1 && (bvalid_previous !== 1'b1 || bready_previous === 1'b1)) &&
+          s_axil_bresp !== bresp_previous) begin
+        fail($sformatf("s_axil_bresp changed from %b to %b between write responses (bvalid %b)",
+                       bresp_previous, s_axil_bresp, s_axil_bvalid));
+      end
+    end
+
+    abort_monitor(edge_now, active);
+    if ((s_axil_bvalid === 1'b1 && bvalid_previous !== 1'b1) || (s_axil_rvalid === 1'b1 && rvalid_previous !== 1'b1)) begin
+      answer_cycles = edge_now - request_edge;
+    end
+    if ((s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) || (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1)) begin
+      request_edge = edge_now;
     end
 
     if (active && edge_now >= axil_reset_edge + 2 * RESET_SETTLE) begin
@@ -635,8 +722,9 @@ module ulsc_tb;
       end
     end
     if (axil_low_ticks >= 2) begin
-      writes_open = 0;
-      reads_open  = 0;
+      writes_open       = 0;
+      reads_open        = 0;
+      core_request_open = 1'b0;
     end
 
     awvalid_previous = s_axil_awvalid;
@@ -654,6 +742,37 @@ module ulsc_tb;
     rready_previous  = s_axil_rready;
     rresp_previous   = s_axil_rresp;
     rdata_previous   = s_axil_rdata;
+    active_previous  = active;
+  endfunction
+
+  // A core request accepted before the ready fell and still unanswered when
+  // the core reset comes must be answered within ABORT_LIMIT axil_clk cycles
+  // of the warning, which rises after the second synchronizer edge. The
+  // answer is registered at an axil_clk edge and seen one cycle later.
+  function automatic void abort_monitor(input longint edge_now, input bit active);
+    longint deadline;
+    bit     answered;
+    if (!active || !axil_reset_acted) return;
+    answered = (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1);
+    if (core_request_open && !core_request_answered) begin
+      deadline = core_reset_edge + SYNC_STAGES - 1 + 2 * ABORT_LIMIT + 2;
+      if (answered) begin
+        core_request_answered = 1'b1;
+        if (core_busy && core_request_edge < core_reset_edge + WARNING_GRACE && edge_now - core_reset_edge > abort_latency_max) begin
+          abort_latency_max = edge_now - core_reset_edge;
+        end
+      end else if (core_busy && core_request_edge < core_reset_edge + WARNING_GRACE && edge_now >= deadline) begin
+        core_request_answered = 1'b1;
+        fail($sformatf("core request accepted at edge %0d unanswered at edge %0d, %0d axil_clk cycles after the reset warning",
+                       core_request_edge, edge_now, ABORT_LIMIT));
+      end
+    end
+    if ((s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && is_core_address(s_axil_awaddr)) ||
+        (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1 && is_core_address(s_axil_araddr))) begin
+      core_request_open     = 1'b1;
+      core_request_answered = 1'b0;
+      core_request_edge     = edge_now;
+    end
   endfunction
 
   // A core address may only be accepted while the core is out of reset and
@@ -691,6 +810,29 @@ module ulsc_tb;
   // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
+
+  // Address and data are free while their valid is low, so the channels that
+  // a transfer leaves idle carry other regions' addresses and random data
+  function automatic logic [15:0] idle_address();
+    case ($urandom_range(0, 4))
+      0:       return STATUS_ADDRESS;
+      1:       return IDENT_ADDRESS;
+      2:       return 16'h0008;
+      3:       return CONTROL_ADDRESS + 16'd1;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  function automatic void idle_channels();
+    if (s_axil_arvalid !== 1'b1) begin
+      s_axil_araddr = idle_address();
+    end
+    if (s_axil_awvalid !== 1'b1 && s_axil_wvalid !== 1'b1) begin
+      s_axil_awaddr = idle_address();
+      s_axil_wdata  = $urandom;
+      s_axil_wstrb  = 4'($urandom);
+    end
+  endfunction
 
   // Both tasks start at an axil_clk drive point and return at one. A reset of
   // the AXI4-Lite side withdraws the request and ends the task uncompleted.
@@ -734,6 +876,7 @@ module ulsc_tb;
       axil_drive_point();
       if (address_done || aborted) s_axil_awvalid = 1'b0;
       if (data_done || aborted) s_axil_wvalid = 1'b0;
+      idle_channels();
       s_axil_bready = random_ready ? 1'($urandom) : 1'b1;
       if (completed || aborted) break;
       waited++;
@@ -778,6 +921,7 @@ module ulsc_tb;
       aborted = (axil_rst_n !== 1'b1);
       axil_drive_point();
       if (address_done || aborted) s_axil_arvalid = 1'b0;
+      idle_channels();
       s_axil_rready = random_ready ? 1'($urandom) : 1'b1;
       if (completed || aborted) break;
       waited++;
@@ -998,10 +1142,11 @@ module ulsc_tb;
     command_index   = 0;
     window_pointer  = 0;
     accept_edges.delete();
-    beats_accepted  = 0;
-    latency_max     = 0;
-    latency_min     = 1 << 30;
-    latency_checked = 0;
+    beats_accepted    = 0;
+    latency_max       = 0;
+    latency_min       = 1 << 30;
+    latency_checked   = 0;
+    answer_cycles_max = 0;
     $display("CASE %s: %0d stream lines, %0d good windows, %0d commands, %0d setup, %0d OAM, %0d final",
              name, stream_total, window_last_line.size(), command_total, setup_total, oam_total, final_total);
   endtask
@@ -1055,6 +1200,7 @@ module ulsc_tb;
     logic [1:0]   response;
     logic [1:0]   wanted;
     bit           completed;
+    bit           is_read;
     longint       accept_edge;
     int           resets_before;
 
@@ -1067,14 +1213,15 @@ module ulsc_tb;
     alternate     = access[63:32];
     mask          = access[31:0];
     resets_before = core_reset_count;
+    is_read       = (kind == 4'd2 || kind == 4'd3 || kind == 4'd4);
     case (kind)
       4'd1, 4'd5, 4'd6: begin
         wanted = (kind == 4'd1) ? OKAY : (kind == 4'd5) ? SLVERR : DECERR;
-        axil_write(address, data, strobe, ACCESS_LIMIT, response, completed, accept_edge);
+        axil_write(address, data, strobe, OAM_ACCESS_LIMIT, response, completed, accept_edge);
       end
       4'd2, 4'd3, 4'd4: begin
         wanted = (kind == 4'd2) ? OKAY : (kind == 4'd3) ? SLVERR : DECERR;
-        axil_read(address, ACCESS_LIMIT, read_data, response, completed, accept_edge);
+        axil_read(address, OAM_ACCESS_LIMIT, read_data, response, completed, accept_edge);
       end
       default: begin
         fail($sformatf("oam.hex line %0d of case %s has kind %0d", index, case_name, kind));
@@ -1083,16 +1230,29 @@ module ulsc_tb;
     endcase
     if (!completed) return;
 
+    // A write held for a write-back waits at most until E15 of its window
+    if (answer_cycles > answer_cycles_max) answer_cycles_max = answer_cycles;
+    if (answer_cycles > OAM_ANSWER_LIMIT) begin
+      fail($sformatf("OAM access %0d (kind %0d) to %h answered %0d core cycles after it was accepted, limit %0d",
+                     index, kind, address, answer_cycles, OAM_ANSWER_LIMIT));
+    end
+
     // A core reset during the access may abort it
     if (core_reset_count != resets_before) begin
       if (response !== wanted && response !== SLVERR) begin
         fail($sformatf("OAM access %0d to %h cut by a core reset answered %s", index, address, response_name(response)));
+      end else if (is_read && response !== OKAY && read_data !== 32'd0) begin
+        fail($sformatf("OAM read %0d of %h cut by a core reset answered %s with data %h", index, address,
+                       response_name(response), read_data));
       end
       return;
     end
     if (response !== wanted) begin
       fail($sformatf("OAM access %0d (kind %0d) to %h answered %s, expected %s", index, kind, address,
                      response_name(response), response_name(wanted)));
+    end else if (is_read && response !== OKAY && read_data !== 32'd0) begin
+      fail($sformatf("OAM read %0d of %h answered %s with data %h, expected zero", index, address,
+                     response_name(response), read_data));
     end else if (kind == 4'd2 && (read_data & mask) !== (expect_value & mask) &&
                  (read_data & mask) !== (alternate & mask)) begin
       fail($sformatf("OAM read %0d of %h gave %h, expected %h or %h under mask %h", index, address, read_data,
@@ -1162,6 +1322,10 @@ module ulsc_tb;
     $display("CASE %s: %0d of %0d commands, latency %0d to %0d edges (%0d checked against %0d), %0d beats in %0d cycles",
              case_name, command_index, command_total, latency_min, latency_max, latency_checked, LATENCY_LIMIT,
              beats_accepted, stream_total);
+    if (oam_total > 0) begin
+      $display("CASE %s: %0d OAM accesses during the stream, answered at most %0d core cycles after acceptance (limit %0d)",
+               case_name, oam_total, answer_cycles_max, OAM_ANSWER_LIMIT);
+    end
   endtask
 
   // Setup, stream with OAM accesses, drain and final reads
@@ -1551,7 +1715,143 @@ module ulsc_tb;
     run_case("reset_a", 1'b0, CUT_BOTH);
     wait_ready_checked(1'b0, CONTROL_RESET);
     read_checked(SCRATCH_ADDRESS, 32'd0, 32'hFFFF_FFFF, "scratch entry after both resets and initialization");
+    run_test_mode_resets();
     run_case("reset_b", 1'b0, CUT_NONE);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset ports in test mode
+  // ---------------------------------------------------------------------------
+
+  function automatic void check_slave_low(input string what);
+    if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'd0 ||
+        s_axil_bresp !== 2'd0 || s_axil_rresp !== 2'd0 || s_axil_rdata !== 32'd0) begin
+      fail($sformatf("%s: AXI4-Lite slave outputs not all low (ready %b%b%b valid %b%b, bresp %b rresp %b rdata %h)",
+                     what, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                     s_axil_bresp, s_axil_rresp, s_axil_rdata));
+    end
+  endfunction
+
+  // The first good window of the loaded case whose 32 beats are contiguous
+  function automatic int contiguous_window();
+    int last;
+    bit whole;
+    for (int window = 0; window < window_last_line.size(); window++) begin
+      last = window_last_line[window];
+      if (last < 31) continue;
+      whole = 1'b1;
+      for (int line = last - 31; line <= last; line++) begin
+        if (stream_lines[line][170] !== 1'b1 || stream_lines[line][168:160] !== stream_lines[last][168:160]) whole = 1'b0;
+      end
+      if (whole) return window;
+    end
+    return -1;
+  endfunction
+
+  // With test_mode high and scan_en low a reset port resets its domain at
+  // once, with no synchronizer delay (specification 2.2). A command waits at
+  // the command port and a write response at the slave when each port falls.
+  task automatic run_test_mode_resets();
+    int          window;
+    int          first_line;
+    logic [31:0] value;
+    logic [15:0] user;
+    bit          address_done;
+
+    set_phase("test-mode resets", 4 * LONG_RESET_CYCLES + 2000);
+    window = contiguous_window();
+    if (window < 0) begin
+      fail($sformatf("case %s has no window of 32 contiguous beats", case_name));
+      return;
+    end
+    user       = 16'(window_user[window]);
+    first_line = window_last_line[window] - 31;
+
+    // Enable the window's user, then a beat with tlast and the window, with the command port not ready
+    axil_drive_point();
+    write_checked(16'(CONFIG_BASE + 8 * user), 32'h0000_0080, 4'hF, OKAY, "test-mode user enable");
+    read_value(IDENT_ADDRESS, value, "IDENT before the test-mode resets");
+    core_drive_point();
+    m_cmd_tready = 1'b0;
+    s_est_tvalid = 1'b1;
+    s_est_tlast  = 1'b1;
+    s_est_tuser  = '0;
+    s_est_tdata  = '0;
+    for (int line = first_line; line < first_line + 32; line++) begin
+      core_drive_point();
+      s_est_tvalid = 1'b1;
+      s_est_tlast  = stream_lines[line][169];
+      s_est_tuser  = stream_lines[line][168:160];
+      s_est_tdata  = stream_lines[line][159:0];
+    end
+    core_drive_point();
+    s_est_tvalid = 1'b0;
+    s_est_tlast  = 1'b0;
+    for (int cycle = 0; cycle < 2 * LATENCY_LIMIT && m_cmd_tvalid !== 1'b1; cycle++) core_drive_point();
+    if (m_cmd_tvalid !== 1'b1) fail("no command for the test-mode window");
+
+    // A write response held by s_axil_bready low
+    axil_drive_point();
+    s_axil_bready  = 1'b0;
+    s_axil_awaddr  = SCRATCH_ADDRESS;
+    s_axil_wdata   = 32'h7E57_3D0E;
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    address_done   = 1'b0;
+    for (int cycle = 0; cycle < ACCESS_CYCLES && s_axil_bvalid !== 1'b1; cycle++) begin
+      @(posedge axil_tick);
+      if (s_axil_awready === 1'b1) address_done = 1'b1;
+      axil_drive_point();
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid  = 1'b0;
+      end
+    end
+    if (s_axil_bvalid !== 1'b1) fail("no write response waiting before the test-mode resets");
+    if (s_axil_rdata !== value) fail($sformatf("s_axil_rdata %h does not hold the last read data %h", s_axil_rdata, value));
+
+    // Test mode alone changes nothing
+    test_mode = 1'b1;
+    wait_core_cycles(4);
+    core_quarter_point();
+    if (m_cmd_tvalid !== 1'b1 || s_axil_bvalid !== 1'b1 || s_est_tready !== 1'b1) begin
+      fail("raising test_mode changed the outputs");
+    end
+
+    // AXI4-Lite port: the slave's outputs fall before the next edge
+    axil_rst_n = 1'b0;
+    #(high_ns * 0.5 * 1ns);
+    check_slave_low("axil_rst_n low in test mode");
+    if (m_cmd_tvalid !== 1'b1 || s_est_tready !== 1'b1) fail("axil_rst_n in test mode reset the core");
+    #((2 * AXIL_RESET_CYCLES * period_ns - high_ns * 0.5) * 1ns);
+    axil_rst_n    = 1'b1;
+    s_axil_bready = 1'b1;
+    wait_core_cycles(4 * AXIL_RESET_CYCLES);
+    check_slave_low("after axil_rst_n in test mode");
+
+    // Core port: the command and the estimate ready fall before the next edge
+    core_quarter_point();
+    core_rst_n = 1'b0;
+    #(high_ns * 0.5 * 1ns);
+    if (m_cmd_tvalid !== 1'b0) fail("m_cmd_tvalid still high after core_rst_n fell in test mode");
+    if (s_est_tready !== 1'b0) fail("s_est_tready still high after core_rst_n fell in test mode");
+    #((CORE_RESET_CYCLES * period_ns - high_ns * 0.5) * 1ns);
+    core_rst_n   = 1'b1;
+    m_cmd_tready = 1'b1;
+    wait_ready_checked(1'b0, CONTROL_RESET);
+    read_checked(16'(CONFIG_BASE + 8 * user), 32'd0, 32'hFFFF_FFFF, "user entry after the test-mode core reset");
+
+    // Back to function mode, then both ports reset through their synchronizers
+    core_drive_point();
+    test_mode = 1'b0;
+    wait_core_cycles(4);
+    core_quarter_point();
+    set_phase("reset after test mode", 4 * LONG_RESET_CYCLES + 2000);
+    core_reset_with_scramble(CORE_RESET_CYCLES, AXIL_RESET_CYCLES);
+    wait_ready_checked(1'b0, CONTROL_RESET);
+    $display("TEST MODE resets of user %0d's command and a held write response checked, then a reset in function mode",
+             user);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1634,6 +1934,9 @@ module ulsc_tb;
     if (completed && response !== expected) begin
       fail($sformatf("%s: read of %h answered %s, expected %s", what, address, response_name(response),
                      response_name(expected)));
+    end else if (completed && response !== OKAY && data !== 32'd0) begin
+      fail($sformatf("%s: read of %h answered %s with data %h, expected zero", what, address, response_name(response),
+                     data));
     end
   endtask
 
@@ -1721,6 +2024,8 @@ module ulsc_tb;
                              what, accept_edge, core_reset_edge, response_edge));
             end else if (direction == 1 && response === OKAY && data !== old_value && data !== 32'd0) begin
               fail($sformatf("%s: read gave %h, expected %h or zero", what, data, old_value));
+            end else if (direction == 1 && response === SLVERR && data !== 32'd0) begin
+              fail($sformatf("%s: read answered SLVERR with data %h, expected zero", what, data));
             end
             if (core_busy) wait_ready_checked(1'b0, CONTROL_RESET);
             if (completed && accept_edge < core_reset_edge + WARNING_GRACE && response_edge >= init_end_edge) begin
@@ -1755,6 +2060,8 @@ module ulsc_tb;
       end
     end
 
+    $display("PHASES requests cut by a core reset answered at most %0d core edges after the port fell (limit %0d)",
+             abort_latency_max, SYNC_STAGES - 1 + 2 * ABORT_LIMIT + 2);
     for (int kind = 0; kind < 4; kind++) begin
       $display("PHASES %0s reset during a %0s: %0d OKAY, %0d SLVERR, %0d unanswered", kind < 2 ? "core" : "axil",
                kind % 2 == 0 ? "write" : "read", outcomes[kind][0], outcomes[kind][1], outcomes[kind][2]);
@@ -1802,6 +2109,14 @@ module ulsc_tb;
     reads_open          = 0;
     write_accept_count  = 0;
     core_handshake_edge = -1;
+    core_request_open   = 1'b0;
+    request_edge        = 0;
+    answer_cycles       = 0;
+    abort_latency_max   = 0;
+    unknown_armed       = 1'b0;
+    unknown_reported    = 1'b0;
+    axil_reset_seen     = 1'b0;
+    active_previous     = 1'b0;
     stream_start_edge   = 0;
     stream_total        = 0;
     command_total       = 0;
