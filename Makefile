@@ -173,7 +173,7 @@ model-tests:
 	python3 -m pytest -q model/test_model.py
 
 signoff-function:
-	signoff run signoff/ulsc.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/ulsc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Continuous integration

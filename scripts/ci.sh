@@ -29,6 +29,7 @@ step cases-current   make --no-print-directory cases-check
 
 # Function
 step signoff-function make --no-print-directory signoff-function
+step x-check         make --no-print-directory xcheck
 
 # Flow through placement
 step flow-place      make --no-print-directory place
@@ -36,6 +37,7 @@ step equivalence     make --no-print-directory eqcheck
 step signoff-early   make --no-print-directory early
 step floorplan-check make --no-print-directory check-floorplan
 step floorplan-bad   make --no-print-directory check-floorplan-bad
+step supply-bad      make --no-print-directory check-pdn-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
