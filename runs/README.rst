@@ -1,0 +1,26 @@
+.. ============================================================================
+.. README.rst  Table of layout runs of the ULSC
+.. ============================================================================
+
+=========
+ULSC runs
+=========
+
+1. Runs
+=======
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (slow_1p08V_125C) with 5% derates
+and 0.25 ns setup uncertainty, with ideal clocks before the clock tree. A dash means that the stage did not produce the
+figure. Overflow before global routing is the placer's estimate, not a router's figure.
+
+====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
+Run    Source                        Stage        WNS ns   TNS ns   Hold ns  Overflow   DRC     Cells        Cell um2
+====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
+r01    tree before dedc6cf, span 32  placement    +0.189   0        -0.391   -          -       44,512       627,182
+r02    dedc6cf, span 32              placement    +0.594   0        -0.254   -          -       42,819       616,578
+r03    span sweep on d6b1005's RTL   placement    +0.696   0        -0.444   -          -       36,032       530,333
+r04    ac67e7c, span 32              placement    +0.723   0        -0.373   23% est.   -       42,629       614,265
+====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
+
+The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
+r03_span_sweep.rst, r04_metal5_grid.rst.
