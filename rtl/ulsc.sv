@@ -113,13 +113,14 @@ module ulsc #(
   logic         no_path;
   logic         access_write;
   logic [7:0]   access_entry;
-  logic [63:0]  access_wdata;
-  logic [63:0]  access_wmask;
+  logic         access_word_select;
+  logic [31:0]  access_wdata;
+  logic [3:0]   access_wstrb;
   logic [2:0]   access_bank;
   logic         access_state;
   logic         profile_request;
   logic         profile_done;
-  logic [63:0]  profile_rdata;
+  logic [31:0]  profile_rdata;
 
   ulsc_est_rx u_est_rx (
     .clk          (core_clk),
@@ -186,8 +187,9 @@ module ulsc #(
     .oam_write        (access_write),
     .oam_bank         (access_bank),
     .oam_address      (access_entry),
+    .oam_word_select  (access_word_select),
     .oam_wdata        (access_wdata),
-    .oam_wmask        (access_wmask),
+    .oam_wstrb        (access_wstrb),
     .oam_done         (profile_done),
     .oam_rdata        (profile_rdata)
   );
@@ -242,34 +244,35 @@ module ulsc #(
   logic [7:0]  user_address;
   logic        loop_request;
   logic        loop_done;
-  logic [63:0] loop_rdata;
+  logic [31:0] loop_rdata;
 
   ulsc_loop u_loop (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .init_active  (init_active),
-    .init_address (init_address),
-    .window_end   (window_end),
-    .window_good  (window_good),
-    .window_user  (window_user),
-    .peak         (peak),
-    .noise        (noise),
-    .path_valid   (path_valid),
-    .position     (position),
-    .no_path      (no_path),
-    .fifo_full    (fifo_full),
-    .command_push (command_push),
-    .command_word (command_word),
-    .command_drop (command_drop),
-    .user_address (user_address),
-    .oam_request  (loop_request),
-    .oam_write    (access_write),
-    .oam_state    (access_state),
-    .oam_address  (access_entry),
-    .oam_wdata    (access_wdata),
-    .oam_wmask    (access_wmask),
-    .oam_done     (loop_done),
-    .oam_rdata    (loop_rdata)
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .init_active     (init_active),
+    .init_address    (init_address),
+    .window_end      (window_end),
+    .window_good     (window_good),
+    .window_user     (window_user),
+    .peak            (peak),
+    .noise           (noise),
+    .path_valid      (path_valid),
+    .position        (position),
+    .no_path         (no_path),
+    .fifo_full       (fifo_full),
+    .command_push    (command_push),
+    .command_word    (command_word),
+    .command_drop    (command_drop),
+    .user_address    (user_address),
+    .oam_request     (loop_request),
+    .oam_write       (access_write),
+    .oam_state       (access_state),
+    .oam_address     (access_entry),
+    .oam_word_select (access_word_select),
+    .oam_wdata       (access_wdata),
+    .oam_wstrb       (access_wstrb),
+    .oam_done        (loop_done),
+    .oam_rdata       (loop_rdata)
   );
 
   ulsc_cmd_tx u_cmd_tx (
@@ -330,8 +333,9 @@ module ulsc #(
     .response_rdata     (response_rdata),
     .access_write       (access_write),
     .access_entry       (access_entry),
+    .access_word_select (access_word_select),
     .access_wdata       (access_wdata),
-    .access_wmask       (access_wmask),
+    .access_wstrb       (access_wstrb),
     .access_bank        (access_bank),
     .access_state       (access_state),
     .profile_request    (profile_request),

@@ -26,6 +26,7 @@ module ulsc_combiner (
   logic [4:0]                  square_index;
   logic [COMPONENTS-1:0][17:0] square;
   logic                        square_clk;
+  logic [2:0]                  power_shift_copy;
 
   ulsc_clock_gate u_gate_square (
     .clk       (clk),
@@ -46,8 +47,10 @@ module ulsc_combiner (
     end
   end
 
+  // POWER_SHIFT is sampled with each beat at E1, so that the shifter's paths start nearby
   always_ff @(posedge square_clk) begin
     square_index <= beat_index;
+    power_shift_copy <= power_shift;
   end
 
   // ==========================================================================
@@ -65,7 +68,7 @@ module ulsc_combiner (
     end
   end
 
-  assign shifted = total >> power_shift;
+  assign shifted = total >> power_shift_copy;
 
   ulsc_clock_gate u_gate_power (
     .clk       (clk),

@@ -24,10 +24,11 @@ module ulsc_loop (
   input  logic        oam_write,
   input  logic        oam_state,
   input  logic [7:0]  oam_address,
-  input  logic [63:0] oam_wdata,
-  input  logic [63:0] oam_wmask,
+  input  logic        oam_word_select,
+  input  logic [31:0] oam_wdata,
+  input  logic [3:0]  oam_wstrb,
   output logic        oam_done,
-  output logic [63:0] oam_rdata
+  output logic [31:0] oam_rdata
 );
 
   localparam logic [1:0] SS_HOLD    = 2'd0;
@@ -81,6 +82,8 @@ module ulsc_loop (
 
   logic        oam_issued;
   logic        oam_idle;
+  logic [63:0] oam_entry_wdata;
+  logic [63:0] oam_entry_wmask;
   logic        state_hold;
   logic        config_oam_issue;
   logic        state_oam_issue;
@@ -104,12 +107,19 @@ module ulsc_loop (
   assign config_oam_issue = oam_idle & oam_request & ~oam_state & ~read_request;
   assign state_oam_issue  = oam_idle & oam_request & oam_state & ~read_request & ~state_write & ~state_hold;
 
+  // OAM word on both halves, its strobes on the selected half
+  assign oam_entry_wdata = {oam_wdata, oam_wdata};
+
+  for (genvar i = 0; i < 8; i++) begin : g_mask
+    assign oam_entry_wmask[8*i +: 8] = {8{oam_wstrb[i % 4] & (oam_word_select == (i >= 4))}};
+  end
+
   // Configuration bank: initialization, E2 read, OAM
   assign config_enable  = init_active | read_request | config_oam_issue;
   assign config_write   = init_active | (config_oam_issue & oam_write);
   assign config_address = init_active ? init_address : read_request ? user : oam_address;
-  assign config_wdata   = init_active ? 64'd0 : oam_wdata;
-  assign config_wmask   = init_active ? {64{1'b1}} : oam_wmask;
+  assign config_wdata   = init_active ? 64'd0 : oam_entry_wdata;
+  assign config_wmask   = init_active ? {64{1'b1}} : oam_entry_wmask;
 
   ulsc_sram_256x64 u_config_bank (
     .clk     (clk),
@@ -126,8 +136,8 @@ module ulsc_loop (
   assign state_enable    = init_active | state_pipeline | state_oam_issue;
   assign state_write_pin = init_active | state_write | (state_oam_issue & oam_write);
   assign state_address   = init_active ? init_address : state_pipeline ? user : oam_address;
-  assign state_wdata_pin = init_active ? 64'd0 : state_write ? state_wdata : oam_wdata;
-  assign state_wmask     = init_active | state_write ? {64{1'b1}} : oam_wmask;
+  assign state_wdata_pin = init_active ? 64'd0 : state_write ? state_wdata : oam_entry_wdata;
+  assign state_wmask     = init_active | state_write ? {64{1'b1}} : oam_entry_wmask;
 
   ulsc_sram_256x64 u_state_bank (
     .clk     (clk),
@@ -169,7 +179,10 @@ module ulsc_loop (
     end
   end
 
-  assign oam_rdata = oam_state ? state_oam_data : config_oam_data;
+  logic [63:0] oam_entry_rdata;
+
+  assign oam_entry_rdata = oam_state ? state_oam_data : config_oam_data;
+  assign oam_rdata       = oam_word_select ? oam_entry_rdata[63:32] : oam_entry_rdata[31:0];
 
   // ==========================================================================
   // E3 read registers

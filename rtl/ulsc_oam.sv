@@ -35,16 +35,17 @@ module ulsc_oam (
   output logic [31:0] response_rdata,
   output logic        access_write,
   output logic [7:0]  access_entry,
-  output logic [63:0] access_wdata,
-  output logic [63:0] access_wmask,
+  output logic        access_word_select,
+  output logic [31:0] access_wdata,
+  output logic [3:0]  access_wstrb,
   output logic [2:0]  access_bank,
   output logic        access_state,
   output logic        profile_request,
   input  logic        profile_done,
-  input  logic [63:0] profile_rdata,
+  input  logic [31:0] profile_rdata,
   output logic        loop_request,
   input  logic        loop_done,
-  input  logic [63:0] loop_rdata
+  input  logic [31:0] loop_rdata
 );
 
   localparam logic [2:0] TARGET_REGISTER = 3'd0;
@@ -81,8 +82,6 @@ module ulsc_oam (
   logic        finish;
   logic [2:0]  access_target;
   logic [11:0] access_address;
-  logic [31:0] access_word;
-  logic [3:0]  access_wstrb;
   logic        access_register;
   logic        log_done;
 
@@ -127,28 +126,18 @@ module ulsc_oam (
       access_write   <= request_write;
       access_target  <= request_target;
       access_address <= request_address;
-      access_word    <= request_wdata;
+      access_wdata   <= request_wdata;
       access_wstrb   <= request_wstrb;
     end
   end
 
   // Bank fields of the request
-  assign access_entry    = access_address[8:1];
-  assign access_bank     = access_address[11:9];
-  assign access_state    = access_target == TARGET_STATE;
-  assign access_wdata    = {access_word, access_word};
-  assign access_wmask    = {
-    {8{access_wstrb[3] & access_address[0]}},
-    {8{access_wstrb[2] & access_address[0]}},
-    {8{access_wstrb[1] & access_address[0]}},
-    {8{access_wstrb[0] & access_address[0]}},
-    {8{access_wstrb[3] & ~access_address[0]}},
-    {8{access_wstrb[2] & ~access_address[0]}},
-    {8{access_wstrb[1] & ~access_address[0]}},
-    {8{access_wstrb[0] & ~access_address[0]}}
-  };
-  assign profile_request = access_active & access_target == TARGET_PROFILE;
-  assign loop_request    = access_active & (access_target == TARGET_CONFIG | access_state);
+  assign access_entry       = access_address[8:1];
+  assign access_word_select = access_address[0];
+  assign access_bank        = access_address[11:9];
+  assign access_state       = access_target == TARGET_STATE;
+  assign profile_request    = access_active & access_target == TARGET_PROFILE;
+  assign loop_request       = access_active & (access_target == TARGET_CONFIG | access_state);
 
   // ==========================================================================
   // Control register and counters
@@ -174,14 +163,14 @@ module ulsc_oam (
       noise_fraction <= 6'd12;
     end else if (control_write) begin
       if (access_wstrb[0]) begin
-        power_shift <= access_word[2:0];
-        alpha       <= access_word[6:4];
+        power_shift <= access_wdata[2:0];
+        alpha       <= access_wdata[6:4];
       end
       if (access_wstrb[1]) begin
-        peak_fraction <= access_word[11:8];
+        peak_fraction <= access_wdata[11:8];
       end
       if (access_wstrb[2]) begin
-        noise_fraction <= access_word[21:16];
+        noise_fraction <= access_wdata[21:16];
       end
     end
   end
@@ -289,8 +278,8 @@ module ulsc_oam (
     case (access_target)
       TARGET_REGISTER: response_word = register_rdata;
       TARGET_LOG:      response_word = log_oam_data;
-      TARGET_PROFILE:  response_word = access_address[0] ? profile_rdata[63:32] : profile_rdata[31:0];
-      default:         response_word = access_address[0] ? loop_rdata[63:32] : loop_rdata[31:0];
+      TARGET_PROFILE:  response_word = profile_rdata;
+      default:         response_word = loop_rdata;
     endcase
   end
 

@@ -37,6 +37,8 @@ module ulsc_peak #(
   logic [26:0]            scaled;
   logic                   level_valid;
   logic [16:0]            level;
+  logic [3:0]             peak_fraction_copy;
+  logic [5:0]             noise_fraction_copy;
   logic                   peak_clk;
 
   for (genvar i = 0; i < BANKS; i++) begin : g_key
@@ -85,10 +87,13 @@ module ulsc_peak #(
     .gated_clk (peak_clk)
   );
 
+  // CONTROL fractions are sampled here at E7, so that the E8 paths start nearby
   always_ff @(posedge peak_clk) begin
-    peak      <= peak_next;
-    peak_lane <= lane_next;
-    level     <= 17'(scaled >> 10);
+    peak                <= peak_next;
+    peak_lane           <= lane_next;
+    level               <= 17'(scaled >> 10);
+    peak_fraction_copy  <= peak_fraction;
+    noise_fraction_copy <= noise_fraction;
   end
 
   // ==========================================================================
@@ -101,8 +106,8 @@ module ulsc_peak #(
   logic        threshold_clk;
 
   assign noise_next   = level[16] ? 16'hFFFF : level[15:0];
-  assign peak_scaled  = 20'((20'(peak) * 20'(peak_fraction)) >> 4);
-  assign noise_scaled = 20'((22'(noise_next) * 22'(noise_fraction)) >> 2);
+  assign peak_scaled  = 20'((20'(peak) * 20'(peak_fraction_copy)) >> 4);
+  assign noise_scaled = 20'((22'(noise_next) * 22'(noise_fraction_copy)) >> 2);
 
   ulsc_clock_gate u_gate_threshold (
     .clk       (clk),

@@ -35,10 +35,11 @@ module ulsc_profile #(
   input  logic         oam_write,
   input  logic [2:0]   oam_bank,
   input  logic [7:0]   oam_address,
-  input  logic [63:0]  oam_wdata,
-  input  logic [63:0]  oam_wmask,
+  input  logic         oam_word_select,
+  input  logic [31:0]  oam_wdata,
+  input  logic [3:0]   oam_wstrb,
   output logic         oam_done,
-  output logic [63:0]  oam_rdata
+  output logic [31:0]  oam_rdata
 );
 
   localparam int          BANKS        = 8;
@@ -120,7 +121,6 @@ module ulsc_profile #(
   // Dither register, advanced by every good window at E5. It stays on the free
   // clock so that a reset held from power-up still loads it at the next edge.
   logic [31:0] dither_state;
-  logic [6:0]  dither_mask;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -129,8 +129,6 @@ module ulsc_profile #(
       dither_state <= {dither_state[30:0], dither_state[31] ^ dither_state[21] ^ dither_state[1] ^ dither_state[0]};
     end
   end
-
-  assign dither_mask = 7'((8'd1 << alpha) - 8'd1);
 
   // ==========================================================================
   // Bank schedule
@@ -142,8 +140,8 @@ module ulsc_profile #(
   logic        oam_issued;
   logic        bank_write;
   logic [7:0]  bank_address;
-  logic [63:0] bank_wdata;
-  logic [63:0] bank_wmask;
+  logic [31:0] bank_wdata;
+  logic [7:0]  bank_byte_mask;
 
   assign pipeline_access = read_pending | write_pending;
 
@@ -163,8 +161,18 @@ module ulsc_profile #(
 
   assign bank_write   = init_active | write_pending | (~read_pending & oam_write);
   assign bank_address = init_active ? init_address : (pipeline_access ? user_address : oam_address);
-  assign bank_wdata   = init_active ? 64'd0 : oam_wdata;
-  assign bank_wmask   = (init_active | write_pending) ? {64{1'b1}} : oam_wmask;
+  assign bank_wdata   = init_active ? 32'd0 : oam_wdata;
+
+  // bit i writes byte i of the entry
+  always_comb begin
+    if (init_active | write_pending) begin
+      bank_byte_mask = 8'hFF;
+    end else if (oam_word_select) begin
+      bank_byte_mask = {oam_wstrb, 4'h0};
+    end else begin
+      bank_byte_mask = {4'h0, oam_wstrb};
+    end
+  end
 
   // ==========================================================================
   // Slices
@@ -175,7 +183,7 @@ module ulsc_profile #(
   logic [BANKS-1:0][17:0] slice_sum;
   logic [BANKS-1:0][3:0]  slice_above;
   logic [BANKS-1:0][15:0] slice_neighbour;
-  logic [BANKS-1:0][63:0] slice_oam_rdata;
+  logic [BANKS-1:0][31:0] slice_oam_rdata;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_slice
     logic        bank_enable;
@@ -206,14 +214,13 @@ module ulsc_profile #(
       .old_load         (old_pending),
       .update_load      (update_pending),
       .alpha            (alpha),
-      .dither_mask      (dither_mask),
       .dither_bits      (dither_bits),
       .bank_enable      (bank_enable),
       .bank_write       (bank_write),
       .bank_address     (bank_address),
       .bank_write_lanes (write_pending),
       .bank_wdata       (bank_wdata),
-      .bank_wmask       (bank_wmask),
+      .bank_byte_mask   (bank_byte_mask),
       .partial_load     (write_pending),
       .partial_max      (slice_max[b]),
       .partial_field    (slice_field[b]),
@@ -224,6 +231,7 @@ module ulsc_profile #(
       .first_lane       (first_lane),
       .neighbour        (slice_neighbour[b]),
       .oam_capture      (oam_capture),
+      .oam_word_select  (oam_word_select),
       .oam_rdata        (slice_oam_rdata[b])
     );
 
@@ -236,7 +244,17 @@ module ulsc_profile #(
     end
   end
 
-  assign oam_rdata = slice_oam_rdata[oam_bank];
+  // OAM read data, gathered in each channel first
+  logic [1:0][31:0] channel_rdata;
+
+  always_comb begin
+    channel_rdata = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      channel_rdata[b / 4] = channel_rdata[b / 4] | (slice_oam_rdata[b] & {32{oam_bank == 3'(b)}});
+    end
+  end
+
+  assign oam_rdata = channel_rdata[0] | channel_rdata[1];
 
   // ==========================================================================
   // Compares (E9) and neighbour fetch (E11)

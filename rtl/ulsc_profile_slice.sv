@@ -19,7 +19,6 @@ module ulsc_profile_slice #(
   input  logic         old_load,
   input  logic         update_load,
   input  logic [2:0]   alpha,
-  input  logic [6:0]   dither_mask,
   input  logic [7*LANES-1:0] dither_bits,
 
   // bank port
@@ -27,8 +26,8 @@ module ulsc_profile_slice #(
   input  logic         bank_write,
   input  logic [7:0]   bank_address,
   input  logic         bank_write_lanes,
-  input  logic [63:0]  bank_wdata,
-  input  logic [63:0]  bank_wmask,
+  input  logic [31:0]  bank_wdata,
+  input  logic [7:0]   bank_byte_mask,
 
   // partial maximum and sum
   input  logic         partial_load,
@@ -47,7 +46,8 @@ module ulsc_profile_slice #(
 
   // OAM read
   input  logic         oam_capture,
-  output logic [63:0]  oam_rdata
+  input  logic         oam_word_select,
+  output logic [31:0]  oam_rdata
 );
 
   localparam int FIELDS = 4;
@@ -55,6 +55,9 @@ module ulsc_profile_slice #(
   logic [63:0]             rdata;
   logic [63:0]             lane_wdata;
   logic [63:0]             write_data;
+  logic [63:0]             write_mask;
+  logic [2:0]              align;
+  logic [2:0]              align_next;
   logic [FIELDS-1:0][15:0] new_value;
   logic                    old_clk;
   logic                    update_clk;
@@ -71,9 +74,13 @@ module ulsc_profile_slice #(
       logic        window_clk;
       logic [15:0] window_value;
       logic [15:0] old_value;
-      logic [15:0] update_value;
       logic [6:0]  dither;
-      logic [22:0] blend;
+      logic [15:0] update_value;
+      logic [22:0] term_old;
+      logic [22:0] term_sample;
+      logic [22:0] term_minus;
+      logic [22:0] save_sum;
+      logic [21:0] save_carry;
       logic        above_value;
 
       // window register, loaded at its beat
@@ -90,18 +97,23 @@ module ulsc_profile_slice #(
         window_value <= sample;
       end
 
-      // old profile
+      // old profile, and the dither already scaled by 2^(7 - alpha)
       always_ff @(posedge old_clk) begin
         old_value <= rdata[16*k +: 16];
+        dither    <= 7'(dither_bits[7*k +: 7] << align_next);
       end
 
-      // Written as (old x 2^alpha + sample - old + dither) >> alpha, which equals
-      // old + ((sample - old + dither) >>> alpha) and needs one carry chain, not two.
-      assign dither = dither_bits[7*k +: 7] & dither_mask;
-      assign blend  = ({7'd0, old_value} << alpha) + {7'd0, window_value} + {16'd0, dither} - {7'd0, old_value};
+      // The sum old x 2^7 + (sample + dither - old) x 2^(7 - alpha) holds the new lane
+      // in bits 22:7, so no shifter follows the adder. The spare carry bit adds the 1
+      // that completes the negation of old.
+      assign term_old    = {old_value, dither};
+      assign term_sample = 23'(window_value) << align;
+      assign term_minus  = ~(23'(old_value) << align);
+      assign save_sum    = term_old ^ term_sample ^ term_minus;
+      assign save_carry  = (term_old[21:0] & term_sample[21:0]) | (term_old[21:0] & term_minus[21:0]) | (term_sample[21:0] & term_minus[21:0]);
 
       always_ff @(posedge update_clk) begin
-        update_value <= 16'(blend >> alpha);
+        update_value <= 16'((save_sum + {save_carry, 1'b1}) >> 7);
       end
 
       // threshold compare
@@ -117,6 +129,13 @@ module ulsc_profile_slice #(
       assign lane_wdata[16*k +: 16] = '0;
       assign above[k]               = 1'b0;
     end
+  end
+
+  // 7 - ALPHA, sampled at E3 with the old profile so that the update starts nearby
+  assign align_next = ~alpha;
+
+  always_ff @(posedge old_clk) begin
+    align <= align_next;
   end
 
   // read and update registers, once a window
@@ -141,8 +160,12 @@ module ulsc_profile_slice #(
     .gated_clk (compare_clk)
   );
 
-  // bank
-  assign write_data = bank_write_lanes ? lane_wdata : bank_wdata;
+  // bank, with the OAM word on both halves and the strobes in the byte mask
+  assign write_data = bank_write_lanes ? lane_wdata : {bank_wdata, bank_wdata};
+
+  for (genvar i = 0; i < 8; i++) begin : g_mask
+    assign write_mask[8*i +: 8] = {8{bank_byte_mask[i]}};
+  end
 
   ulsc_sram_256x64 u_bank (
     .clk     (clk),
@@ -150,7 +173,7 @@ module ulsc_profile_slice #(
     .write   (bank_write),
     .address (bank_address),
     .wdata   (write_data),
-    .wmask   (bank_wmask),
+    .wmask   (write_mask),
     .rdata   (rdata)
   );
 
@@ -162,9 +185,13 @@ module ulsc_profile_slice #(
     .gated_clk (oam_clk)
   );
 
+  logic [63:0] oam_entry;
+
   always_ff @(posedge oam_clk) begin
-    oam_rdata <= rdata;
+    oam_entry <= rdata;
   end
+
+  assign oam_rdata = oam_word_select ? oam_entry[63:32] : oam_entry[31:0];
 
   // partial maximum, earliest field on a tie
   logic        pick_1;
