@@ -20,7 +20,8 @@ r01    tree before dedc6cf, span 32  placement    +0.189   0        -0.391   -  
 r02    dedc6cf, span 32              placement    +0.594   0        -0.254   -          -       42,819       616,578
 r03    span sweep on d6b1005's RTL   placement    +0.696   0        -0.444   -          -       36,032       530,333
 r04    ac67e7c, span 32              placement    +0.723   0        -0.373   23% est.   -       42,629       614,265
+r05    1054009 RTL, 0a2b237 flow     placement    +0.533   0        -0.448   -          -       34,863       530,313
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
-r03_span_sweep.rst, r04_metal5_grid.rst.
+r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst.
