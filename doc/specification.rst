@@ -292,12 +292,12 @@ Edge   Work registered at this edge
 E0     last beat in the input register; window checks complete
 E1     16 squares
 E2     power sum, shift and saturation; read of the eight profile banks, configuration and state
-E3     power sample broadcast to the lanes; bank read data in the pipeline's read registers
+E3     power sample broadcast to the lanes; bank read data in the pipeline's read registers; each lane's dither
 E4     window register of the last lane
 E5     L lane updates, the profile write data; dither register advances
 E6     profile write to all eight banks; partial maxima and sums in each slice
-E7     peak, earliest peak index and lane sum
-E8     noise floor and threshold, the larger of the two scaled fractions
+E7     peak, earliest peak index and the scaled lane sum (sum x NOISE_SCALE) >> 10
+E8     noise floor (saturated) and threshold, the larger of the two scaled fractions
 E9     above-threshold vector from the L lane compares
 E10    earliest lane above the threshold, no-path flag
 E11    three neighbour values
