@@ -41,7 +41,7 @@ $(FLOW_DIR)/span.txt: FORCE
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place span-sweep eqcheck early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci xcheck
+        cases cases-check model-tests signoff-function ci xcheck bench-span32
 
 all: place
 
@@ -168,6 +168,10 @@ cases-check:
 
 xcheck:
 	bash tools/xcheck.sh rtl build/xcheck
+
+# The bench, first-path edge cases included, also at the planned span of 32
+bench-span32:
+	bash scripts/bench_span.sh 32
 
 model-tests:
 	python3 -m pytest -q model/test_model.py

@@ -30,6 +30,7 @@ step cases-current   make --no-print-directory cases-check
 # Function
 step signoff-function make --no-print-directory signoff-function
 step x-check         make --no-print-directory xcheck
+step bench-span32    make --no-print-directory bench-span32
 
 # Flow through placement
 step flow-place      make --no-print-directory place
