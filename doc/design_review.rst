@@ -45,7 +45,8 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
        lanes away. The end lanes lack a neighbour, and a threshold above every lane leaves no first path.
      - The offset is limited to two eighths by comparisons, and is zero at the end lanes and where the parabola is not
        concave. A no-path flag holds SS.
-     - Model tests at SEARCH_SPAN 24, 28 and 32; bench run first_path at the design's span.
+     - Model tests at SEARCH_SPAN 24, 28 and 32; bench run first_path at the design's span of 24 and at 32
+       (make bench-span32).
    * - R4
      - medium
      - With the command ready low for 300 cycles the fifth command finds the FIFO full, but the state was already
