@@ -40,7 +40,7 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place span-sweep eqcheck early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
+.PHONY: all synth floorplan place congestion cts route final layout picture span-sweep eqcheck eqcheck-routed early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
         cases cases-check model-tests signoff-function ci xcheck bench-span32
 
 all: place
@@ -96,6 +96,61 @@ $(FLOW_DIR)/reports/placed.txt: $(FLOW_DIR)/placed.odb $(call hashed,flow/report
 	@cat $@
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ------------------------------------------------------------------------------
+
+FINAL_DIR := $(FLOW_DIR)/final
+
+congestion: $(FLOW_DIR)/reports/congestion.txt
+
+$(FLOW_DIR)/reports/congestion.txt: $(FLOW_DIR)/placed.odb $(call hashed,flow/congestion.tcl flow/congestion_map.py) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/congestion.log $(LAYOUT) flow/congestion.tcl
+	python3 flow/congestion_map.py $(LOGS)/congestion.log $(FLOW_DIR)/reports/congestion_placed.rpt > $@
+	@head -8 $@
+
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb $(call hashed,flow/cts.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/cts.log $(LAYOUT) flow/cts.tcl
+
+$(FLOW_DIR)/grouted.odb: $(FLOW_DIR)/cts.odb $(call hashed,flow/global_route.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/global_route.log $(LAYOUT) flow/global_route.tcl
+
+# Detailed routing starts only from global routes without overflow
+$(FLOW_DIR)/reports/congestion_routed.txt: $(FLOW_DIR)/grouted.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --no-overflow $(LOGS)/global_route.log $(FLOW_DIR)/reports/congestion_routed.rpt \
+	    > $@.new || (head -8 $@.new; exit 1)
+	@mv $@.new $@
+	@head -8 $@
+
+route: $(FLOW_DIR)/routed.odb
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/reports/congestion_routed.txt $(call hashed,flow/detail_route.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/detail_route.log $(LAYOUT) flow/detail_route.tcl
+
+$(FINAL_DIR)/ulsc.odb $(FINAL_DIR)/ulsc.def $(FINAL_DIR)/ulsc.v: $(FLOW_DIR)/routed.odb $(call hashed,flow/final.tcl) \
+        $(FLOW_COMMON)
+	$(RUN) $(LOGS)/final.log $(LAYOUT) flow/final.tcl
+
+$(FINAL_DIR)/ulsc.gds: $(FINAL_DIR)/ulsc.def $(call hashed,flow/gds.py)
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/ulsc.def --out $@ --tech-lef $(TECH_LEF) \
+	    --lef $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --layers $(LAYER_MAP) \
+	    > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -3 $(LOGS)/gds.log
+
+final: $(FINAL_DIR)/ulsc.gds
+
+layout: final picture
+
+picture: $(FLOW_DIR)/img/routed.png
+
+$(FLOW_DIR)/img/routed.png: $(FINAL_DIR)/ulsc.def $(call hashed,flow/picture.tcl)
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF=$(FINAL_DIR)/ulsc.def \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	@test -s $@
+
+# ------------------------------------------------------------------------------
 # Search span
 # ------------------------------------------------------------------------------
 
@@ -121,6 +176,9 @@ span-%:
 
 eqcheck: $(FLOW_DIR)/placed.v
 	$(EQCHECK_JOB) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/placed.v $(FLOW_DIR)/synth/stages $(RTL)
+
+eqcheck-routed: $(FINAL_DIR)/ulsc.v
+	$(EQCHECK_JOB) $(FLOW_DIR)/eqcheck_routed $(FINAL_DIR)/ulsc.v $(FLOW_DIR)/synth/stages $(RTL)
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ulsc.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff/early

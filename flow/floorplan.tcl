@@ -127,4 +127,46 @@ if {[llength $placed_macros] != 11} {
 
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# The corridor beside the macro rows carries every wire between the channels and the clock spine, and it has
+# no logic of its own to host, so it takes no cells. Rows standing back to back share one blockage.
+set corridor_boxes {}
+foreach {name size side row orient} $macro_rows {
+    if {$side ne "west"} continue
+    set west_box [[find_instance [expr {$size eq "wide" ? $wide_master : $narrow_master}] $name] getBBox]
+    foreach inst $placed_macros {
+        set box [$inst getBBox]
+        if {[$box yMin] == [$west_box yMin] && [$box xMin] > [$west_box xMax]} {
+            lappend corridor_boxes [list [$west_box xMax] [$box yMin] [$box xMin] [$box yMax]]
+        }
+    }
+}
+set merged {}
+foreach box [lsort -integer -index 1 $corridor_boxes] {
+    lassign [lindex $merged end] x0 y0 x1 y1
+    if {[llength $merged] && [lindex $box 1] - $y1 < [microns $::env(CORRIDOR_JOIN)]} {
+        lset merged end 3 [lindex $box 3]
+    } else {
+        lappend merged $box
+    }
+}
+
+# At each mouth the blockage reaches into the channel and a little wider than the corridor, so that the
+# corridor's wires turn into the channel over free rows
+set core_box [[ord::get_db_block] getCoreArea]
+set mouth    [microns $::env(CORRIDOR_MOUTH)]
+foreach box $merged {
+    lassign $box x0 y0 x1 y1
+    set blockages [list $box]
+    if {$y0 - $mouth >= [$core_box yMin]} {
+        lappend blockages [list [expr {$x0 - $mouth}] [expr {$y0 - $mouth}] [expr {$x1 + $mouth}] $y0]
+    }
+    if {$y1 + $mouth <= [$core_box yMax]} {
+        lappend blockages [list [expr {$x0 - $mouth}] $y1 [expr {$x1 + $mouth}] [expr {$y1 + $mouth}]]
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_create [ord::get_db_block] {*}$blockage
+        puts "floorplan: corridor blockage [lmap value $blockage { to_microns $value }]"
+    }
+}
+
 write_stage floorplan

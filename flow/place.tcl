@@ -13,7 +13,45 @@ set seed    $::env(PLACE_SEED)
 
 if {$::env(PLACE_STEP) eq "global"} {
     read_stage pdn
+    set block [ord::get_db_block]
+
+    # The peak and first-path registers start in the west column between the channel mouths, where the plan
+    # puts them. Left free, the placer draws them south to the loop, and the slices' partial results and
+    # compares then cross the corridor. The anchors hold for this first placement only.
+    set wide RM_IHPSG13_1P_256x64_c2_bm_bist
+    set bank_r2 [[find_instance $wide {u_profile.g_slice[2].u_slice.u_bank.u_macro}] getBBox]
+    set bank_r3 [[find_instance $wide {u_profile.g_slice[4].u_slice.u_bank.u_macro}] getBBox]
+    set bank_r4 [[find_instance $wide {u_profile.g_slice[6].u_slice.u_bank.u_macro}] getBBox]
+    set anchor_east [expr {[$bank_r2 xMin] - [microns $::env(MACRO_HALO)]}]
+    set anchor_west [expr {$anchor_east - [microns $::env(ANCHOR_WIDTH)]}]
+    set anchors [list \
+        u_peak       [list $anchor_west [$bank_r3 yMin] $anchor_east [$bank_r2 yMax]] \
+        u_first_path [list $anchor_west [$bank_r4 yMax] $anchor_east [$bank_r3 yMin]]]
+
+    set groups {}
+    foreach {module box} $anchors {
+        set region [odb::dbRegion_create $block anchor_$module]
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region anchor_$module]
+        foreach inst [$block getInsts] {
+            if {[string match $module.* [$inst getName]]} {
+                $group addInst $inst
+            }
+        }
+        puts "place: [llength [$group getInsts]] cells of $module anchored"
+        lappend groups $group $region
+    }
+
     global_placement -density $density -random_seed $seed
+
+    foreach {group region} $groups {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+
     write_stage global
     exit
 }

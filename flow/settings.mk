@@ -19,7 +19,14 @@ export MACRO_LEFS    := $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 export SLOW_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SLOW_CORNER).lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(SLOW_CORNER).lib
+# The kit characterizes the SRAMs' fast corner at -55 C, the cells' at -40 C
+export FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_SCRIPT     := $(PLATFORM_DIR)/setRC.tcl
+export RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+# Cut resistance in ohms as the kit gives it; the platform's RC script sets a tenth of it
+export VIA_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -42,6 +49,8 @@ export CHANNEL_S2        := 200.0
 export CHANNEL_S3        := 130.0
 export ROW_GAP           := 10.0
 export CORRIDOR_WIDTH    := 60.0
+export CORRIDOR_JOIN     := 20.0
+export CORRIDOR_MOUTH    := 20.0
 export MACRO_HALO        := 5.0
 
 # ------------------------------------------------------------------------------
@@ -53,11 +62,20 @@ export MAX_ROUTING_LAYER := Metal5
 export PIN_LAYER_H       := Metal3
 export PIN_LAYER_V       := Metal2
 
+# Share of each layer's tracks that global routing leaves to detailed routing. The corridor and the channel
+# mouths need more than shares of 0.65, 0.50 and 0.15 leave them. Metal2's share holds only where cells stand.
+# The grid's via stacks under each TopMetal1 stripe already take a share of Metal3 and Metal5 in the channels.
+export ROUTE_ADJUST_METAL2 := 0.35
+export ROUTE_ADJUST_METAL3 := 0.15
+export ROUTE_ADJUST_UPPER  := 0.00
+export ROUTE_ITERATIONS    := 100
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY     := 0.60
+export ANCHOR_WIDTH      := 190.0
 export PLACE_SEED        := 1
 export UTILIZATION_MIN   := 45
 export UTILIZATION_MAX   := 60
@@ -68,3 +86,35 @@ export UTILIZATION_MAX   := 60
 
 export SCAN_CHAINS       := 8
 export SCAN_BALANCE      := 10
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE   := 8
+export CTS_MAX_SLEW       := 0.40
+export CTS_MAX_SKEW       := 0.40
+# Setup slack kept in hand at repair: the routes through the corridor come out longer than estimated, and
+# 0.05 ns left the OAM read path 0.21 ns short after extraction
+export SETUP_SLACK_MARGIN := 0.30
+# Sign-off's slow corner, at maximum RC, read the routed setup slack 0.41 ns below the flow's own extraction
+export ROUTED_SETUP_MARGIN := 0.45
+# Hold into the SRAMs needs this margin to stand after routing
+export HOLD_SLACK_MARGIN  := 0.10
+# Percent of the slew and load limits kept in hand on global routes; without it 11 pins ended over 1.2 ns
+export SLEW_MARGIN        := 20
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Plain fill only: the decap cells break rule M1.b
+export FILL_CELLS     := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ANTENNA_CELL   := sg13g2_antennanp
+export ANTENNA_MARGIN := 10
+export CELL_GDS       := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export MACRO_GDS      := $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export LAYER_MAP      := $(PLATFORM_DIR)/sg13g2.map
+export KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)

@@ -196,7 +196,7 @@ def check_scan(check, layout, settings):
             pins_of[inst][pin] = net
             readers[net].append((inst, pin))
 
-    # Next scan element behind a net, through the buffers and inverter pairs that repair put in
+    # Next scan element behind a net, through the buffers, delay cells and inverter pairs that repair put in
     def next_hops(net):
         hops, waiting, seen = [], [(net, 0)], set()
         while waiting:
@@ -209,7 +209,7 @@ def check_scan(check, layout, settings):
                 if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD" or \
                         (pin == "D" and master.startswith("sg13g2_dllrq")):
                     hops.append((inst, pin) if not inverted else (inst, "inverted"))
-                elif pin == "A" and master.startswith("sg13g2_buf") and "X" in pins_of[inst]:
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and "X" in pins_of[inst]:
                     waiting.append((pins_of[inst]["X"], inverted))
                 elif pin == "A" and master.startswith("sg13g2_inv") and "Y" in pins_of[inst]:
                     waiting.append((pins_of[inst]["Y"], 1 - inverted))
