@@ -429,7 +429,13 @@ is 6 x 118.78 + 200 + 200 + 130 + 2 x 10 = 1,263 um, which leaves a south band o
 east part of R6. The corridor joins all channels to the south band.
 
 Each slice compares its own lanes against the broadcast threshold and reduces them to a partial maximum and sum, so
-only partial results, above-threshold bits and the neighbour values leave a channel's west mouth. A channel mouth of
+only partial results, above-threshold bits and the neighbour values leave a channel's west mouth.
+
+The corridor holds no cells. A placement blockage covers it beside the macro rows and reaches 20 um into each channel
+mouth, so that its tracks are left to the wires between the channels and the south band. Metal2 is reserved for pin
+access only over rows that hold cells. During the first placement the peak and first-path registers are anchored in
+the west column between the channel mouths, because without that the placer drew them south towards the loop and the
+channels' partial results through the corridor (run r06). A channel mouth of
 200 um carries about 416 tracks a layer on Metal2 to Metal5 at the 0.48 um pitch, against about 300 signals.
 
 7.3 Pins
@@ -456,6 +462,14 @@ each channel, east and west, and the west column is fed from the channel mouths.
 skew at most 0.6 ns at the slow corner, over all registers and SRAM clock pins, with the SRAM clock pins balanced with
 the registers. With the Liberty fanout limit of 8, about 4,000 sinks need five levels below the trunk, log8(4,000) =
 4.0 rounded up, plus the trunk, so the tree is about six levels deep and the trunk uses the strongest buffers.
+
+The trunk is a buf_16 at the clock pin and a spine of buf_16 up the corridor to eight taps, one on each side of the
+corridor in the south band and in channels S3, S2 and S1. A tree is grown under each tap and under each clock gate.
+The taps' trees differ in depth, so each shallow tap gets a chain of balancing buffers, and each SRAM clock pin gets
+one as well, because the macro's own clock delay would otherwise make it early. The first routed layout measured an
+insertion delay of 1.62 to 2.06 ns and a spread of 0.44 ns over all registers and SRAM clock pins, with the SRAM pins
+at 1.72 to 1.84 ns against a register mean of 1.79 ns (run r06). That is deeper than the plan's six levels, with up to
+eight tree levels below a tap, and still within the limits.
 
 8.3 Clock gates
 ---------------
