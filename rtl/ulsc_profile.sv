@@ -1,5 +1,5 @@
 // ============================================================================
-// ulsc_profile.sv  Profile slices, dither and bank schedule
+// ulsc_profile.sv  Profile slices, bank schedule and OAM reads
 // ============================================================================
 
 module ulsc_profile #(
@@ -42,8 +42,8 @@ module ulsc_profile #(
   output logic [31:0]  oam_rdata
 );
 
-  localparam int          BANKS        = 8;
-  localparam logic [31:0] DITHER_RESET = 32'h9E3779B9;
+  localparam int BANKS    = 8;
+  localparam int CHANNELS = 2;
 
   // ==========================================================================
   // Power broadcast (E3)
@@ -118,18 +118,6 @@ module ulsc_profile #(
     user_address <= window_user;
   end
 
-  // Dither register, advanced by every good window at E5. It stays on the free
-  // clock so that a reset held from power-up still loads it at the next edge.
-  logic [31:0] dither_state;
-
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      dither_state <= DITHER_RESET;
-    end else if (update_pending) begin
-      dither_state <= {dither_state[30:0], dither_state[31] ^ dither_state[21] ^ dither_state[1] ^ dither_state[0]};
-    end
-  end
-
   // ==========================================================================
   // Bank schedule
   // ==========================================================================
@@ -138,6 +126,7 @@ module ulsc_profile #(
   logic        oam_hold;
   logic        oam_go;
   logic        oam_issued;
+  logic        oam_captured;
   logic        bank_write;
   logic [7:0]  bank_address;
   logic [31:0] bank_wdata;
@@ -147,15 +136,18 @@ module ulsc_profile #(
 
   // OAM write to the user in flight waits for its E6 write-back
   assign oam_hold = oam_write & (old_pending | window_pending | update_pending) & (oam_address == user_address);
-  assign oam_go   = oam_request & ~oam_issued & ~oam_done & ~init_active & ~pipeline_access & ~oam_hold;
+  assign oam_go   = oam_request & ~oam_issued & ~oam_captured & ~oam_done & ~init_active & ~pipeline_access & ~oam_hold;
 
+  // OAM read: macro, slice register, channel register
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      oam_issued <= 1'b0;
-      oam_done   <= 1'b0;
+      oam_issued   <= 1'b0;
+      oam_captured <= 1'b0;
+      oam_done     <= 1'b0;
     end else begin
-      oam_issued <= oam_go & ~oam_write;
-      oam_done   <= (oam_go & oam_write) | oam_issued;
+      oam_issued   <= oam_go & ~oam_write;
+      oam_captured <= oam_issued;
+      oam_done     <= (oam_go & oam_write) | oam_captured;
     end
   end
 
@@ -185,19 +177,27 @@ module ulsc_profile #(
   logic [BANKS-1:0][15:0] slice_neighbour;
   logic [BANKS-1:0][31:0] slice_oam_rdata;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_slice
-    logic        bank_enable;
-    logic        oam_capture;
-    localparam int LANES = (SEARCH_SPAN - b + 7) / 8;
+  // Dither register, one copy in each channel so that no dither bit crosses
+  // the corridor. Both copies start from the same seed and advance at E5 of
+  // every good window. They stay on the free clock so that a reset held from
+  // power-up still loads them at the next edge.
+  localparam logic [31:0] DITHER_RESET = 32'h9E3779B9;
 
-    logic [7*LANES-1:0] dither_bits;
+  logic [CHANNELS-1:0][31:0] dither_state;
 
-    // lane b + 8k takes bits b + 8k to b + 8k + 6 of the state, wrapping
-    for (genvar k = 0; k < LANES; k++) begin : g_dither
-      for (genvar i = 0; i < 7; i++) begin : g_bit
-        assign dither_bits[7*k + i] = dither_state[(b + 8*k + i) % 32];
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_dither
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        dither_state[c] <= DITHER_RESET;
+      end else if (update_pending) begin
+        dither_state[c] <= {dither_state[c][30:0], dither_state[c][31] ^ dither_state[c][21] ^ dither_state[c][1] ^ dither_state[c][0]};
       end
     end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_slice
+    logic bank_enable;
+    logic oam_capture;
 
     assign bank_enable = init_active | pipeline_access | (oam_go & (oam_bank == 3'(b)));
     assign oam_capture = oam_issued & (oam_bank == 3'(b));
@@ -207,6 +207,7 @@ module ulsc_profile #(
       .SEARCH_SPAN (SEARCH_SPAN)
     ) u_slice (
       .clk              (clk),
+      .reset            (reset),
       .scan_en          (scan_en),
       .sample_valid     (broadcast_valid),
       .sample_index     (broadcast_index),
@@ -214,7 +215,7 @@ module ulsc_profile #(
       .old_load         (old_pending),
       .update_load      (update_pending),
       .alpha            (alpha),
-      .dither_bits      (dither_bits),
+      .dither_state     (dither_state[b / 4]),
       .bank_enable      (bank_enable),
       .bank_write       (bank_write),
       .bank_address     (bank_address),
@@ -244,17 +245,44 @@ module ulsc_profile #(
     end
   end
 
-  // OAM read data, gathered in each channel first
-  logic [1:0][31:0] channel_rdata;
+  // ==========================================================================
+  // OAM read data
+  // ==========================================================================
 
-  always_comb begin
-    channel_rdata = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      channel_rdata[b / 4] = channel_rdata[b / 4] | (slice_oam_rdata[b] & {32{oam_bank == 3'(b)}});
+  // Each channel reduces its own four slices into a register of its own, so
+  // one word per channel leaves it
+  logic [CHANNELS-1:0][31:0] channel_rdata;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic        channel_load;
+    logic        channel_clk;
+    logic [31:0] channel_word;
+    logic [31:0] channel_register;
+
+    assign channel_load = oam_captured & (oam_bank[2] == 1'(c));
+
+    always_comb begin
+      channel_word = '0;
+      for (int b = 4 * c; b < 4 * c + 4; b++) begin
+        channel_word = channel_word | (slice_oam_rdata[b] & {32{oam_bank[1:0] == 2'(b)}});
+      end
     end
+
+    ulsc_clock_gate u_gate_channel (
+      .clk       (clk),
+      .enable    (channel_load),
+      .scan_en   (scan_en),
+      .gated_clk (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      channel_register <= channel_word;
+    end
+
+    assign channel_rdata[c] = channel_register;
   end
 
-  assign oam_rdata = channel_rdata[0] | channel_rdata[1];
+  assign oam_rdata = oam_bank[2] ? channel_rdata[1] : channel_rdata[0];
 
   // ==========================================================================
   // Compares (E9) and neighbour fetch (E11)

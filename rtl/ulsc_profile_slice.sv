@@ -8,6 +8,7 @@ module ulsc_profile_slice #(
   localparam int LANES       = (SEARCH_SPAN - BANK + 7) / 8
 ) (
   input  logic         clk,
+  input  logic         reset,
   input  logic         scan_en,
 
   // power broadcast
@@ -19,7 +20,7 @@ module ulsc_profile_slice #(
   input  logic         old_load,
   input  logic         update_load,
   input  logic [2:0]   alpha,
-  input  logic [7*LANES-1:0] dither_bits,
+  input  logic [31:0]  dither_state,
 
   // bank port
   input  logic         bank_enable,
@@ -50,7 +51,7 @@ module ulsc_profile_slice #(
   output logic [31:0]  oam_rdata
 );
 
-  localparam int FIELDS = 4;
+  localparam int          FIELDS       = 4;
 
   logic [63:0]             rdata;
   logic [63:0]             lane_wdata;
@@ -74,6 +75,7 @@ module ulsc_profile_slice #(
       logic        window_clk;
       logic [15:0] window_value;
       logic [15:0] old_value;
+      logic [6:0]  dither_bits;
       logic [6:0]  dither;
       logic [15:0] update_value;
       logic [22:0] term_old;
@@ -97,10 +99,13 @@ module ulsc_profile_slice #(
         window_value <= sample;
       end
 
+      // state rotated right by the lane number
+      assign dither_bits = 7'({dither_state, dither_state} >> LANE);
+
       // old profile, and the dither already scaled by 2^(7 - alpha)
       always_ff @(posedge old_clk) begin
         old_value <= rdata[16*k +: 16];
-        dither    <= 7'(dither_bits[7*k +: 7] << align_next);
+        dither    <= 7'(dither_bits << align_next);
       end
 
       // The sum old x 2^7 + (sample + dither - old) x 2^(7 - alpha) holds the new lane
