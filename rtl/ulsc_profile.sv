@@ -207,7 +207,6 @@ module ulsc_profile #(
       .SEARCH_SPAN (SEARCH_SPAN)
     ) u_slice (
       .clk              (clk),
-      .reset            (reset),
       .scan_en          (scan_en),
       .sample_valid     (broadcast_valid),
       .sample_index     (broadcast_index),

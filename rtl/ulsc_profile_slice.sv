@@ -8,7 +8,6 @@ module ulsc_profile_slice #(
   localparam int LANES       = (SEARCH_SPAN - BANK + 7) / 8
 ) (
   input  logic         clk,
-  input  logic         reset,
   input  logic         scan_en,
 
   // power broadcast
