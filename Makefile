@@ -41,7 +41,7 @@ $(FLOW_DIR)/span.txt: FORCE
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place congestion cts route final layout picture span-sweep eqcheck eqcheck-routed early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci xcheck bench-span32
+        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run
 
 all: place
 
@@ -243,6 +243,17 @@ signoff-function:
 
 ci:
 	bash scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Layout to GDS, the sign-off command on every check, and the own checks with their bad inputs
+signoff:
+	bash scripts/signoff.sh
+
+signoff-run:
+	signoff run signoff/ulsc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks
