@@ -40,7 +40,8 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place congestion cts route final layout picture span-sweep eqcheck eqcheck-routed early check-floorplan check-floorplan-bad check-pdn-bad FORCE \
+.PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep eqcheck \
+        eqcheck-routed early check-floorplan check-floorplan-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
         cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run
 
 all: place
@@ -142,13 +143,29 @@ final: $(FINAL_DIR)/ulsc.gds
 
 layout: final picture
 
-picture: $(FLOW_DIR)/img/routed.png
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/img/routed.png: $(FINAL_DIR)/ulsc.def $(call hashed,flow/picture.tcl)
+picture: picture-placed picture-routed
+
+picture-placed: $(FLOW_DIR)/img/placed.png
+
+picture-routed: $(FLOW_DIR)/img/routed.png
+
+PICTURE_WIDTH := 1000
+PICTURE_BYTES := 500000
+
+$(FLOW_DIR)/img/placed.png: $(FLOW_DIR)/placed.def
+$(FLOW_DIR)/img/routed.png: $(FINAL_DIR)/ulsc.def
+
+$(FLOW_DIR)/img/%.png: $(call hashed,flow/picture.py)
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ DEF=$(FINAL_DIR)/ulsc.def \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
-	@test -s $@
+	$(KLAYOUT_PYTHON) flow/picture.py $* --def $(filter %.def,$^) --out $@ --width $(PICTURE_WIDTH) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) > $(LOGS)/picture_$*.log 2>&1 || \
+	    (tail -20 $(LOGS)/picture_$*.log; exit 1)
+	@tail -1 $(LOGS)/picture_$*.log
+	@test $$(stat -c %s $@) -lt $(PICTURE_BYTES) || (echo "$@ is over $(PICTURE_BYTES) bytes"; exit 1)
 
 # ------------------------------------------------------------------------------
 # Search span
@@ -183,18 +200,31 @@ eqcheck-routed: $(FINAL_DIR)/ulsc.v
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ulsc.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.mk --pdn flow/pdn.tcl \
-                   --lef $(CELL_LEF) $(MACRO_LEFS)
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --pdn flow/pdn.tcl --lef $(CELL_LEF) $(MACRO_LEFS) \
+                   --settings
 BAD_CASE        := tests/cases/floorplan_bad
 
 check-floorplan: $(FLOW_DIR)/placed.def
-	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/placed.def
+	$(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/placed.def
+
+# Free sites for the production revision, on the routed layout with its fill taken as free
+check-free-sites: $(FINAL_DIR)/ulsc.def
+	$(FLOORPLAN_CHECK) flow/settings.mk --def $(FINAL_DIR)/ulsc.def
+
+# A least free share of 95% must be refused
+check-free-sites-bad: $(FINAL_DIR)/ulsc.def
+	@mkdir -p $(FLOW_DIR)/free_sites_bad
+	sed 's/^export ECO_FREE_MIN .*/export ECO_FREE_MIN := 95/' flow/settings.mk > $(FLOW_DIR)/free_sites_bad/settings.mk
+	! $(FLOORPLAN_CHECK) $(FLOW_DIR)/free_sites_bad/settings.mk --def $(FINAL_DIR)/ulsc.def \
+	    > $(FLOW_DIR)/free_sites_bad/check.txt
+	grep -q "^FAIL free S1 " $(FLOW_DIR)/free_sites_bad/check.txt
+	@echo "check-free-sites-bad: the 95% limit was refused"
 
 # A layout with one bank turned must be refused
 check-floorplan-bad: $(FLOW_DIR)/placed.def
 	@mkdir -p $(FLOW_DIR)/floorplan_bad
 	python3 $(BAD_CASE)/derive.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/floorplan_bad/placed.def
-	! $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
+	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
 	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
 	@echo "check-floorplan-bad: the turned bank was refused"
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_route.tcl  Fill, detailed routing and a repair on the routed wires
+# detail_route.tcl  Fill, detailed routing and repairs on the routed wires
 # ==============================================================================
 
 source flow/lib.tcl
@@ -25,14 +25,30 @@ route_in_detail $report_dir/route_drc_first.rpt
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-# Long nets through the corridor come out slower than their global routes foretold, and sign-off's slow corner
-# reads them slower still, so slew and setup keep a margin here and the router then mends the changed nets
+# Nets that the router leads round a full corridor come out far longer than their global routes, and the
+# buffers of one round bring long wires of their own. Rounds go on, on the extraction as sign-off scales it,
+# until no limit or slack is missed there.
 unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 
-# The buffers of one round bring new long wires of their own, so a second round follows
-foreach round {1 2} {
-    extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
-    timing_report route_unrepaired_$round
+proc routed_misses {} {
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+    foreach side {max min} {
+        if {[sta::worst_slack -$side] < 0.0} {
+            incr misses
+        }
+    }
+    return $misses
+}
+
+set round 0
+while 1 {
+    extract_corners
+    incr round
+    timing_report route_$round
+    set misses [routed_misses]
+    puts "detail_route: round $round, $misses misses on the extracted wires"
+    if {!$misses || $round > $::env(ROUTED_REPAIR_ROUNDS)} break
 
     remove_fillers
     global_route -start_incremental

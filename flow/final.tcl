@@ -29,7 +29,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/ulsc.v
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+extract_corners
 
 # The router's own rule check and the antenna check run afresh on the saved wires
 with_output_to_variable drc_log { detailed_route -check_only -output_drc $report_dir/final_drc.rpt -verbose 1 }

@@ -50,6 +50,29 @@ proc write_stage {name} {
     write_def $::env(FLOW_DIR)/$name.def
 }
 
+# Sign-off scales the extracted capacitance by corner, the slow corner at the rules' maximum, as the unit of its
+# SPEF files. Each corner here reads a copy of the extraction with that unit.
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    set folder $::env(FLOW_DIR)/parasitics
+    file mkdir $folder
+    write_spef $folder/nominal.spef
+    set in [open $folder/nominal.spef]
+    set text [read $in]
+    close $in
+    set corners [lmap scene [sta::corners] { $scene name }]
+    foreach {corner scale} $::env(CAPACITANCE_SCALE) {
+        if {$corner ni $corners} continue
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "the extraction's SPEF has no capacitance unit of 1 PF"
+        }
+        set out [open $folder/$corner.spef w]
+        puts -nonewline $out $scaled
+        close $out
+        read_spef -corner $corner $folder/$corner.spef
+    }
+}
+
 proc microns {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -229,6 +252,9 @@ proc timing_report {stage {extra {}}} {
     puts $out [format "%-34s %12d"       "hold cells"     $hold_count]
     puts $out [format "%-34s %12.0f um2" "hold cell area" $hold_area]
     puts $out [format "%-34s %12.2f %%"  "hold cell share of cell area" [expr {100.0 * $hold_area / $area}]]
+    puts $out [format "%-34s %12d"       "pins over the slew limit"        [sta::max_slew_violation_count]]
+    puts $out [format "%-34s %12d"       "pins over the capacitance limit" [sta::max_capacitance_violation_count]]
+    puts $out [format "%-34s %12d"       "pins over the fanout limit"      [sta::max_fanout_violation_count]]
     foreach {label value unit} $extra {
         puts $out [format "%-34s %12s %s" $label $value $unit]
     }

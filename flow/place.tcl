@@ -61,6 +61,44 @@ if {$::env(PLACE_STEP) eq "global"} {
 # ------------------------------------------------------------------------------
 
 read_stage stitched
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+
+# Synthesis ties the reset pin of every register without a reset to one cell. Buffered for fanout, that
+# constant net spanned the die with some 600 buffers, whose slews sign-off judges while the flow's timer skips
+# constant nets. Each group of neighbouring loads gets a tie cell of its own instead.
+set tie_cells {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend tie_cells $inst
+    }
+}
+
+set new_ties 0
+foreach tie $tie_cells {
+    set output [lindex [lmap iterm [$tie getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    set net    [$output getNet]
+    set loads  [loads_of $net]
+    if {[llength $loads] <= $::env(TIE_FANOUT) || [llength [$net getBTerms]]} continue
+
+    set groups [groups_by_location $loads $::env(TIE_FANOUT) $::env(TIE_BAND)]
+    lassign [centroid [lindex $groups 0]] x y
+    $tie setLocation [microns $x] [microns $y]
+    foreach group [lrange $groups 1 end] {
+        set copy [new_cell [[$tie getMaster] getName] "tie_copy_$new_ties" [centroid $group]]
+        set copy_net [odb::dbNet_create $block "tie_copy_net_$new_ties"]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr new_ties
+    }
+}
+puts "place: $new_ties tie cells added"
 
 global_placement -incremental -timing_driven -density $density -random_seed $seed
 write_stage placed_global
@@ -71,6 +109,21 @@ write_stage placed_global
 
 estimate_parasitics -placement
 buffer_ports
+
+# Sign-off wants a buffer at every switching port, and timing repair removed one (s_est_tuser[7]), so the
+# buffers of the ports are kept as they are
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
+
 repair_design
 
 # Timing is repaired on legal sites: the placer leaves some cells over the banks, and legalizing them later

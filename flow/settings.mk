@@ -25,6 +25,8 @@ export FAST_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 export RC_SCRIPT     := $(PLATFORM_DIR)/setRC.tcl
 export RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+# Capacitance of the extraction at each corner, as sign-off scales it: the rules' maximum and minimum
+export CAPACITANCE_SCALE := slow 1.12 fast 0.88
 # Cut resistance in ohms as the kit gives it; the platform's RC script sets a tenth of it
 export VIA_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 
@@ -39,9 +41,10 @@ export DONT_USE_CELLS := sg13g2_dl* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core from the plan's section 7: (981,294 + 525,000) / 0.52 um2 at 1.4:1
-export CORE_WIDTH        := 2014.0
-export CORE_HEIGHT       := 1438.0
+# Core at 52% of (981,294 um2 of macros + 530,313 um2 of placed cells) and 1.4:1, on the row grid: 4,201 sites
+# of 0.48 um by 381 rows of 3.78 um
+export CORE_WIDTH        := 2016.48
+export CORE_HEIGHT       := 1440.18
 export CORE_MARGIN       := 10.08
 
 export CHANNEL_S1        := 200.0
@@ -79,6 +82,12 @@ export ANCHOR_WIDTH      := 190.0
 export PLACE_SEED        := 1
 export UTILIZATION_MIN   := 45
 export UTILIZATION_MAX   := 60
+# Least share of free sites in each region, for the production revision's added and resized cells
+export ECO_FREE_MIN      := 15
+
+# Loads of one tie cell, and the height of the bands in which neighbouring loads are grouped
+export TIE_FANOUT        := 8
+export TIE_BAND          := 20.0
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -93,13 +102,17 @@ export SCAN_BALANCE      := 10
 
 # The Liberty fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE   := 8
-export CTS_MAX_SLEW       := 0.40
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.26 ns at the slow corner that the tree is
+# built at; leaves of scattered registers reached 0.32 ns with a target of 0.40
+export CTS_MAX_SLEW       := 0.22
 export CTS_MAX_SKEW       := 0.40
 # Setup slack kept in hand at repair: the routes through the corridor come out longer than estimated, and
 # 0.05 ns left the OAM read path 0.21 ns short after extraction
 export SETUP_SLACK_MARGIN := 0.30
-# Sign-off's slow corner, at maximum RC, read the routed setup slack 0.41 ns below the flow's own extraction
-export ROUTED_SETUP_MARGIN := 0.45
+# Setup slack kept in hand at repair on the routed wires, which are read as sign-off reads them
+export ROUTED_SETUP_MARGIN := 0.15
+# Rounds of repair and routing after the first detailed route, at most
+export ROUTED_REPAIR_ROUNDS := 4
 # Hold into the SRAMs needs this margin to stand after routing
 export HOLD_SLACK_MARGIN  := 0.10
 # Percent of the slew and load limits kept in hand on global routes; without it 11 pins ended over 1.2 ns

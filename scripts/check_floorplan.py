@@ -16,6 +16,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 MIN_CHANNEL = 100.0
 ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 
 def read_settings(path):
@@ -41,7 +42,7 @@ def read_sizes(paths):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": [], "blockages": []}
     section, statement = None, ""
     for line in open(path):
         head = line.split()
@@ -61,6 +62,8 @@ def read_def(path):
                 layout["die"] = numbers
             elif head[0] == "ROW":
                 layout["rows"].append(head)
+            elif head[:3] == ["-", "PLACEMENT", "RECT"]:
+                layout["blockages"].append([int(value) for value in re.findall(r"-?\d+", line)])
             continue
         if section == "SPECIALNETS":
             layout["special_layers"].update(re.findall(r"\b(Metal\d|TopMetal\d)\b", line))
@@ -248,6 +251,80 @@ def check_scan(check, layout, settings):
                 f"{sum(lengths)} in all, {faults[:3]}")
 
 
+def subtract(spans, cuts):
+    for cut_left, cut_right in cuts:
+        kept = []
+        for left, right in spans:
+            if left < cut_left:
+                kept.append((left, min(right, cut_left)))
+            if right > cut_right:
+                kept.append((max(left, cut_right), right))
+        spans = kept
+    return spans
+
+
+def length(spans):
+    return sum(right - left for left, right in spans)
+
+
+def eco_regions(macros, core):
+    """Regions of the floorplan as lists of boxes, found from the macro rows."""
+    by_row = defaultdict(list)
+    for _, box, _ in macros.values():
+        by_row[round(box[1], 2)].append(box)
+    rows = [sorted(by_row[y]) for y in sorted(by_row, reverse=True)]
+    if len(rows) != 6 or [len(row) for row in rows] != [2, 2, 2, 2, 2, 1]:
+        raise SystemExit(f"free sites: macro rows of {[len(row) for row in rows]} banks, not R1 to R6 of 2, 2, 2, 2, 2, 1")
+    r1, r2, r3, r4, r5, r6 = rows
+    west_x = min(box[0] for row in rows for box in row)
+    corridor = (r1[0][2], r1[1][0])
+    left, bottom, right, top = core
+    return {
+        "S1":          [(west_x, r2[0][3], right, r1[0][1])],
+        "S2":          [(west_x, r4[0][3], right, r3[0][1])],
+        "S3":          [(west_x, r6[0][3], right, r5[0][1])],
+        "west column": [(left, r6[0][1], west_x, top)],
+        "south band":  [(left, bottom, right, r6[0][1]), (r6[0][2], r6[0][1], right, r6[0][3])],
+        "corridor":    [(corridor[0], r1[0][1], corridor[1], r1[0][3]),
+                        (corridor[0], r3[0][1], corridor[1], r2[0][3]),
+                        (corridor[0], r5[0][1], corridor[1], r4[0][3])],
+    }
+
+
+def check_free_sites(check, layout, macros, cells, core, settings):
+    dbu = layout["dbu"]
+    rows = [(int(row[3]) / dbu, int(row[4]) / dbu, (int(row[3]) + int(row[7]) * int(row[11])) / dbu)
+            for row in layout["rows"]]
+    blockages = [[value / dbu for value in box] for box in layout["blockages"]]
+    by_row = defaultdict(list)
+    for _, box, _ in cells.values():
+        by_row[round(box[1], 2)].append((box[0], box[2]))
+
+    limit = float(settings["ECO_FREE_MIN"])
+    for name, boxes in eco_regions(macros, core).items():
+        sites = blocked = used = 0.0
+        for row_left, row_y, row_right in rows:
+            middle = row_y + ROW_HEIGHT / 2
+            for box in boxes:
+                if not box[1] <= middle < box[3]:
+                    continue
+                spans = [(max(row_left, box[0]), min(row_right, box[2]))]
+                spans = [span for span in spans if span[1] > span[0]]
+                open_spans = subtract(spans, [(cut[0], cut[2]) for cut in blockages if cut[1] <= middle < cut[3]])
+                sites += length(spans)
+                blocked += length(spans) - length(open_spans)
+                used += length(open_spans) - length(subtract(open_spans, by_row[round(row_y, 2)]))
+        usable = sites - blocked
+        if usable <= 0.0:
+            check.judge(f"free {name}", sites > 0.0,
+                        f"{sites / SITE_WIDTH:.0f} sites, all under placement blockage, so no cell stands there")
+            continue
+        share = 100.0 * (usable - used) / usable
+        check.judge(f"free {name}", share >= limit,
+                    f"{share:.1f}% of {usable / SITE_WIDTH:.0f} open sites free (limit {limit:g}%), "
+                    f"{blocked / SITE_WIDTH:.0f} sites under blockage")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -261,6 +338,10 @@ def main():
     layout = read_def(args.def_file)
     macros, cells = boxes(layout, sizes)
 
+    # Fill counts as free sites
+    fill = set(settings["FILL_CELLS"].split())
+    cells = {name: cell for name, cell in cells.items() if cell[0] not in fill}
+
     check = Checker()
     core = check_utilization(check, layout, macros, cells, settings)
     check_keepouts(check, macros, cells, settings)
@@ -268,6 +349,7 @@ def main():
     check_pins(check, layout)
     check_layers(check, layout, settings, open(args.pdn).read())
     check_scan(check, layout, settings)
+    check_free_sites(check, layout, macros, cells, core, settings)
     print(f"check_floorplan: {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 
