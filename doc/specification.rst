@@ -394,9 +394,20 @@ configuration bank are then clear. OAM requests to core addresses wait until ini
 -----------
 
 The outline is a rectangle of 1.4:1, width to height, at 52% starting utilization of standard cells and macros over the
-core. The eleven macros hold 981,294 um2 (ten of 784.48 x 118.78 um and one of 416.64 x 118.78 um). With about
-525,000 um2 of cells the core area is (981,294 + 525,000) / 0.52 = 2,896,700 um2, so the core is about 2,014 x
-1,438 um. The outline is fixed at RTL freeze from the measured cell area.
+core. The eleven macros hold 981,294 um2 (ten of 784.48 x 118.78 um and one of 416.64 x 118.78 um). The plan's
+estimate of 525,000 um2 of cells gave a core of about 2,014 x 1,438 um. At RTL freeze the outline was fixed from the
+cell area measured after placement, 530,313 um2 (run r05): the core area is (981,294 + 530,313) / 0.52 = 2,906,937
+um2, which on the row grid of 3.78 um rows and 0.48 um sites is 381 rows of 4,201 sites. The table gives the fixed
+outline.
+
+============ ======================== ========= =====================================================
+Outline      Size                     Ratio     Derivation
+============ ======================== ========= =====================================================
+core         2,016.48 x 1,440.18 um   1.4002:1  381 rows x 3.78 um, 4,201 sites x 0.48 um, 52.05%
+die          2,036.64 x 1,462.86 um   1.3922:1  core and a margin of 10.08 um on each side
+============ ======================== ========= =====================================================
+
+The west column is then 2,016.48 - 2 x 784.48 - 59.84 = 387.36 um wide, and the south band 162.54 um high.
 
 7.2 Regions
 -----------
@@ -419,12 +430,12 @@ row R5                      configuration and state banks, pins down
 channel S3 (130 um)         ulsc_loop, log writes, ulsc_cmd_tx at its east mouth
 row R6                      log bank, pins up, west half only
 south band                  ulsc_axil, ulsc_oam, clock and reset entry
-west column (385 um wide)   ulsc_est_rx, ulsc_combiner, ulsc_peak, ulsc_first_path
+west column (387 um wide)   ulsc_est_rx, ulsc_combiner, ulsc_peak, ulsc_first_path
 =========================== ========================================================================
 
 Rows R2 and R3, and R4 and R5, stand back to back 10 um apart. The two banks of a row stand side by side with a 60 um
 vertical corridor between them, and the rows end at the east core edge. The corridor therefore starts 784.48 um east
-of the west column, and the west column takes the rest of the core width, 2,014 - 2 x 784.48 - 60 = 385 um. The stack
+of the west column, and the west column takes the rest of the core width (387.36 um in the fixed outline). The stack
 is 6 x 118.78 + 200 + 200 + 130 + 2 x 10 = 1,263 um, which leaves a south band of about 175 um that joins the free
 east part of R6. The corridor joins all channels to the south band.
 

@@ -4,7 +4,7 @@
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final/ulsc.v
 CLOCK_DEF    ?= $(FLOW_DIR)/final/ulsc.def
-CLOCK_SPEF   ?=
+CLOCK_SPEF   ?= build/signoff/ulsc/parasitics/slow_1p08V_125C.spef
 LAYOUT_DEF   ?= $(FLOW_DIR)/final/ulsc.def
 CHECK_DIR    ?= $(FLOW_DIR)/checks
 LAYOUT_LEFS  := $(CELL_LEF) $(MACRO_LEFS)
