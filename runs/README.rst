@@ -22,8 +22,10 @@ r03    span sweep on d6b1005's RTL   placement    +0.696   0        -0.444   -  
 r04    ac67e7c, span 32              placement    +0.723   0        -0.373   23% est.   -       42,629       614,265
 r05    1054009 RTL, 0a2b237 flow     placement    +0.533   0        -0.448   -          -       34,863       530,313
 r06    1054009 RTL, 7e5bba1 flow     GDS          +0.161   0        +0.127   13         0       38,712       592,541
+r08    0e76059 RTL, 8032cd0 flow     sign-off     +0.223   0        +0.126   0          0       38,894       605,825
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
-r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst, r06_first_route.rst. From r06 on, WNS and hold are sign-off's own
+r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst, r06_first_route.rst, r07_first_signoff.rst (whole sign-off of the r06 layout),
+r08_signoff_pass.rst. From r06 on, WNS and hold are sign-off's own
 figures at its slow corner with maximum RC, and DRC counts the router's checker.
