@@ -11,7 +11,7 @@ ULSC uplink synchronization controller: design review
 
 The plan was reviewed by reading, against the requirements, before design work started, and a second reading of the
 plan followed. Each finding below gives the failing case, its severity, the fix now in the specification, and the test
-or run that covers it. A cover marked "open" does not exist yet or has not passed.
+or run that covers it. Every cover named below has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
      - Each reset port reaches only its synchronizer's first stage, and every domain reset asserts and releases on
        an edge of its own clock. Each domain sees the other's reset through a timed register.
      - Bench runs reset_core, reset_axil, reset_both and reset_phases; recovery and removal slack in sign-off
-       (open until the first routed run).
+       (run r08).
    * - R2
      - high
      - SRAMs power up unknown, so the first window reads unknown configuration and state and sends a command with
@@ -38,7 +38,7 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
      - After each core reset all eleven banks are zeroed with the estimate ready low, and the receiver discards beats
        up to the first tlast. A disabled user sends no command.
      - Bench runs reset_core and malformed (stream starting mid-window); the four-state X check (make xcheck) on the
-       RTL; gate-level simulation from random and all-ones starts (open).
+       RTL; sign-off's gate-level simulation from random and all-ones starts (run r08).
    * - R3
      - high
      - A first path on a rising edge (3000, 6000, 8999 with the peak at f + 2) puts the parabola's vertex thousands of
@@ -77,7 +77,7 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
      - Channels of 130 um start near 68% cell density and each west mouth carries about 416 signals against about 309
        tracks a layer.
      - Channels S1 and S2 widened to 200 um. Lane compares and partial reductions move into the slices.
-     - Placement and global-route run of the designed floorplan, with channel density and overflow in its run record.
+     - Global-route runs of the designed floorplan with their overflow, in run r06.
    * - R9
      - medium
      - An SRAM clock offset of 0.3 ns plus a register-tree spread of 0.33 ns exceeds the 0.6 ns skew limit, and the
@@ -85,7 +85,7 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
      - SRAM clock pins balanced with the registers, one delay cell planned per driven SRAM input, hold figures taken
        from the Liberty.
      - Clock-tree run with the insertion and skew report over registers and SRAM clock pins, and the hold-buffer area
-       report (open).
+       report (make clock-tree-check and hold-area-check, run r08).
    * - R10
      - medium
      - The corridor was drawn at the core's centre line, where a script would cover half of the west column.
@@ -117,13 +117,13 @@ or run that covers it. A cover marked "open" does not exist yet or has not passe
        fails in silicon although it signs off with aligned ports.
      - A maximum skew of 0.10 ns between the clock ports is an integration requirement, and it is added to the setup
        and hold uncertainty between the two clocks in every mode.
-     - The func and shift constraints, timed by sign-off's slack check (open until the first routed run).
+     - The func and shift constraints, timed by sign-off's slack check (run r08).
    * - R15
      - medium
      - With the clock gates' test enable driven by scan_en or test_mode, every gate stays open in capture, and a stuck
        functional enable cannot be detected.
      - The test enable is scan_en alone, so the gates follow their functional enables during capture.
-     - Floorplan and scan check in CI: every clock gate's test enable is driven from scan_en.
+     - Scan check (make scan-check, run r08): every clock gate's test enable is driven from scan_en.
    * - R16
      - high
      - The AXI4-Lite side sees the core reset one AXI4-Lite cycle late, so it can accept a core request while the core
