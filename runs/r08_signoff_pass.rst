@@ -77,3 +77,11 @@ Without the SPEF the clock-tree check read 0.744 ns of skew from placement estim
 slow-corner SPEF by default. The free-site check gave S1 49.8%, S2 44.2%, S3 51.5%, the west column 71.1% and the
 south band 90.6% free for the production revision; the corridor holds no cells, because its placement blockage covers
 it.
+
+4. Rebuilt from a clean checkout
+================================
+
+`make signoff` on a fresh clone of commit 79a9d46 rebuilt the layout from the RTL (38,894 cells, as above), ran the whole
+sign-off, which gave `SIGNOFF PASS ulsc: 29 passed` with its figures within 2% of runs/signoff.csv, and then the own
+checks and their bad inputs (`signoff: 10 passed, 0 failed`), in 18 min 27 s at eight threads. The lock check was not
+applicable there, since the clone had no locked limits beside it.

@@ -53,7 +53,8 @@ warning, which the specification rules out, so no legal input shows it. The cloc
 levels (up to eight tree levels below a tap) and still within its limits. The corridor holds no cells, so an ECO that
 needs cells there must lift its placement blockage.
 
-The figures above come from commit e932d30, whose runs/signoff.csv holds the sign-off figures of run r08.
+The figures above come from commit e932d30, whose runs/signoff.csv holds the sign-off figures of run r08; `make signoff`
+on a clean clone of commit 79a9d46 reproduced SIGNOFF PASS.
 
 ## Build and test
 
