@@ -48,7 +48,7 @@ period_ns = 7.518              # 133 MHz
 [[timing.clock]]
 name      = "axil_clk"
 modes     = ["func"]
-period_ns = 15.037             # 66.5 MHz, divided from the core clock's source
+period_ns = 15.036             # 66.5 MHz, two core periods, divided from the core clock's source
 
 [[timing.clock]]
 name      = "*"
@@ -102,3 +102,8 @@ max    = 18
 [[goal]]
 figure = "macro_area_um2"                 # ten 256x64 and one 256x32 SRAM
 min    = 981000
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 52% utilization at 1.4:1
+min    = 2975000
+max    = 2985000
