@@ -40,9 +40,9 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep eqcheck \
-        eqcheck-routed early check-floorplan check-floorplan-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run
+.PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep equivalence \
+        equivalence-routed early check-floorplan check-floorplan-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
+        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run signoff-run-prod
 
 all: place
 
@@ -191,11 +191,11 @@ span-%:
 # Checks
 # ------------------------------------------------------------------------------
 
-eqcheck: $(FLOW_DIR)/placed.v
-	$(EQCHECK_JOB) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/placed.v $(FLOW_DIR)/synth/stages $(RTL)
+equivalence: $(FLOW_DIR)/placed.v
+	$(EQUIVALENCE_JOB) $(FLOW_DIR)/equivalence $(FLOW_DIR)/placed.v $(FLOW_DIR)/synth/stages $(RTL)
 
-eqcheck-routed: $(FINAL_DIR)/ulsc.v
-	$(EQCHECK_JOB) $(FLOW_DIR)/eqcheck_routed $(FINAL_DIR)/ulsc.v $(FLOW_DIR)/synth/stages $(RTL)
+equivalence-routed: $(FINAL_DIR)/ulsc.v
+	$(EQUIVALENCE_JOB) $(FLOW_DIR)/equivalence_routed $(FINAL_DIR)/ulsc.v $(FLOW_DIR)/synth/stages $(RTL)
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ulsc.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff/early
@@ -278,15 +278,20 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Layout to GDS, the sign-off command on every check, and the own checks with their bad inputs
+# Both revisions to GDS, the sign-off command on each, and the own checks with their bad inputs
 signoff:
 	bash scripts/signoff.sh
 
 signoff-run:
 	signoff run signoff/ulsc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+signoff-run-prod:
+	signoff run signoff/ulsc_prod.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # ------------------------------------------------------------------------------
 # Own sign-off checks
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include eco/eco.mk
+include scripts/eco_checks.mk

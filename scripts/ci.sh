@@ -34,7 +34,7 @@ step bench-span32    make --no-print-directory bench-span32
 
 # Flow through placement
 step flow-place      make --no-print-directory place
-step equivalence     make --no-print-directory eqcheck
+step equivalence     make --no-print-directory equivalence
 step signoff-early   make --no-print-directory early
 step floorplan-check make --no-print-directory check-floorplan
 step floorplan-bad   make --no-print-directory check-floorplan-bad
