@@ -42,7 +42,8 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep equivalence \
         equivalence-routed early check-floorplan check-floorplan-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run signoff-run-prod
+        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run signoff-run-prod \
+        pin-orders pin-orders-check pin-orders-check-bad port-spef port-timing port-budgets
 
 all: place
 
@@ -289,9 +290,70 @@ signoff-run-prod:
 	signoff run signoff/ulsc_prod.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
+# Neighbours' pin orders and port budgets
+# ------------------------------------------------------------------------------
+
+PORTS_DIR  := build/ports
+PIN_DEF    ?= $(FINAL_DIR)/ulsc.def
+PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r08
+PIN_ORDER  := python3 scripts/pin_order.py --source "$(PIN_SOURCE)"
+
+pin-orders:
+	$(PIN_ORDER) --def $(PIN_DEF) --out doc
+
+# The committed tables must equal a fresh generation
+pin-orders-check:
+	$(PIN_ORDER) --def $(PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
+
+# A layout with m_cmd_tready moved 30 um north must be refused
+pin-orders-check-bad:
+	@mkdir -p $(PORTS_DIR)/pin_orders_bad
+	python3 tests/cases/pin_order_bad/derive.py $(PIN_DEF) $(PORTS_DIR)/pin_orders_bad/ulsc.def
+	! $(PIN_ORDER) --def $(PORTS_DIR)/pin_orders_bad/ulsc.def --out $(PORTS_DIR)/pin_orders_bad --check doc \
+	    > $(PORTS_DIR)/pin_orders_bad/check.txt
+	grep -q "^FAIL pin_order_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check.txt
+	grep -q "^PASS pin_order_west.rst" $(PORTS_DIR)/pin_orders_bad/check.txt
+	@echo "pin-orders-check-bad: the moved command pin was refused"
+
+# Each revision is timed on copies of sign-off's SPEF, since the next sign-off run empties its folder
+PORT_REVISION ?= base
+TIMING_DIR    := $(PORTS_DIR)/$(PORT_REVISION)
+SPEF_FROM     ?= build/signoff/ulsc/parasitics
+ifeq ($(PORT_REVISION),prod)
+PORT_DEF      ?= build/prod/final/ulsc_prod.def
+PORT_SDC      ?= constraints/ulsc_prod_func.sdc
+else
+PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
+PORT_SDC      ?= constraints/ulsc_func.sdc
+PORT_RUNS     ?= layout r08, sign-off r09
+endif
+
+port-spef:
+	@mkdir -p $(TIMING_DIR)
+	cp $(SPEF_FROM)/$(SLOW_CORNER).spef $(SPEF_FROM)/$(FAST_CORNER).spef $(TIMING_DIR)/
+
+port-timing:
+	@test -n "$(PORT_RUNS)" || (echo "port-timing: name the runs of revision $(PORT_REVISION) in PORT_RUNS"; exit 1)
+	@mkdir -p $(TIMING_DIR)
+	echo "$(PORT_RUNS)" > $(TIMING_DIR)/runs.txt
+	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(SLOW_CORNER) \
+	    TIMING_LIBS="$(SLOW_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(SLOW_CORNER).spef \
+	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/slow.log 2>&1 || (tail -20 $(TIMING_DIR)/slow.log; exit 1)
+	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(FAST_CORNER) \
+	    TIMING_LIBS="$(FAST_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(FAST_CORNER).spef \
+	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/fast.log 2>&1 || (tail -20 $(TIMING_DIR)/fast.log; exit 1)
+	@grep -h "^\(setup\|hold\) design" $(TIMING_DIR)/port_timing_*.txt
+
+# Budget tables from the base reports, and from the production reports once port-timing has made them
+port-budgets: port-timing
+	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --base $(PORTS_DIR)/base \
+	    $$(test -f $(PORTS_DIR)/prod/runs.txt && echo --production $(PORTS_DIR)/prod) --out doc
+
+# ------------------------------------------------------------------------------
 # Own sign-off checks
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
 include eco/eco.mk
 include scripts/eco_checks.mk
+include flow/views.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off: layout, the sign-off command and own checks
+# signoff.sh  Whole sign-off of both revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -23,13 +23,15 @@ step() {
     fi
 }
 
-# Layout to GDS; nothing below can run without it
-make --no-print-directory layout || { echo "signoff: the layout did not build"; exit 1; }
+# Both revisions to GDS; nothing below can run without them
+make --no-print-directory layout || { echo "signoff: the base layout did not build"; exit 1; }
+make --no-print-directory prod || { echo "signoff: the production ECO did not build"; exit 1; }
 
-# Sign-off command, every check in both modes
-step signoff make --no-print-directory signoff-run
+# Sign-off command, every check in both modes, one revision at a time
+step signoff-base        make --no-print-directory signoff-run
+step signoff-prod        make --no-print-directory signoff-run-prod
 
-# Own checks of what the command does not measure, each with its bad input
+# Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
 step scan-shift-bad      make --no-print-directory scan-check-bad
 step x-check             make --no-print-directory xcheck
@@ -39,6 +41,26 @@ step hold-area           make --no-print-directory hold-area-check
 step hold-area-bad       make --no-print-directory hold-area-check-bad
 step outline             make --no-print-directory outline-check
 step outline-bad         make --no-print-directory outline-check-bad
+step free-sites          make --no-print-directory check-free-sites
+step free-sites-bad      make --no-print-directory check-free-sites-bad
+
+# Own checks of the production revision
+step prod-equivalence    make --no-print-directory equivalence-prod
+step prod-frozen         make --no-print-directory prod-frozen-check
+step prod-frozen-bad     make --no-print-directory prod-frozen-check-bad
+step prod-scan-shift     make --no-print-directory prod-scan-check
+step prod-scan-shift-bad make --no-print-directory prod-scan-check-bad
+step prod-hold-area      make --no-print-directory prod-hold-area-check
+step prod-hold-area-bad  make --no-print-directory prod-hold-area-check-bad
+step prod-clock-tree     make --no-print-directory prod-clock-tree-check
+step prod-clock-tree-bad make --no-print-directory prod-clock-tree-check-bad
+
+# Hand-off views of both revisions and the neighbours' pin orders
+step views               make --no-print-directory views
+step views-check         make --no-print-directory views-check
+step views-check-bad     make --no-print-directory views-check-bad
+step pin-orders          make --no-print-directory pin-orders-check
+step pin-orders-bad      make --no-print-directory pin-orders-check-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
