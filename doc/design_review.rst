@@ -131,3 +131,52 @@ or run that covers it. Every cover named below has been run and passes.
      - The core reset raises a warning first and asserts four core cycles later. The AXI4-Lite side lowers its ready
        signals on the warning, and a request accepted before that ends with SLVERR.
      - Bench run reset_phases (core reset at every cycle of a transfer).
+
+2. Production revision
+======================
+
+The production ECO brought the hazards below to light. Each gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - Timing repair on the routed base may resize a register or a clock-tree buffer, or the legalizer may move one
+       to make room, which changes the signed-off clock tree and the scan order.
+     - The ECO marks registers, clock gates, the lockup latch, the clock-tree cells and the macros dont-touch and
+       fixed before any repair, and legalizes only the cells that it added or resized.
+     - Sign-off's frozen check and the own frozen-cell check (make prod-frozen-check, refusing a moved register, a
+       resized clock buffer and a flipped macro), run r11.
+   * - P2
+     - medium
+     - Sizing drivers up for the transition limit speeds short paths, so a hold fix done first can be undone. On the
+       base the worst hold slack at 60 ps fell from 0.106 to 0.087 ns after the transition repair alone.
+     - Hold is measured and repaired after the transition repair in each round, on the extracted wires.
+     - Sign-off's slack check at 60 ps (hold +0.090 ns at the fast corner), run r11.
+   * - P3
+     - medium
+     - A hold delay cell costs setup on a path that is also near its setup limit.
+     - Hold repair keeps a setup margin of zero and no hold end needed a cell, so no setup was spent. Setup WNS rose
+       to +0.484 ns because the slowest edges lay on the worst paths.
+     - Sign-off's slack check at the slow corner, run r11.
+   * - P4
+     - medium
+     - The corridor carries a placement blockage, so a miss next to it would have its buffer legalized far away.
+     - The measurement gives the free share around each miss. Every miss had 20% or more free sites within its
+       40 um tile, so the blockage stays.
+     - make prod-measure (reports measured_slew_misses and measured_hold_misses), run r11.
+   * - P5
+     - low
+     - The incremental router rewires neighbours of changed nets, clock nets among them, which could shift clock
+       arrivals after sign-off of the base.
+     - None needed: no clock net changed connection, and the clock tree is timed again on the production layout.
+     - Own clock-tree check on sign-off's SPEF (2.144 ns insertion, 0.384 ns skew) and sign-off's clock check,
+       run r11.

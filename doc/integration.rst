@@ -2,9 +2,9 @@
 .. integration.rst  Requirements on the chip around the ULSC
 .. ============================================================================
 
-==============================================
+===================================================
 ULSC uplink synchronization controller: integration
-==============================================
+===================================================
 
 1. Placement in the chip
 ========================
@@ -59,13 +59,100 @@ scan_* (func)       core_clk   2.5 ns          2.5 ns
 all (shift)         20 ns      8.0 ns          8.0 ns
 =================== ========== =============== ================
 
-5. Power
+The figures of sections 5 to 7 come from static timing analysis of the routed layout on the SPEF that sign-off
+extracted, in the functional mode with ``scan_en`` and ``test_mode`` held at 0 and with propagated clocks. Setup is
+taken at the slow corner with maximum RC and hold at the fast corner with minimum RC. The worst setup and hold slack of
+the whole block in this analysis are within 0.002 ns of sign-off's own figures. On output ports the analysis takes the
+reference register's early clock arrival for the setup check, where sign-off takes its late arrival, so the setup slack
+of an output group here is lower than sign-off's by up to the reference's early-to-late spread (0.075 ns on
+``m_cmd_tdata[8]`` at the fast corner).
+
+The tables of sections 5 to 7 are generated from the layout and the timing reports. The pin orders are those of the
+r08 layout, and each timing table names the runs that its figures come from. The production revision keeps the pins,
+clock tree and registers of the base revision, so its pin order is the same. Its constraints raise the hold
+uncertainty to the 60 ps of the specification, section 9, and its rows in the timing tables stay pending until its own
+sign-off run has been timed.
+
+5. Channel estimator, west edge
+===============================
+
+5.1 Pins
+--------
+
+The estimate stream's pins are on the west edge, level with the combiner. The table lists them from north to south,
+with the centre of each pin measured from the die's south edge and the pitch to the pin before it.
+
+.. include:: pin_order_west.rst
+
+5.2 Timing
+----------
+
+The estimator launches ``s_est_tvalid``, ``s_est_tdata``, ``s_est_tuser`` and ``s_est_tlast`` on ``core_clk``, and
+the block launches ``s_est_tready`` back. The estimator's share of each path covers its own clock-to-output or setup
+time and the wire to the block's pin. The budgets hold for the driver and load of section 4, so the estimator must
+drive each input at least as strongly as that buffer and load ``s_est_tready`` with no more than that capacitance.
+
+The budgets count from the reference arrival, which is the mean ``core_clk`` arrival over the block's registers, so
+the estimator balances its own clock tree to that arrival at each corner. An input must not change earlier than the
+min delay after the clock edge at the estimator's registers. The hold slack of the table is what the block keeps beyond
+that, with the hold uncertainty of each revision's constraints. ``s_est_tready`` changes no earlier than its earliest
+clock-to-output, which is the figure for the estimator's own hold check on it.
+
+.. include:: port_budget_west.rst
+
+6. Downlink burst builder, east edge
+====================================
+
+6.1 Pins
+--------
+
+The command stream's pins are on the east edge at channel S3. The table lists them from north to south, with the centre
+of each pin measured from the die's south edge and the pitch to the pin before it.
+
+.. include:: pin_order_east.rst
+
+6.2 Timing
+----------
+
+The block launches ``m_cmd_tvalid`` and ``m_cmd_tdata`` on ``core_clk``, and the burst builder launches
+``m_cmd_tready`` back. The burst builder's share of each path covers its own setup or clock-to-output time and the
+wire from the block's pin. The budgets hold for the driver and load of section 4, so the burst builder must load each
+command output with no more than that capacitance and drive ``m_cmd_tready`` at least as strongly as that buffer.
+
+The burst builder balances its clock tree to the block's reference arrival, as the estimator does. The command outputs
+change no earlier than their earliest clock-to-output after the reference edge, which is the figure for the burst
+builder's hold check, and settle by the latest. ``m_cmd_tready`` must not change earlier than the min delay after the
+clock edge.
+
+.. include:: port_budget_east.rst
+
+7. South edge
+=============
+
+7.1 Pins
+--------
+
+The AXI4-Lite, scan, clock and reset pins are on the south edge, and ``core_clk`` enters at the corridor's x. The table
+lists them from west to east, with the centre of each pin measured from the die's west edge and the pitch to the pin
+before it.
+
+.. include:: pin_order_south.rst
+
+7.2 AXI4-Lite timing
+--------------------
+
+The chip's OAM master and the block trade the AXI4-Lite signals on ``axil_clk``, with the budgets, driver and load of
+section 4. The master balances its clock tree to the block's ``axil_clk`` reference arrival.
+
+.. include:: port_budget_south.rst
+
+8. Power
 ========
 
 Static IR drop inside the block is within 3% of the supply on each rail. This is the block's share, and the chip's
 grid down to the block's TopMetal1 pins takes its own share on top.
 
-6. Software
+9. Software
 ===========
 
 Firmware polls STATUS until CORE_READY before it touches a core address after a core reset. It writes CONTROL only in

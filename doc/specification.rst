@@ -20,9 +20,34 @@ TPC bit to the downlink burst builder. The command is accepted at most 18 core c
 while the burst builder is ready. The typical latency is 16 cycles.
 
 The block is one flat level, ``ulsc``, clocked at 133 MHz (``core_clk``) with an AXI4-Lite port on a 66.5 MHz clock
-(``axil_clk``). It has about 32,000 instances and eleven SRAMs. The production revision ``ulsc_prod`` is an ECO of the
-routed ``ulsc`` database. The ports, the command word and the register map are given in the interface specification
-(ULSC interface specification).
+(``axil_clk``). It has about 34,400 instances as placed and eleven SRAMs. The production revision ``ulsc_prod`` is an
+ECO of the routed ``ulsc`` database. The ports, the command word and the register map are given in the interface
+specification (ULSC interface specification).
+
+The plan estimated about 32,000 instances. The count at ``SEARCH_SPAN`` 24, the lowest span that the function allows,
+is 8% above that, and the estimate is corrected here rather than the design padded or cut. The table splits the count
+by kind, at placement in the span sweep (run r03, RTL before the freeze) and at placement and after routing of the
+signed-off layout (run r08). Buffers are the repair and hold buffers, scan cells are the scan-enable buffer tree and
+the lockup latch, and clock-tree cells are those that the clock ports reach through buffers, inverters and clock-gate
+clock pins. The figures are counted by ``scripts/cell_census.py`` from each layout's DEF.
+
+============ ============== ============== ==============
+Kind         r03, placed    r08, placed    r08, routed
+============ ============== ============== ==============
+logic        27,794         25,951         26,166
+buffers      3,748          3,236          5,923
+tie          99             550            550
+scan         689            695            860
+registers    3,617          3,919          3,919
+clock gates  74             76             76
+clock tree   0              0              1,400
+macros       11             11             11
+total        36,032         34,438         38,905
+fill         0              0              98,821
+============ ============== ============== ==============
+
+The clock tree and repair add 13% to the placed count. The tie cells rose from 99 to 550 because each tie cell now
+drives at most eight nearby loads, in place of one tie cell and a buffer tree of 629 cells across the die (run r08).
 
 2. Clocks, resets and modes
 ===========================
@@ -375,6 +400,13 @@ between. The read path budget at the slow corner is 7.518 - 5.15 - 0.25 (uncerta
 - 0.1 (register setup) = 1.76 ns for wire, skew and margin, so the SRAM clock pins need no offset and the whole 0.6 ns
 skew limit stays with the register tree.
 
+The kit characterizes the SRAMs' fast corner at 1.32 V and -55 C, while the cells' fast corner is 1.32 V and -40 C, so
+fast-corner timing pairs the two views. A read at -55 C is at least as fast as at -40 C, so the hold checks on read
+data, which leave the macro 1.77 ns after its clock at the earliest and hold by 1.62 ns, are read pessimistically. The
+hold requirements at the macro inputs (about 0.4 ns at the fast corner) have no -40 C figure to compare, so the hold
+slack at those pins, +0.15 ns in the base revision and about +0.13 ns with the production revision's 60 ps, rests on
+the -55 C characterization.
+
 Input hold at the macro pins is 1.1 to 1.4 ns at the slow corner and about 0.4 ns at the fast corner. Each driven SRAM
 input is therefore planned with one delay cell, about 13,000 um2 for the eleven banks, or 2.5% of cell area against
 the 8% limit on hold buffers. The bit-mask pins carry the write strobes, the BIST pins are tied to their functional
@@ -449,6 +481,15 @@ the west column between the channel mouths, because without that the placer drew
 channels' partial results through the corridor (run r06). A channel mouth of
 200 um carries about 416 tracks a layer on Metal2 to Metal5 at the 0.48 um pitch, against about 300 signals.
 
+Part of slice 6 is placed in channel S3, west of the corridor and below the configuration bank: 141 of its registers
+(the old, update and window values of its lanes, with their dither and align registers and four clock gates) and the
+logic between them. Their wires reach slice 6's bank through the west column, so slice 6 has 142 mm of signal wire
+against 71 to 93 mm for slices 4, 5 and 7. Its timing does not suffer, because its worst setup slack of 0.61 ns lies
+within the 0.57 to 0.68 ns of the other three slices of channel S2, and channel S3 west keeps 51% of its sites free.
+Anchoring slices 4 to 7 in channel S2 during the first placement sent all of slice 6's partial results out through the
+west mouth of S2, and global routing then overflowed there by 455 tracks with the setup slack at -7.9 ns (run r10). The
+registers therefore stay in S3, where they share the load of the west mouths between the two channels.
+
 7.3 Pins
 --------
 
@@ -500,3 +541,17 @@ The production revision is a script on the routed ``ulsc`` database with a hold 
 transition limit of 0.8 ns. The clock tree, macros, pins and registers stay frozen, at most 4% of instances are added,
 resized or moved, and hold buffers stay within 8% of standard-cell area. The base layout therefore keeps free sites in
 every region and channel.
+
+Between the two clocks the production hold uncertainty is 0.16 ns, the 60 ps and the 0.10 ns of port skew. Clock nets
+keep their limit of 0.5 ns. The frozen cells are the registers, clock gates and lockup latches, every buffer, inverter
+and clock gate that the clock ports reach before a register or macro, and the macros. Their masters, places and
+orientations stay as in the base. The 4% counts against the base's instances less its fill cells (38,905 instances,
+macros included, so at most 1,556 changes), because the fill is removed and placed again around every change and
+carries no function.
+
+The ECO measures first, at the production constraints on the extracted base: every net over 0.8 ns with its driver,
+every hold end under 0.02 ns at the fast corner, and the free share of the sites around each. It then sizes drivers
+and buffers core nets for transition, keeping 10% of the limit in hand for the rerouted wires, and puts delay cells at
+the failing hold ends. Only the cells that it added or resized are legalized, the changed nets are routed
+incrementally, and fill, extraction and the GDS follow. The corridor keeps its placement blockage, because no miss
+needs a cell there. A round repeats while a miss remains, at most three times.
