@@ -70,8 +70,8 @@ of an output group here is lower than sign-off's by up to the reference's early-
 The tables of sections 5 to 7 are generated from the layout and the timing reports. The pin orders are those of the
 r08 layout, and each timing table names the runs that its figures come from. The production revision keeps the pins,
 clock tree and registers of the base revision, so its pin order is the same. Its constraints raise the hold
-uncertainty to the 60 ps of the specification, section 9, and its rows in the timing tables stay pending until its own
-sign-off run has been timed.
+uncertainty to the 60 ps of the specification, section 9, and its rows in the timing tables come from the SPEF of its
+own sign-off run (r11).
 
 5. Channel estimator, west edge
 ===============================
