@@ -2,9 +2,9 @@
 .. design_review.rst  Review findings of the ULSC plan and their cover
 .. ============================================================================
 
-===========================================
+=====================================================
 ULSC uplink synchronization controller: design review
-===========================================
+=====================================================
 
 1. Findings
 ===========

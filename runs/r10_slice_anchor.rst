@@ -2,9 +2,9 @@
 .. r10_slice_anchor.rst  Slices 4 to 7 anchored in channel S2, not kept
 .. ============================================================================
 
-=================================================
+==================================================
 r10: slices 4 to 7 anchored in channel S2 (failed)
-=================================================
+==================================================
 
 The placed picture of r08 shows cells of the profile slices in channel S3 west, beside the configuration bank. They
 are all of slice 6: 141 of its registers (the old, update and window values of its lanes, eight dither and three align
