@@ -41,7 +41,8 @@ start  = "build/flow/final/ulsc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the production revision is an ECO on the routed base: clock tree, macros, pins and flops stay as signed off, and only sizes and buffers may change"
 
-# Added, resized and moved cells, at most 4% of the base's 38,905 instances less fill (38,894 cells and 11 SRAMs)
+# Added, resized and moved cells, at most 4% of the base's 38,905 instances (38,894 cells and 11 SRAMs). The 98,821
+# fill cells are left out: they carry no function, and the ECO removes them and fills again around every change.
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
