@@ -2,9 +2,9 @@
 .. r12_release.rst  Release 1.0 from a clean clone
 .. ============================================================================
 
-==================================
+===================================
 r12: release 1.0 from a clean clone
-==================================
+===================================
 
 Commit e9ea7a4 (tag ``v1.0``) was cloned into an empty folder outside the working tree, and ``make signoff
 SIGNOFF_FLAGS=--release`` ran there at eight threads in 18 min 10 s. It rebuilt the base from synthesis to GDS, the
