@@ -59,6 +59,15 @@ measurement found no miss, so the ECO ended after one round.
            error run: runs/signoff.csv has no row for ulsc_prod: run once with --record, and commit it
    figures: ... setup_slack_ns=0.48391 hold_slack_ns=0.089874 ... eco_changed_cells=123
 
+The configuration tightens the hold uncertainty to 0.06 ns with an entry for each clock. Its sdc check passes on the
+production SDCs and refuses the base SDCs in both modes, which a probe with the base SDCs in the production
+configuration showed:
+
+.. code-block:: text
+
+   fail uncertainty/func: axil_clk hold, core_clk hold: 0.04 ns (above 0 and at least 0.06)
+   fail uncertainty/shift: axil_clk hold, core_clk hold: 0.04 ns (above 0 and at least 0.06)
+
 The only error of the first run was the missing record. The second run, with ``--record``, wrote the production rows
 of runs/signoff.csv.
 

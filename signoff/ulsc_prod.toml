@@ -29,7 +29,6 @@ uncertainty_ns = [0.06, 0.25]
 
 [[timing.clock]]
 name           = "axil_clk"
-modes          = ["func"]
 uncertainty_ns = [0.06, 0.25]
 
 # ------------------------------------------------------------------------------
