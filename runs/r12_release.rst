@@ -6,8 +6,8 @@
 r12: release 1.0 from a clean clone
 ===================================
 
-Commit e9ea7a4 (tag ``v1.0``) was cloned into an empty folder outside the working tree, and ``make signoff
-SIGNOFF_FLAGS=--release`` ran there at eight threads in 18 min 10 s. It rebuilt the base from synthesis to GDS, the
+Commit 8fcb352 (tag ``v1.0``) was cloned into an empty folder outside the working tree, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there at eight threads in 18 min 33 s. It rebuilt the base from synthesis to GDS, the
 production ECO on it, both sign-off runs with the release bars, the hand-off views of both revisions and every own
 check with its bad inputs.
 

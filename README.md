@@ -86,7 +86,7 @@ and still within its limits. Part of slice 6 lies in channel S3, which lengthens
 (specification, section 7.2, run r10).
 
 The figures above come from commit d98bbf2, whose runs/signoff.csv holds the sign-off figures of both revisions.
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `v1.0` (commit e9ea7a4) passed all 27 steps in 18 min and
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `v1.0` (commit 8fcb352) passed all 27 steps in 18 min and
 reproduced those figures (run r12).
 
 ## Build and test
