@@ -41,7 +41,7 @@ $(FLOW_DIR)/span.txt: FORCE
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep equivalence \
-        equivalence-routed early check-floorplan check-floorplan-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
+        equivalence-routed early check-floorplan check-floorplan-bad check-spares-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
         cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run signoff-run-prod \
         pin-orders pin-orders-check pin-orders-check-bad port-spef port-timing port-budgets
 
@@ -81,7 +81,10 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb $(call hashed,flow/pdn.tcl) $(FLOW_COM
 $(FLOW_DIR)/global.odb: $(FLOW_DIR)/pdn.odb $(call hashed,flow/place.tcl) $(FLOW_COMMON)
 	PLACE_STEP=global $(RUN) $(LOGS)/global.log $(LAYOUT) flow/place.tcl
 
-$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/global.odb $(call hashed,flow/scan_stitch.tcl) $(FLOW_COMMON)
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/global.odb $(call hashed,flow/spares.tcl) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/spares.log $(LAYOUT) flow/spares.tcl
+
+$(FLOW_DIR)/stitched.odb: $(FLOW_DIR)/spares.odb $(call hashed,flow/scan_stitch.tcl) $(FLOW_COMMON)
 	$(RUN) $(LOGS)/scan_stitch.log $(LAYOUT) flow/scan_stitch.tcl
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/stitched.odb $(call hashed,flow/place.tcl) $(FLOW_COMMON)
@@ -228,6 +231,16 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/floorplan_bad/placed.def > $(FLOW_DIR)/floorplan_bad/check.txt
 	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
 	@echo "check-floorplan-bad: the turned bank was refused"
+
+# A layout without the spare groups of channel S2 must be refused
+check-spares-bad: $(FLOW_DIR)/placed.def
+	@mkdir -p $(FLOW_DIR)/spares_bad
+	python3 tests/cases/spares_bad/derive.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/spares_bad/placed.def
+	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/spares_bad/placed.def > $(FLOW_DIR)/spares_bad/check.txt
+	grep -q "^FAIL spare count " $(FLOW_DIR)/spares_bad/check.txt
+	grep -q "^FAIL spare reach " $(FLOW_DIR)/spares_bad/check.txt
+	grep -q "^FAIL spare spread .*S2 0" $(FLOW_DIR)/spares_bad/check.txt
+	@echo "check-spares-bad: the layout without the spares of S2 was refused"
 
 # A grid whose Metal5 stripes reach no TopMetal1 stripe must be refused
 check-pdn-bad: $(FLOW_DIR)/pins.odb

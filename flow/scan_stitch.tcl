@@ -4,7 +4,7 @@
 
 source flow/lib.tcl
 
-read_stage global
+read_stage spares
 
 set block [ord::get_db_block]
 

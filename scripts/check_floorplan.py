@@ -15,6 +15,15 @@ SUPPLY_PINS = {"VDD", "VSS"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 MIN_CHANNEL = 100.0
+SPARE_NAME = re.compile(r"spare_(\w+?)_(\d+)_(\w+)$")
+SPARE_GROUP = {
+    "reg": "sg13g2_sdfrbpq_1", "mux": "sg13g2_mux2_1", "inv0": "sg13g2_inv_1", "inv1": "sg13g2_inv_1",
+    "nand0": "sg13g2_nand2_1", "nand1": "sg13g2_nand2_1", "nor0": "sg13g2_nor2_1", "nor1": "sg13g2_nor2_1",
+    "aoi": "sg13g2_a21oi_1", "oai": "sg13g2_o21ai_1", "xor": "sg13g2_xor2_1", "buf": "sg13g2_buf_2",
+    "diode": "sg13g2_antennanp", "tie_hi": "sg13g2_tiehi", "tie_lo0": "sg13g2_tielo", "tie_lo1": "sg13g2_tielo",
+    "tie_lo2": "sg13g2_tielo",
+}
+SPARE_CLOCKS = {"core_clk", "axil_clk"}
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 
@@ -236,7 +245,7 @@ def check_scan(check, layout, settings):
                 faults.append(f"chain {chain} loops at {inst}")
                 break
             seen.add(inst)
-            length += masters[inst].startswith("sg13g2_sdf")
+            length += masters.get(inst, "").startswith("sg13g2_sdf")
             net = pins_of[inst].get("Q")
             if "stage_first" in inst:
                 after = next_hops(net) if net else []
@@ -325,6 +334,90 @@ def check_free_sites(check, layout, macros, cells, core, settings):
                     f"{blocked / SITE_WIDTH:.0f} sites under blockage")
 
 
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_spares(check, layout, macros, cells, core, settings):
+    groups = defaultdict(dict)
+    for name, (master, box, _) in cells.items():
+        found = SPARE_NAME.match(name)
+        if found:
+            groups[(found[1], int(found[2]))][found[3]] = (name, master, box)
+
+    # Cell mix of every group
+    wrong = [f"spare_{tag}_{index}" for (tag, index), members in groups.items()
+             if {role: master for role, (_, master, _) in members.items()} != SPARE_GROUP]
+    wanted = int(settings["SPARE_GROUPS"])
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for members in groups.values() for _, _, box in members.values())
+    logic_area = sum((box[2] - box[0]) * (box[3] - box[1]) for name, (_, box, _) in cells.items()
+                     if not SPARE_NAME.match(name))
+    check.judge("spare count", len(groups) == wanted and not wrong,
+                f"{len(groups)} groups of {len(SPARE_GROUP)} cells (planned {wanted}), {area:.0f} um2, "
+                f"{100.0 * area / logic_area:.2f}% of the logic's cell area, incomplete or mixed: {wrong[:3]}")
+
+    # Every region that holds logic holds groups
+    registers = {key: centre(members["reg"][2]) for key, members in groups.items() if "reg" in members}
+    muxes = {key: centre(members["mux"][2]) for key, members in groups.items() if "mux" in members}
+    logic = [centre(box) for name, (_, box, _) in cells.items() if not SPARE_NAME.match(name)]
+    counts, empty = [], []
+    for region, boxes in eco_regions(macros, core).items():
+        def inside(point):
+            return any(box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3] for box in boxes)
+        held = sum(inside(point) for point in registers.values())
+        has_logic = any(inside(point) for point in logic)
+        counts.append(f"{region} {held}")
+        if has_logic and not held:
+            empty.append(region)
+    check.judge("spare spread", not empty, f"groups by region: {', '.join(counts)}; regions with logic and no group: "
+                f"{empty}")
+
+    # Distance in x plus y from each logic cell to the nearest spare register and spare mux
+    bound = float(settings["SPARE_DISTANCE"])
+    worst, worst_cell, beyond = 0.0, None, 0
+    for point in logic:
+        distance = max(min((abs(point[0] - x) + abs(point[1] - y) for x, y in places.values()), default=float("inf"))
+                       for places in (registers, muxes))
+        beyond += distance > bound
+        if distance > worst:
+            worst, worst_cell = distance, point
+    check.judge("spare reach", beyond == 0 and registers,
+                f"farthest logic cell {worst:.1f} um from a spare register and mux (bound {bound:g} um) at "
+                f"{worst_cell}, {beyond} cells beyond")
+
+    # Registers clocked from the tree and in the chains, inputs tied
+    masters = {name: master for name, (master, _, _, _) in layout["components"].items()}
+    pins_of, drivers = defaultdict(dict), {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+            if inst == "PIN" and pin in SPARE_CLOCKS:
+                drivers[net] = pin
+            elif masters.get(inst, "").startswith(("sg13g2_tie", "sg13g2_sdf")) and pin in ("L_HI", "L_LO", "Q"):
+                drivers[net] = masters[inst]
+    faults, clocks = [], defaultdict(int)
+    for key, members in groups.items():
+        if "reg" not in members:
+            continue
+        name = members["reg"][0]
+        pins = pins_of[name]
+        clock = drivers.get(pins.get("CLK"))
+        if clock in SPARE_CLOCKS:
+            clocks[clock] += 1
+        if not pins.get("CLK"):
+            faults.append(f"{name} has no clock")
+        if not str(drivers.get(pins.get("D"), "")).startswith("sg13g2_tielo") or \
+                not str(drivers.get(pins.get("RESET_B"), "")).startswith("sg13g2_tiehi"):
+            faults.append(f"{name} D or RESET_B untied")
+        if not pins.get("SCD") or not pins.get("SCE"):
+            faults.append(f"{name} off the scan chains")
+    ties = [(net, len(connections) - 1) for net, connections in layout["nets"].items()
+            if str(drivers.get(net, "")).startswith("sg13g2_tie") and len(connections) - 1 > 8]
+    check.judge("spare pins", not faults and not ties,
+                f"registers on {dict(clocks) or 'a clock behind the tree'}, faults {faults[:3]}, ties over 8 loads "
+                f"{ties[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -350,6 +443,7 @@ def main():
     check_layers(check, layout, settings, open(args.pdn).read())
     check_scan(check, layout, settings)
     check_free_sites(check, layout, macros, cells, core, settings)
+    check_spares(check, layout, macros, cells, core, settings)
     print(f"check_floorplan: {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 

@@ -38,6 +38,7 @@ step equivalence     make --no-print-directory equivalence
 step signoff-early   make --no-print-directory early
 step floorplan-check make --no-print-directory check-floorplan
 step floorplan-bad   make --no-print-directory check-floorplan-bad
+step spares-bad      make --no-print-directory check-spares-bad
 step supply-bad      make --no-print-directory check-pdn-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
