@@ -2,9 +2,9 @@
 .. interface.rst  ULSC ports, command word and register map
 .. ============================================================================
 
-=============================================
+=================================================
 ULSC uplink synchronization controller: interface
-=============================================
+=================================================
 
 1. Ports
 ========
@@ -74,7 +74,7 @@ Bits    Field      Meaning
 ======= ========== =====================================================================
 15:8    USER       user address, (cell x 5 + slot) x 8 + user, 0 to 239
 7:6     SS         0 hold, 1 advance, 2 retard
-5       TPC        1 up, 0 down
+5       TPC        1 up, 0 down; without a path the value depends on the revision
 4       NO_PATH    no lane above the threshold; SS is hold
 3       SIR_LOW    a path was found but the SIR is below the floor; SS is hold
 2:0     SEQUENCE   number of commands put into the FIFO since core reset, modulo 8
@@ -82,6 +82,17 @@ Bits    Field      Meaning
 
 The first command after a core reset carries sequence 0. A dropped command takes no sequence number, so the burst
 builder can count drops.
+
+A window with a path sets TPC from SIR_TARGET in every revision. The table gives TPC for a window without a path
+(specification, section 4.6).
+
+============== =====================================================================================
+Revision       TPC of a window without a path
+============== =====================================================================================
+ulsc           1
+ulsc_prod      1
+ulsc_prod_m1   0 when LAST_NO_PATH of the user's state read is 1, else 1 (the read is zero under RESTART)
+============== =====================================================================================
 
 3. AXI4-Lite slave
 ==================
@@ -156,7 +167,7 @@ Address Name           Domain   Access Fields                                   
 0x0000  STATUS         axil     RO     [0] CORE_RESET: core in reset or reset warning           see text
                                        [1] CORE_INIT: banks being initialized
                                        [2] CORE_READY: neither of the above
-0x0004  IDENT          axil     RO     [31:16] 0x554C, [15:8] revision 0x01, [7:0] L            0x554C01xx
+0x0004  IDENT          axil     RO     [31:16] 0x554C, [15:8] REVISION, [7:0] L                 see text
 0x0010  CONTROL        core     RW     [2:0] POWER_SHIFT, [6:4] ALPHA, [11:8] PEAK_FRACTION,    0x000C0836
                                        [21:16] NOISE_FRACTION
 0x0014  RANGE_DROPS    core     RO     [15:0] windows dropped for cell or slot out of range     0
@@ -173,6 +184,16 @@ E1, ALPHA at E3, the fractions at E7; each field reaches its unit two core edges
 gap. Otherwise the window in flight may use either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8
 (one half) and NOISE_FRACTION 12 (three times the noise floor). The STATUS bits follow the core's state, seen through
 a register of the ``axil_clk`` domain, and read 1, 0, 0 while the core is held in reset.
+
+IDENT is a constant of each revision. The table gives its REVISION field and its value at L = 32.
+
+============== ========= ================
+Revision       REVISION  IDENT at L = 32
+============== ========= ================
+ulsc           0x01      0x554C0120
+ulsc_prod      0x01      0x554C0120
+ulsc_prod_m1   0x02      0x554C0220
+============== ========= ================
 
 5. Bank entries
 ===============
@@ -207,7 +228,7 @@ Bits    Field          Meaning
 23:16   SS_TOTAL       net SS steps sent, advance +1, retard -1, signed, wrapping
 31:24   TPC_TOTAL      net TPC steps sent, up +1, down -1, signed, wrapping
 38:32   LAST_POSITION  position of the last window
-39      LAST_NO_PATH   no-path flag of the last window
+39      LAST_NO_PATH   no-path flag of the last window, read by the TPC rule of ulsc_prod_m1
 47:40   WINDOW_COUNT   windows that wrote the state, wrapping
 48      LAST_DROPPED   the last window's command was dropped
 63:49   zero

@@ -272,7 +272,7 @@ loop reads the state entry, or zeros in its place while RESTART is set, and deci
 
    sir_low  = not no_path and (peak x 4 < noise x SIR_FLOOR)
    trusted  = not no_path and not sir_low
-   tpc_up   = no_path or (peak x 4 < noise x SIR_TARGET)
+   tpc_up   = tpc_none if no_path else (peak x 4 < noise x SIR_TARGET)
    error    = position - TARGET                           (8-bit signed)
 
    if trusted:   acc' = acc + error,  count' = count + 1
@@ -295,6 +295,41 @@ incremented, and the state is written as if no command had been sent: acc, count
 values read. Otherwise the command enters the FIFO with the next sequence number, SS_TOTAL moves by +1 for advance and
 -1 for retard, and TPC_TOTAL by +1 for up and -1 for down. In both cases LAST_POSITION, LAST_NO_PATH and LAST_DROPPED
 are written and WINDOW_COUNT is incremented.
+
+The TPC bit of a window without a path (``tpc_none``) depends on the revision, as the table gives. LAST_NO_PATH is
+the bit of the state read, so it is zero while RESTART is set.
+
+============== =========================================================
+Revision       tpc_none
+============== =========================================================
+ulsc           1 (up)
+ulsc_prod      1 (up)
+ulsc_prod_m1   not LAST_NO_PATH, so 0 (down) when it is 1 and 1 (up) when it is 0
+============== =========================================================
+
+In ``ulsc_prod_m1`` a window without a path sends TPC up when the last window that wrote the state found a path or
+the state is zero, as after initialization, and down when that window found none. A run of windows without a path
+therefore sends TPC up once and then down until a window finds a path again. While RESTART stays set, every window
+without a path sends TPC up, because the state read is zero. These windows still store LAST_NO_PATH, so once RESTART
+is cleared the next window without a path sends TPC down if the last window under RESTART found no path.
+
+The pipeline writes LAST_NO_PATH only with the state, at E15 of a good window of an enabled user. A window of a
+disabled user and a window that fails its checks leave it as it was, so they do not count between two windows. A window
+whose command is dropped writes LAST_NO_PATH as any other window does, so it counts although its command was not sent.
+An OAM write of the state entry sets the LAST_NO_PATH that the next window reads, and section 5.3 gives when such a
+write lands. TPC_TOTAL follows the TPC bit sent in every revision. A window that finds a path decides TPC from
+SIR_TARGET in every revision.
+
+The table gives the TPC sent for a run of windows of one enabled user, starting from a zero state with RESTART clear
+and every command sent. SIR marks a TPC decided from SIR_TARGET.
+
+========================= ====== ====== ====== ====== ====== ======
+Window                    1      2      3      4      5      6
+========================= ====== ====== ====== ====== ====== ======
+path found                no     no     no     yes    no     no
+TPC in ulsc, ulsc_prod    up     up     up     SIR    up     up
+TPC in ulsc_prod_m1       up     down   down   SIR    up     down
+========================= ====== ====== ====== ====== ====== ======
 
 4.7 Log
 -------
@@ -555,3 +590,58 @@ and buffers core nets for transition, keeping 10% of the limit in hand for the r
 the failing hold ends. Only the cells that it added or resized are legalized, the changed nets are routed
 incrementally, and fill, extraction and the GDS follow. The corridor keeps its placement blockage, because no miss
 needs a cell there. A round repeats while a miss remains, at most three times.
+
+10. Metal revision
+==================
+
+The metal revision ``ulsc_prod_m1`` is the first metal-only change of the production layout. It changes the TPC of a
+window without a path and the revision field of IDENT, and is otherwise the same as ``ulsc_prod``. The change is made
+in the metal and via layers of the ``ulsc_prod`` layout only. Its base layers stay as they are, and the new logic is
+built from spare cells that were placed in the base layers (section 7).
+
+10.1 Changes
+------------
+
+The table gives the behaviours that differ between the revisions.
+
+================================ ================== ============================================================
+Behaviour                        ulsc, ulsc_prod    ulsc_prod_m1
+================================ ================== ============================================================
+TPC of a window without a path   up                 down when LAST_NO_PATH of the state read is 1, else up
+IDENT[15:8]                      0x01               0x02
+================================ ================== ============================================================
+
+Section 4.6 gives the TPC rule in full. Windows that find a path, the SS decision, the state written and the layout
+of the command word are the same in all three revisions.
+
+10.2 Reason
+-----------
+
+With the base rule a user without a path is told to raise its power on every window. A user that has left the slot
+or has faded would therefore keep raising its power, which raises the uplink interference for every other user of the
+slot. In ``ulsc_prod_m1`` such a user is told to raise its power once and then to lower it on each further window
+without a path. The revision field lets firmware tell which rule the block follows.
+
+10.3 Implementation
+-------------------
+
+The decision at E14 needs LAST_NO_PATH of the window's state read (state word bit 39). A register beside the other
+read registers of the loop captures the bit at E3 and holds it to E14. The bit cannot be taken from the state bank's
+output at E14, because an OAM read of the state bank between E3 and E14 changes that output. RESTART zeroes the
+captured bit like the rest of the state read. The register has no reset, like the other E3 read registers, because
+every window loads it before its decision uses it.
+
+The TPC bit of ``ulsc_prod_m1`` is the production bit with one term masked, where ``captured`` is the register's
+value, so the change is one register and a few gates on the TPC net:
+
+.. code-block:: text
+
+   tpc_up (ulsc_prod_m1) = tpc_up (ulsc_prod) and not (no_path and captured and not RESTART)
+
+The IDENT change inverts bits 9 and 8 of a constant (0x01 to 0x02).
+
+The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the reference model of ``ulsc_prod_m1``
+are the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also
+holds the bench and case generator of the metal revision. The model
+selects the rule with its revision setting, 1 for ``ulsc`` and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the
+value that IDENT[15:8] reads.
