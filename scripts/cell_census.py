@@ -12,7 +12,9 @@ from collections import defaultdict, deque
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv|slgcp|dlygate)")
 SCAN_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-KINDS = ["logic", "buffers", "tie", "scan", "registers", "clock gates", "clock tree", "macros", "fill", "antenna"]
+KINDS = ["logic", "buffers", "tie", "scan", "registers", "clock gates", "clock tree", "macros", "spares", "fill",
+         "antenna"]
+SPARE = re.compile(r"^spare_\w+_\d+_\w+$")
 
 
 def read_def(path):
@@ -76,7 +78,9 @@ def census(path):
     scan_tree = tree_from(["scan_en"], components, loads, outputs, port_nets, SCAN_CELL)
     counts = dict.fromkeys(KINDS, 0)
     for inst, master in components.items():
-        if master.startswith("RM_IHPSG13"):
+        if SPARE.match(inst):
+            kind = "spares"
+        elif master.startswith("RM_IHPSG13"):
             kind = "macros"
         elif master.startswith("sg13g2_fill"):
             kind = "fill"
@@ -109,7 +113,8 @@ def main():
     print(f"{'kind':<12} " + " ".join(f"{path:>{width}}" for path in args.layouts))
     for kind in KINDS:
         print(f"{kind:<12} " + " ".join(f"{column[kind]:>{width},}" for column in columns))
-    for label, leave in (("placed", {"fill", "antenna"}), ("without fill", {"fill"})):
+    for label, leave in (("function", {"fill", "antenna", "spares"}), ("placed", {"fill", "antenna"}),
+                         ("without fill", {"fill"})):
         totals = [sum(count for kind, count in column.items() if kind not in leave) for column in columns]
         print(f"{label:<12} " + " ".join(f"{total:>{width},}" for total in totals))
 
