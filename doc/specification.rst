@@ -20,31 +20,36 @@ TPC bit to the downlink burst builder. The command is accepted at most 18 core c
 while the burst builder is ready. The typical latency is 16 cycles.
 
 The block is one flat level, ``ulsc``, clocked at 133 MHz (``core_clk``) with an AXI4-Lite port on a 66.5 MHz clock
-(``axil_clk``). It has about 34,400 instances as placed and eleven SRAMs. The production revision ``ulsc_prod`` is an
-ECO of the routed ``ulsc`` database. The ports, the command word and the register map are given in the interface
-specification (ULSC interface specification).
+(``axil_clk``). It has about 34,500 instances of function as placed, 952 spare cells and eleven SRAMs. The production
+revision ``ulsc_prod`` is an ECO of the routed ``ulsc`` database, and the metal revision ``ulsc_prod_m1`` a metal-only
+change of the routed ``ulsc_prod`` database (section 10). The ports, the command word and the register map are given in
+the interface specification (ULSC interface specification).
 
-The plan estimated about 32,000 instances. The count at ``SEARCH_SPAN`` 24, the lowest span that the function allows,
-is 8% above that, and the estimate is corrected here rather than the design padded or cut. The table splits the count
-by kind, at placement in the span sweep (run r03, RTL before the freeze) and at placement and after routing of the
-signed-off layout (run r08). Buffers are the repair and hold buffers, scan cells are the scan-enable buffer tree and
-the lockup latch, and clock-tree cells are those that the clock ports reach through buffers, inverters and clock-gate
-clock pins. The figures are counted by ``scripts/cell_census.py`` from each layout's DEF.
+The plan estimated about 32,000 instances. The count at ``SEARCH_SPAN`` 24, the lowest span that the function allows, is
+8% above that, and the estimate is corrected here rather than the design padded or cut. The table splits the count by
+kind, at placement in the span sweep (run r03, RTL before the freeze) and at placement and after routing of the
+signed-off layout of release 1.0 (run r08) and of release 1.1 with its spare cells (run r13). The instance target counts
+the function's cells, so the spares stand in a row of their own (section 7.4). Buffers are the repair and hold buffers,
+scan cells are the scan-enable buffer tree and the lockup latch, and clock-tree cells are those that the clock ports
+reach through buffers, inverters and clock-gate clock pins. The figures are counted by ``scripts/cell_census.py`` from
+each layout's DEF.
 
-============ ============== ============== ==============
-Kind         r03, placed    r08, placed    r08, routed
-============ ============== ============== ==============
-logic        27,794         25,951         26,166
-buffers      3,748          3,236          5,923
-tie          99             550            550
-scan         689            695            860
-registers    3,617          3,919          3,919
-clock gates  74             76             76
-clock tree   0              0              1,400
-macros       11             11             11
-total        36,032         34,438         38,905
-fill         0              0              98,821
-============ ============== ============== ==============
+============ ============ ============ ============ ============ ============
+Kind         r03, placed  r08, placed  r08, routed  r13, placed  r13, routed
+============ ============ ============ ============ ============ ============
+logic        27,794       25,951       26,166       25,938       25,991
+buffers      3,748        3,236        5,923        3,287        6,258
+tie          99           550          550          551          551
+scan         689          695          860          723          904
+registers    3,617        3,919        3,919        3,919        3,919
+clock gates  74           76           76           76           76
+clock tree   0            0            1,400        0            1,460
+macros       11           11           11           11           11
+function     36,032       34,438       38,905       34,505       39,170
+spares       0            0            0            952          952
+total        36,032       34,438       38,905       35,457       40,122
+fill         0            0            98,821       0            98,513
+============ ============ ============ ============ ============ ============
 
 The clock tree and repair add 13% to the placed count. The tie cells rose from 99 to 550 because each tie cell now
 drives at most eight nearby loads, in place of one tie cell and a buffer tree of 629 cells across the die (run r08).
@@ -531,6 +536,69 @@ registers therefore stay in S3, where they share the load of the west mouths bet
 The estimate pins sit on the west edge level with the combiner, the command pins on the east edge at channel S3, and
 the AXI4-Lite, scan, clock and reset pins on the south edge. ``core_clk`` enters at the corridor's x.
 
+7.4 Spare cells
+---------------
+
+The base layers carry spare cells, so that a late functional change can be made in the metal and via layers alone.
+The set is designed for a change that is not known in advance. It comes in groups of 17 cells, each holding what a
+small change of the control logic needs: a register with a hold mux for new state, and gates to decode and merge
+terms. The table gives a group's contents.
+
+============================ ===== ===============================================================
+Cell                         Count Use
+============================ ===== ===============================================================
+sg13g2_sdfrbpq_1             1     register, the design's own scan flop
+sg13g2_mux2_1                1     hold or select ahead of the register
+sg13g2_inv_1                 2     inversion
+sg13g2_nand2_1               2     NAND
+sg13g2_nor2_1                2     NOR
+sg13g2_a21oi_1               1     AND-OR with inverted output
+sg13g2_o21ai_1               1     OR-AND with inverted output
+sg13g2_xor2_1                1     compare or parity
+sg13g2_buf_2                 1     a new wire longer than the reach below
+sg13g2_antennanp             1     antenna diode for a rerouted net
+sg13g2_tiehi                 1     register reset held high
+sg13g2_tielo                 3     every other input held low, at most eight loads each
+============================ ===== ===============================================================
+
+A metal-only change cannot add a diode, so each group carries one for a new net that breaks the antenna rule after
+rerouting. Every input is tied, because a floating gate input draws current. The gates and ties are marked
+dont_touch, so that timing repair neither sizes nor removes them. A change lifts the mark from the cells that it
+takes. The registers stay free of it because the tree builder refuses a dont_touch sink.
+
+Each register is clocked from the clock port's net before the tree is built, with D tied low and the reset high, so
+the tree balances it and the scan chains take it like any other register. A group takes ``axil_clk`` when AXI4-Lite
+registers make up a third or more of the registers within the reach below of it, and ``core_clk`` otherwise. The
+spare registers add 56 scan cells to the eight chains.
+
+The reach is at most 200 um, measured in x plus y, from any logic cell to the nearest spare register and mux. The
+weakest spare output is the NOR2 of drive 1, whose rise transition at the slow corner reaches 0.64 ns, 80% of the
+production revision's 0.8 ns limit, at a load of 48 fF. Less 5 fF of pin load, the wire may carry 43 fF, which is
+222 um at 0.173 fF/um and the slow corner's capacitance scale of 1.12. Routes run about 10% longer than the x-plus-y
+distance, so 200 um remains. A change that has to join logic farther away uses the spare buffer.
+
+Each region that holds logic is cut into nx by ny equal boxes with a group at the centre of each, taking the fewest
+groups for which w / 2nx + h / 2ny stays within 190 um. The other 10 um are left for the place of the register and
+the mux inside their group. Every box gets its group, because timing repair also puts buffers into stretches that
+hold no other logic. The table gives the grid of each region.
+
+=========================== ================== ======= =======
+Region                      Size (um)          Grid    Groups
+=========================== ================== ======= =======
+channel S1                  1,629 x 203        10 x 1  10
+channel S2                  1,629 x 203        10 x 1  10
+channel S3                  1,629 x 131        7 x 1   7
+west column                 387 x 1,278        2 x 7   14
+south band                  2,016 x 163        10 x 1  10
+free east part of R6        1,212 x 119        5 x 1   5
+total                                                  56
+=========================== ================== ======= =======
+
+The groups are placed between the first global placement and scan stitching, two rows of cells each on the nearest
+free rows to the box centre, and are fixed there so that the later placement steps work around them. The 56 groups
+hold 952 cells and 11,075 um2, which is 2.1% of the cell area of the logic (run r13). The floorplan check holds the
+count, the mix of every group, the groups in every region, the reach and the tied pins.
+
 8. Power and clock structure
 ============================
 
@@ -640,8 +708,7 @@ value, so the change is one register and a few gates on the TPC net:
 
 The IDENT change inverts bits 9 and 8 of a constant (0x01 to 0x02).
 
-The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the reference model of ``ulsc_prod_m1``
-are the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also
-holds the bench and case generator of the metal revision. The model
-selects the rule with its revision setting, 1 for ``ulsc`` and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the
-value that IDENT[15:8] reads.
+The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the reference model of ``ulsc_prod_m1`` are
+the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also holds
+the bench and case generator of the metal revision. The model selects the rule with its revision setting, 1 for ``ulsc``
+and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the value that IDENT[15:8] reads.
