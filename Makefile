@@ -368,5 +368,6 @@ port-budgets: port-timing
 
 include scripts/checks.mk
 include eco/eco.mk
+include eco/metal.mk
 include scripts/eco_checks.mk
 include flow/views.mk

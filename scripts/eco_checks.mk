@@ -90,3 +90,46 @@ prod-clock-tree-check-bad:
 prod-checks:
 	$(MAKE) -k --no-print-directory prod-frozen-check prod-frozen-check-bad prod-scan-check prod-scan-check-bad \
 	    prod-hold-area-check prod-hold-area-check-bad prod-clock-tree-check prod-clock-tree-check-bad
+
+# ------------------------------------------------------------------------------
+# Scan, hold area and clock tree of the metal revision
+# ------------------------------------------------------------------------------
+
+METAL_DEF       ?= build/metal/final/ulsc_prod_m1.def
+METAL_NETLIST   ?= build/metal/final/ulsc_prod_m1.v
+METAL_SPEF      ?= build/signoff/ulsc_prod_m1/parasitics/slow_1p08V_125C.spef
+METAL_CHECK_DIR ?= build/metal/checks
+METAL_MAKE      := $(MAKE) --no-print-directory CHECK_DIR=$(METAL_CHECK_DIR)
+
+.PHONY: metal-scan-check metal-scan-check-bad metal-hold-area-check metal-hold-area-check-bad \
+        metal-clock-tree-check metal-clock-tree-check-bad metal-checks
+
+metal-scan-check:
+	$(call need_file,$(METAL_NETLIST))
+	$(METAL_MAKE) scan-check SCAN_NETLIST=$(METAL_NETLIST)
+
+metal-scan-check-bad:
+	$(call need_file,$(METAL_NETLIST))
+	$(METAL_MAKE) scan-check-bad SCAN_NETLIST=$(METAL_NETLIST)
+
+metal-hold-area-check:
+	$(call need_file,$(METAL_DEF))
+	$(METAL_MAKE) hold-area-check LAYOUT_DEF=$(METAL_DEF)
+
+metal-hold-area-check-bad:
+	$(call need_file,$(METAL_DEF))
+	$(METAL_MAKE) hold-area-check-bad LAYOUT_DEF=$(METAL_DEF)
+
+metal-clock-tree-check:
+	$(call need_file,$(METAL_DEF))
+	$(call need_file,$(METAL_SPEF))
+	$(METAL_MAKE) clock-tree-check CLOCK_DEF=$(METAL_DEF) CLOCK_SPEF=$(METAL_SPEF) FLOW_SDC=$(PROD_SDC)
+
+metal-clock-tree-check-bad:
+	$(call need_file,$(METAL_DEF))
+	$(METAL_MAKE) clock-tree-check-bad CLOCK_DEF=$(METAL_DEF) FLOW_SDC=$(PROD_SDC)
+
+# Every metal revision check and its bad inputs, each run even when one before it fails
+metal-checks:
+	$(MAKE) -k --no-print-directory metal-scan-check metal-scan-check-bad metal-hold-area-check \
+	    metal-hold-area-check-bad metal-clock-tree-check metal-clock-tree-check-bad metal-masks metal-masks-bad

@@ -1,0 +1,84 @@
+# ==============================================================================
+# metal.mk  Metal revision by a metal-only ECO on the production layout
+# ==============================================================================
+
+METAL_DIR   := build/metal
+METAL_SRC   := $(METAL_DIR)/src
+METAL_PATCH := eco/ulsc_prod_m1.patch
+METAL_RUNS  := +test=no_path_tpc
+METAL_RTL   := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+
+METAL_RUN   := FLOW_DIR=$(METAL_DIR) FLOW_SDC=$(PROD_SDC) $(RUN)
+METAL_LOGS  := $(METAL_DIR)/logs
+METAL_FINAL := $(METAL_DIR)/final
+
+.PHONY: metal metal-sources metal-synth metal-picture metal-masks metal-masks-bad equivalence-metal
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The frozen RTL, model and bench with the metal revision's patch, and the cases of that revision
+metal-sources: $(METAL_SRC)/design.json
+
+$(METAL_SRC)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv model/ulsc_model.py model/gen_cases.py \
+        model/test_model.py design.json $(METAL_PATCH) eco/metal_design.py)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb $(METAL_SRC)/
+	patch -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 $(METAL_SRC)/model/gen_cases.py --revision 2 --out $(METAL_SRC)/tests/cases > $(METAL_DIR)/cases.log
+	python3 eco/metal_design.py design.json $(METAL_SRC) $(METAL_RUNS) > $@.new
+	mv $@.new $@
+
+# The patched RTL synthesized as the base is, for the logic checks
+metal-synth: $(METAL_DIR)/synth/ulsc.v
+
+$(METAL_DIR)/synth/ulsc.v: $(METAL_SRC)/design.json $(call hashed,$(SDC) $(SYNTH_SCRIPT) flow/settings.mk)
+	@mkdir -p $(@D) $(METAL_LOGS)
+	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(METAL_RTL) > $(METAL_LOGS)/synth.log 2>&1 || \
+	    (tail -30 $(METAL_LOGS)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(METAL_LOGS)/synth.log
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+$(METAL_DIR)/base.odb: $(PROD_FINAL)/ulsc_prod.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(METAL_DIR)/mapped.odb: $(METAL_DIR)/base.odb $(call hashed,eco/eco_lib.tcl eco/metal_map.tcl $(PROD_SDC)) \
+        $(FLOW_COMMON)
+	$(METAL_RUN) $(METAL_LOGS)/map.log $(LAYOUT) eco/metal_map.tcl
+
+$(METAL_DIR)/routed.odb: $(METAL_DIR)/mapped.odb $(call hashed,eco/metal_route.tcl)
+	$(METAL_RUN) $(METAL_LOGS)/route.log $(LAYOUT) eco/metal_route.tcl
+
+$(METAL_FINAL)/ulsc_prod_m1.odb $(METAL_FINAL)/ulsc_prod_m1.def $(METAL_FINAL)/ulsc_prod_m1.v: \
+        $(METAL_DIR)/routed.odb $(call hashed,eco/metal_final.tcl)
+	$(METAL_RUN) $(METAL_LOGS)/final.log $(LAYOUT) eco/metal_final.tcl
+
+$(METAL_FINAL)/ulsc_prod_m1.gds: $(METAL_FINAL)/ulsc_prod_m1.def $(call hashed,flow/gds.py)
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --out $@ --tech-lef $(TECH_LEF) \
+	    --lef $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS) --layers $(LAYER_MAP) \
+	    > $(METAL_LOGS)/gds.log 2>&1 || (tail -20 $(METAL_LOGS)/gds.log; exit 1)
+	@tail -1 $(METAL_LOGS)/gds.log
+
+metal-picture: $(METAL_DIR)/img/routed.png
+
+$(METAL_DIR)/img/routed.png: $(METAL_FINAL)/ulsc_prod_m1.def $(call hashed,flow/picture.py)
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) flow/picture.py routed --def $< --out $@ --width $(PICTURE_WIDTH) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS) > $(METAL_LOGS)/picture.log 2>&1 || \
+	    (tail -20 $(METAL_LOGS)/picture.log; exit 1)
+	@tail -1 $(METAL_LOGS)/picture.log
+
+metal: metal-sources metal-synth $(METAL_FINAL)/ulsc_prod_m1.gds metal-picture
+
+# ------------------------------------------------------------------------------
+# Equivalence of the metal netlist with the patched RTL
+# ------------------------------------------------------------------------------
+
+equivalence-metal: $(METAL_FINAL)/ulsc_prod_m1.v $(METAL_DIR)/synth/ulsc.v
+	$(EQUIVALENCE_JOB) $(METAL_DIR)/equivalence $(METAL_FINAL)/ulsc_prod_m1.v $(METAL_DIR)/synth/stages $(METAL_RTL)
