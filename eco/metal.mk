@@ -82,3 +82,33 @@ metal: metal-sources metal-synth $(METAL_FINAL)/ulsc_prod_m1.gds metal-picture
 
 equivalence-metal: $(METAL_FINAL)/ulsc_prod_m1.v $(METAL_DIR)/synth/ulsc.v
 	$(EQUIVALENCE_JOB) $(METAL_DIR)/equivalence $(METAL_FINAL)/ulsc_prod_m1.v $(METAL_DIR)/synth/stages $(METAL_RTL)
+
+# ------------------------------------------------------------------------------
+# Masks that the metal revision changed
+# ------------------------------------------------------------------------------
+
+MASK_DIFF := python3 scripts/mask_diff.py --tech-lef $(TECH_LEF)
+MASK_CASE := tests/cases/mask_diff_bad
+MASK_HOLD ?= TopVia1,TopMetal1
+MASKS_DIR := $(METAL_DIR)/masks
+
+# Signal routing ends at Metal5, so the grid's top layers must stay as they are
+metal-masks: $(METAL_FINAL)/ulsc_prod_m1.def
+	@mkdir -p $(MASKS_DIR)
+	$(MASK_DIFF) --hold $(MASK_HOLD) --out $(MASKS_DIR)/masks.txt $(PROD_FINAL)/ulsc_prod.def $< > /dev/null
+	@sed -n '/^Layer/,/^Total/p' $(MASKS_DIR)/masks.txt
+
+# A moved Metal5 stripe must fail a Metal5 hold, and a wire the script cannot read must be refused
+metal-masks-bad: $(PROD_FINAL)/ulsc_prod.def
+	@mkdir -p $(MASKS_DIR)/bad
+	python3 $(MASK_CASE)/derive.py $< $(MASKS_DIR)/bad/moved.def
+	status=0; $(MASK_DIFF) --hold Metal5 --out $(MASKS_DIR)/bad/moved.txt $< $(MASKS_DIR)/bad/moved.def \
+	    > /dev/null || status=$$?; test $$status -eq 1
+	grep -q "^FAIL hold Metal5: 1 removed, 1 added" $(MASKS_DIR)/bad/moved.txt
+	grep -q "^Changed layers: Metal5$$" $(MASKS_DIR)/bad/moved.txt
+	$(MASK_DIFF) --out $(MASKS_DIR)/bad/same.txt $(MASK_CASE)/constructs.def $(MASK_CASE)/constructs.def > /dev/null
+	grep -q "^Changed layers: none$$" $(MASKS_DIR)/bad/same.txt
+	status=0; $(MASK_DIFF) $(MASK_CASE)/constructs.def $(MASK_CASE)/unparsed.def \
+	    > /dev/null 2> $(MASKS_DIR)/bad/unparsed.log || status=$$?; test $$status -eq 2
+	grep -q "unparsed.def:15: NETS octagonal: STYLE" $(MASKS_DIR)/bad/unparsed.log
+	@echo "metal-masks-bad: the moved stripe failed its hold and the unreadable wire was refused"
