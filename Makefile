@@ -40,10 +40,11 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed span-sweep equivalence \
-        equivalence-routed early check-floorplan check-floorplan-bad check-spares-bad check-free-sites check-free-sites-bad check-pdn-bad FORCE \
-        cases cases-check model-tests signoff-function ci xcheck bench-span32 signoff signoff-run signoff-run-prod \
-        pin-orders pin-orders-check pin-orders-check-bad port-spef port-timing port-budgets
+.PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed \
+        span-sweep equivalence equivalence-routed early check-floorplan check-floorplan-bad check-spares-bad \
+        check-free-sites check-free-sites-bad check-pdn-bad FORCE cases cases-check model-tests signoff-function \
+        ci xcheck bench-span32 signoff signoff-run signoff-run-prod signoff-run-metal pin-orders pin-orders-check \
+        pin-orders-check-bad port-spef port-timing port-budgets
 
 all: place
 
@@ -292,7 +293,7 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both revisions to GDS, the sign-off command on each, and the own checks with their bad inputs
+# The three revisions to GDS, the sign-off command on each, and the own checks with their bad inputs
 signoff:
 	bash scripts/signoff.sh
 
@@ -301,6 +302,9 @@ signoff-run:
 
 signoff-run-prod:
 	signoff run signoff/ulsc_prod.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-run-metal:
+	signoff run signoff/ulsc_prod_m1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Neighbours' pin orders and port budgets

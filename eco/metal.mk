@@ -12,7 +12,8 @@ METAL_RUN   := FLOW_DIR=$(METAL_DIR) FLOW_SDC=$(PROD_SDC) $(RUN)
 METAL_LOGS  := $(METAL_DIR)/logs
 METAL_FINAL := $(METAL_DIR)/final
 
-.PHONY: metal metal-sources metal-synth metal-picture metal-masks metal-masks-bad equivalence-metal
+.PHONY: metal metal-sources metal-synth metal-picture metal-masks metal-masks-bad equivalence-metal \
+        equivalence-metal-bad
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -112,3 +113,53 @@ metal-masks-bad: $(PROD_FINAL)/ulsc_prod.def
 	    > /dev/null 2> $(MASKS_DIR)/bad/unparsed.log || status=$$?; test $$status -eq 2
 	grep -q "unparsed.def:15: NETS octagonal: STYLE" $(MASKS_DIR)/bad/unparsed.log
 	@echo "metal-masks-bad: the moved stripe failed its hold and the unreadable wire was refused"
+
+# The metal netlist against the frozen RTL must be found different (exit 1), not merely undecided
+equivalence-metal-bad: $(METAL_FINAL)/ulsc_prod_m1.v $(FLOW_DIR)/synth/ulsc.v
+	status=0; $(EQUIVALENCE_JOB) $(METAL_DIR)/equivalence_bad $(METAL_FINAL)/ulsc_prod_m1.v $(FLOW_DIR)/synth/stages \
+	    $(RTL) > $(METAL_DIR)/equivalence_bad.log 2>&1 || status=$$?; test $$status -eq 1
+	@echo "equivalence-metal-bad: the metal netlist differs from the frozen RTL"
+
+# ------------------------------------------------------------------------------
+# Released bench against the metal revision
+# ------------------------------------------------------------------------------
+
+BENCH_DIFF_DIR := $(METAL_DIR)/bench_diff
+BENCH_DIFF     := python3 scripts/bench_diff.py --released tests/cases --metal $(METAL_SRC)/tests/cases
+
+# The released bench on RTL other than the frozen one, through the bench runs of a copied configuration
+define released-bench
+	@mkdir -p $(2)
+	sed 's|"rtl/|"$(1)/|' design.json > $(2)/design.json
+	sed 's|^design  = "design.json"|design  = "$(2)/design.json"|' signoff/ulsc_prod.toml > $(2)/ulsc.toml
+	grep -q '^design  = "$(2)/design.json"' $(2)/ulsc.toml
+	signoff run $(2)/ulsc.toml -j $(THREADS) --only design,bench --out $(2)/run > $(2)/signoff.log; test $$? -le 1
+endef
+
+.PHONY: bench-diff bench-diff-rtl bench-diff-bad
+
+# The released bench on the metal netlist must fail, and every failing line must be an IDENT read or an item whose
+# expected value differs between the revisions
+bench-diff: $(METAL_FINAL)/ulsc_prod_m1.v $(METAL_SRC)/design.json
+	bash tools/bench_netlist.sh $< $(BENCH_DIFF_DIR)/netlist || test $$? -eq 1
+	$(BENCH_DIFF) $(BENCH_DIFF_DIR)/netlist > $(BENCH_DIFF_DIR)/netlist.txt || (cat $(BENCH_DIFF_DIR)/netlist.txt; exit 1)
+	@cat $(BENCH_DIFF_DIR)/netlist.txt
+
+bench-diff-rtl: $(METAL_SRC)/design.json
+	$(call released-bench,$(METAL_SRC)/rtl,$(BENCH_DIFF_DIR)/rtl)
+	$(BENCH_DIFF) $(BENCH_DIFF_DIR)/rtl/run/bench > $(BENCH_DIFF_DIR)/rtl.txt || (cat $(BENCH_DIFF_DIR)/rtl.txt; exit 1)
+	@cat $(BENCH_DIFF_DIR)/rtl.txt
+
+# A stray failing line, a design with the IDENT change alone and the released design must each be refused
+bench-diff-bad: bench-diff-rtl
+	python3 tests/cases/bench_diff_bad/derive.py stray $(BENCH_DIFF_DIR)/rtl/run/bench $(BENCH_DIFF_DIR)/bad/stray
+	! $(BENCH_DIFF) $(BENCH_DIFF_DIR)/bad/stray > $(BENCH_DIFF_DIR)/bad/stray.txt
+	grep -q "^FAIL first_path: line [0-9]*: .* read of 0010 " $(BENCH_DIFF_DIR)/bad/stray.txt
+	python3 tests/cases/bench_diff_bad/derive.py ident rtl $(BENCH_DIFF_DIR)/bad/ident_rtl
+	$(call released-bench,$(BENCH_DIFF_DIR)/bad/ident_rtl,$(BENCH_DIFF_DIR)/bad/ident)
+	! $(BENCH_DIFF) $(BENCH_DIFF_DIR)/bad/ident/run/bench > $(BENCH_DIFF_DIR)/bad/ident.txt
+	grep -q "^FAIL workload: [0-9]* commands of case workload .* did not fail" $(BENCH_DIFF_DIR)/bad/ident.txt
+	$(call released-bench,rtl,$(BENCH_DIFF_DIR)/bad/released)
+	! $(BENCH_DIFF) $(BENCH_DIFF_DIR)/bad/released/run/bench > $(BENCH_DIFF_DIR)/bad/released.txt
+	grep -q "^FAIL first_path: the released bench passed" $(BENCH_DIFF_DIR)/bad/released.txt
+	@echo "bench-diff-bad: a stray failing line, an IDENT-only design and the released design were refused"

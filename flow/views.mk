@@ -6,7 +6,7 @@
 # Revisions and corners
 # ------------------------------------------------------------------------------
 
-VIEW_REVISIONS  := ulsc ulsc_prod
+VIEW_REVISIONS  := ulsc ulsc_prod ulsc_prod_m1
 VIEW_CORNERS    := slow typical fast
 VIEW_THREADS    := 4
 VIEW_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -17,10 +17,12 @@ export TYPICAL_LIBS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYPICAL_CORNER).li
                          $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(TYPICAL_CORNER).lib
 
 # Layout folder and functional constraints of each revision
-ulsc_LAYOUT      := $(FINAL_DIR)
-ulsc_SDC         := constraints/ulsc_func.sdc
-ulsc_prod_LAYOUT := build/prod/final
-ulsc_prod_SDC    := constraints/ulsc_prod_func.sdc
+ulsc_LAYOUT         := $(FINAL_DIR)
+ulsc_SDC            := constraints/ulsc_func.sdc
+ulsc_prod_LAYOUT    := build/prod/final
+ulsc_prod_SDC       := constraints/ulsc_prod_func.sdc
+ulsc_prod_m1_LAYOUT := build/metal/final
+ulsc_prod_m1_SDC    := constraints/ulsc_prod_func.sdc
 
 VIEW_ODB     ?= $($(REVISION)_LAYOUT)/$(REVISION).odb
 VIEW_DEF     ?= $($(REVISION)_LAYOUT)/$(REVISION).def

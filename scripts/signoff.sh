@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off of both revisions and own checks
+# signoff.sh  Whole sign-off of the three revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -23,13 +23,15 @@ step() {
     fi
 }
 
-# Both revisions to GDS; nothing below can run without them
+# The three revisions to GDS; nothing below can run without them
 make --no-print-directory layout || { echo "signoff: the base layout did not build"; exit 1; }
 make --no-print-directory prod || { echo "signoff: the production ECO did not build"; exit 1; }
+make --no-print-directory metal || { echo "signoff: the metal ECO did not build"; exit 1; }
 
 # Sign-off command, every check in both modes, one revision at a time
 step signoff-base        make --no-print-directory signoff-run
 step signoff-prod        make --no-print-directory signoff-run-prod
+step signoff-metal       make --no-print-directory signoff-run-metal
 
 # Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
@@ -43,6 +45,8 @@ step outline             make --no-print-directory outline-check
 step outline-bad         make --no-print-directory outline-check-bad
 step free-sites          make --no-print-directory check-free-sites
 step free-sites-bad      make --no-print-directory check-free-sites-bad
+step spares              make --no-print-directory check-floorplan
+step spares-bad          make --no-print-directory check-spares-bad
 
 # Own checks of the production revision
 step prod-equivalence    make --no-print-directory equivalence-prod
@@ -55,7 +59,21 @@ step prod-hold-area-bad  make --no-print-directory prod-hold-area-check-bad
 step prod-clock-tree     make --no-print-directory prod-clock-tree-check
 step prod-clock-tree-bad make --no-print-directory prod-clock-tree-check-bad
 
-# Hand-off views of both revisions and the neighbours' pin orders
+# Own checks of the metal revision
+step metal-equivalence   make --no-print-directory equivalence-metal
+step metal-equiv-bad     make --no-print-directory equivalence-metal-bad
+step metal-bench-diff    make --no-print-directory bench-diff
+step metal-bench-diff-bad make --no-print-directory bench-diff-bad
+step metal-masks         make --no-print-directory metal-masks
+step metal-masks-bad     make --no-print-directory metal-masks-bad
+step metal-scan-shift    make --no-print-directory metal-scan-check
+step metal-scan-shift-bad make --no-print-directory metal-scan-check-bad
+step metal-hold-area     make --no-print-directory metal-hold-area-check
+step metal-hold-area-bad make --no-print-directory metal-hold-area-check-bad
+step metal-clock-tree    make --no-print-directory metal-clock-tree-check
+step metal-clock-tree-bad make --no-print-directory metal-clock-tree-check-bad
+
+# Hand-off views of the three revisions and the neighbours' pin orders
 step views               make --no-print-directory views
 step views-check         make --no-print-directory views-check
 step views-check-bad     make --no-print-directory views-check-bad
