@@ -233,15 +233,19 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 	grep -q "^FAIL orientation" $(FLOW_DIR)/floorplan_bad/check.txt
 	@echo "check-floorplan-bad: the turned bank was refused"
 
-# A layout without the spare groups of channel S2 must be refused
+# A layout without the spare groups of channel S2, and one with a spare NAND2 joined to scan_en, must be refused
 check-spares-bad: $(FLOW_DIR)/placed.def
 	@mkdir -p $(FLOW_DIR)/spares_bad
-	python3 tests/cases/spares_bad/derive.py $(FLOW_DIR)/placed.def $(FLOW_DIR)/spares_bad/placed.def
-	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/spares_bad/placed.def > $(FLOW_DIR)/spares_bad/check.txt
-	grep -q "^FAIL spare count " $(FLOW_DIR)/spares_bad/check.txt
-	grep -q "^FAIL spare reach " $(FLOW_DIR)/spares_bad/check.txt
-	grep -q "^FAIL spare spread .*S2 0" $(FLOW_DIR)/spares_bad/check.txt
-	@echo "check-spares-bad: the layout without the spares of S2 was refused"
+	python3 tests/cases/spares_bad/derive.py removed $(FLOW_DIR)/placed.def $(FLOW_DIR)/spares_bad/removed.def
+	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/spares_bad/removed.def > $(FLOW_DIR)/spares_bad/removed.txt
+	grep -q "^FAIL spare count " $(FLOW_DIR)/spares_bad/removed.txt
+	grep -q "^FAIL spare reach " $(FLOW_DIR)/spares_bad/removed.txt
+	grep -q "^FAIL spare spread .*S2 0" $(FLOW_DIR)/spares_bad/removed.txt
+	python3 tests/cases/spares_bad/derive.py rewired $(FLOW_DIR)/placed.def $(FLOW_DIR)/spares_bad/rewired.def
+	! $(FLOORPLAN_CHECK) flow/settings.mk --def $(FLOW_DIR)/spares_bad/rewired.def > $(FLOW_DIR)/spares_bad/rewired.txt
+	grep -q "^FAIL spare pins .*spare_s1_0_nand0 inputs" $(FLOW_DIR)/spares_bad/rewired.txt
+	grep -q "^FAIL spare pins .*spare_s1_0_nand0 output joined" $(FLOW_DIR)/spares_bad/rewired.txt
+	@echo "check-spares-bad: the layout without the spares of S2 and the rewired spare NAND2 were refused"
 
 # A grid whose Metal5 stripes reach no TopMetal1 stripe must be refused
 check-pdn-bad: $(FLOW_DIR)/pins.odb

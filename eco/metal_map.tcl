@@ -83,8 +83,21 @@ proc group_of {inst} {
     return $prefix
 }
 
-# The unused group whose register lies nearest to the middle of the given cells
-proc nearest_group {cells} {
+# Clock port behind a register, through the tree's buffers
+proc clock_root {inst} {
+    set net [net_of $inst CLK]
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_inst $net]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [master_of $driver]]} {
+            error "[$inst getName] is clocked through [$driver getName], a [master_of $driver]"
+        }
+        set net [net_of $driver A]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# The unused group on the given clock whose register lies nearest to the middle of the given cells
+proc nearest_group {cells clock} {
     set sum_x 0.0
     set sum_y 0.0
     foreach inst $cells {
@@ -98,12 +111,15 @@ proc nearest_group {cells} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^spare_\w+_\d+_reg$} [$inst getName]]} continue
         set prefix [group_of $inst]
-        if {$prefix in $::used_groups} continue
+        if {$prefix in $::used_groups || [clock_root $inst] ne $clock} continue
         lassign [center $inst] gx gy
         set distance [expr {abs($gx - $x) + abs($gy - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best [list $prefix $distance]
         }
+    }
+    if {$best eq ""} {
+        error "no unused spare group on $clock"
     }
     lappend ::used_groups [lindex $best 0]
     return [lindex $best 0]
@@ -169,7 +185,8 @@ set joined_cells [list $tpc_nor $state_bank [driver_inst $restart] [driver_inst 
 foreach iterm $tpc_loads {
     lappend joined_cells [$iterm getInst]
 }
-set loop_group [nearest_group $joined_cells]
+# The capture register joins the loop's other registers on core_clk
+set loop_group [nearest_group $joined_cells core_clk]
 puts "metal: TPC change on $loop_group"
 
 # Capture register: the mux holds LAST_NO_PATH of the state read from E3 on
@@ -234,8 +251,9 @@ set ident_term [net_of $bit8_gate $term_pin]
 set bit9_mux   [net_of $bit9_gate A]
 set bit9_d     [net_of $bit9_gate Y]
 
+# No register is taken here, so the group's clock only keeps the AXI4-Lite spare registers free for later changes
 set ident_group [nearest_group [list $bit8_gate $bit9_gate [driver_inst $ident_term] [driver_inst $bit9_mux] \
-    [[lindex [loads_of $bit9_d] 0] getInst]]]
+    [[lindex [loads_of $bit9_d] 0] getInst]] core_clk]
 puts "metal: IDENT change on $ident_group"
 
 set one [net_of [spare $ident_group tie_hi] L_HI]

@@ -96,8 +96,6 @@ export TIE_BAND          := 20.0
 # Farthest distance in um, in x plus y, from any logic cell to a spare register and mux: a spare NOR2 of the
 # weakest drive stays within 80% of the 0.8 ns production transition limit at the slow corner over that wire
 export SPARE_DISTANCE    := 200
-# Groups that the grid rule gives at this floorplan, for the floorplan check
-export SPARE_GROUPS      := 56
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Regions
 # ------------------------------------------------------------------------------
 
-# The five regions that hold logic, found from the macro rows R1 to R6 as the floorplan check finds them
+# The regions that hold logic, found from the macro rows R1 to R6 as the floorplan check finds them
 set rows [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -68,7 +68,7 @@ set group_height [expr {2 * $row_height}]
 # Each region is cut into nx by ny equal boxes with a group at each centre, with the fewest groups for which no
 # point lies farther than the bound from a centre: w / 2nx + h / 2ny at most. Timing repair puts buffers into empty
 # stretches too, so every box gets its group. The grid keeps 10 um of the bound for the place of the register and
-# the mux inside their group.
+# the mux, which each group is checked against.
 set bound [microns [expr {$::env(SPARE_DISTANCE) - 10.0}]]
 
 proc grid_counts {width height bound} {
@@ -188,79 +188,108 @@ proc tie_net {inst name} {
     return $net
 }
 
+# One group in the box given, its register on the clock given
+proc make_group {prefix box clock} {
+    set block [ord::get_db_block]
+
+    # Cells in two abutting rows, each in its row's orientation
+    set cells [dict create]
+    set row_y [lindex $box 1]
+    foreach row $::group_rows {
+        set cell_x [lindex $box 0]
+        foreach {role master} $row {
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$role]
+            $inst setOrient [dict get $::row_orient $row_y]
+            $inst setLocation $cell_x $row_y
+            $inst setPlacementStatus FIRM
+            dict set cells $role $inst
+            incr cell_x [[[ord::get_db] findMaster $master] getWidth]
+        }
+        incr row_y $::row_height
+    }
+
+    # Ties, eight loads at most on each
+    set high [tie_net [dict get $cells tie_hi] ${prefix}_high]
+    set lows [lmap role {tie_lo0 tie_lo1 tie_lo2} { tie_net [dict get $cells $role] ${prefix}_${role}_net }]
+    set low_loads 0
+    dict for {role inst} $cells {
+        if {[string match tie* $role] || $role eq "diode"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getSigType] ni {SIGNAL}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$role eq "reg"} {
+                switch $pin {
+                    CLK     { continue }
+                    SCE     { $iterm connect $::scan_enable; continue }
+                    SCD     { continue }
+                    RESET_B { $iterm connect $high; continue }
+                }
+            }
+            $iterm connect [lindex $lows [expr {$low_loads / 8}]]
+            incr low_loads
+        }
+    }
+    if {$low_loads > 24} {
+        error "$prefix ties $low_loads inputs low"
+    }
+
+    # Register on the clock port's net, so that the tree takes it; left free for the tree builder
+    [[dict get $cells reg] findITerm CLK] connect $clock
+
+    # Gates and ties kept from repair
+    dict for {role inst} $cells {
+        if {$role ne "reg"} {
+            $inst setDoNotTouch 1
+        }
+    }
+    return $cells
+}
+
+# The grid's reach plus the offset of the register and the mux from the box centre must stay within the bound
+proc offset_from {cells x y} {
+    set offset 0.0
+    foreach role {reg mux} {
+        lassign [center [dict get $cells $role]] cx cy
+        set offset [expr {max($offset, abs($cx - $x) + abs($cy - $y))}]
+    }
+    return $offset
+}
+
 set groups 0
 set axil_groups 0
 foreach {tag region} $regions {
     lassign $region left bottom right top
-    lassign [grid_counts [expr {$right - $left}] [expr {$top - $bottom}] $bound] nx ny
+    set width  [expr {$right - $left}]
+    set height [expr {$top - $bottom}]
+    lassign [grid_counts $width $height $bound] nx ny
+    set reach [to_microns [expr {$width / (2.0 * $nx) + $height / (2.0 * $ny)}]]
     set made 0
     for {set j 0} {$j < $ny} {incr j} {
         for {set i 0} {$i < $nx} {incr i} {
-            set x [expr {$left + ($i + 0.5) * ($right - $left) / $nx}]
-            set y [expr {$bottom + ($j + 0.5) * ($top - $bottom) / $ny}]
+            set x [expr {$left + ($i + 0.5) * $width / $nx}]
+            set y [expr {$bottom + ($j + 0.5) * $height / $ny}]
             set box [spot_near [expr {int($x)}] [expr {int($y)}] $region]
             lappend obstacles $box
-            set prefix "spare_${tag}_$made"
-
-            # Cells in two abutting rows, each in its row's orientation
-            set cells [dict create]
-            set row_y [lindex $box 1]
-            foreach row $group_rows {
-                set cell_x [lindex $box 0]
-                foreach {role master} $row {
-                    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$role]
-                    $inst setOrient [dict get $row_orient $row_y]
-                    $inst setLocation $cell_x $row_y
-                    $inst setPlacementStatus FIRM
-                    dict set cells $role $inst
-                    incr cell_x [[[ord::get_db] findMaster $master] getWidth]
-                }
-                incr row_y $row_height
-            }
-
-            # Ties, eight loads at most on each
-            set high [tie_net [dict get $cells tie_hi] ${prefix}_high]
-            set lows [lmap role {tie_lo0 tie_lo1 tie_lo2} { tie_net [dict get $cells $role] ${prefix}_${role}_net }]
-            set low_loads 0
-            dict for {role inst} $cells {
-                if {[string match tie* $role] || $role eq "diode"} continue
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal] || [$iterm getSigType] ni {SIGNAL}} continue
-                    set pin [[$iterm getMTerm] getName]
-                    if {$role eq "reg"} {
-                        switch $pin {
-                            CLK     { continue }
-                            SCE     { $iterm connect $scan_enable; continue }
-                            SCD     { continue }
-                            RESET_B { $iterm connect $high; continue }
-                        }
-                    }
-                    $iterm connect [lindex $lows [expr {$low_loads / 8}]]
-                    incr low_loads
-                }
-            }
-            if {$low_loads > 24} {
-                error "$prefix ties $low_loads inputs low"
-            }
-
-            # Register on the tree of its neighbourhood's clock; left free for the tree builder
-            set share [axil_share [to_microns [expr {([lindex $box 0] + [lindex $box 2]) / 2}]] \
-                [to_microns [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]]
-            set axil [expr {$share >= 1.0 / 3}]
-            [[dict get $cells reg] findITerm CLK] connect [expr {$axil ? $axil_clock : $core_clock}]
-            incr axil_groups $axil
-
-            # Gates and ties kept from repair
-            dict for {role inst} $cells {
-                if {$role ne "reg"} {
-                    $inst setDoNotTouch 1
-                }
+            set cells [make_group "spare_${tag}_$made" $box $core_clock]
+            set offset [offset_from $cells [to_microns $x] [to_microns $y]]
+            if {$reach + $offset > $::env(SPARE_DISTANCE)} {
+                error "spare_${tag}_$made lies $offset um from its box centre, beyond the bound"
             }
             incr made
-            incr groups
+
+            # Where AXI4-Lite registers make up a third or more of the registers within reach, a second group
+            # beside the first serves axil_clk. Its reach to those registers is left to the floorplan check.
+            if {[axil_share [to_microns $x] [to_microns $y]] >= 1.0 / 3} {
+                set box [spot_near [expr {int($x)}] [expr {int($y)}] $region]
+                lappend obstacles $box
+                make_group "spare_${tag}_$made" $box $axil_clock
+                incr made
+                incr axil_groups
+            }
         }
     }
-    puts [format "spares: region %-10s grid %2d x %d, %2d groups" $tag $nx $ny $made]
+    incr groups $made
+    puts [format "spares: region %-10s grid %2d x %d, reach %.1f um, %2d groups" $tag $nx $ny $reach $made]
 }
 puts "spares: $groups groups, $axil_groups on axil_clk, [expr {$groups * 17}] cells"
 

@@ -5,6 +5,7 @@
 """Usage: check_floorplan.py --settings flow/settings.mk --pdn flow/pdn.tcl --def PLACED.def --lef FILE..."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -24,6 +25,8 @@ SPARE_GROUP = {
     "tie_lo2": "sg13g2_tielo",
 }
 SPARE_CLOCKS = {"core_clk", "axil_clk"}
+SPARE_INPUTS = {"sg13g2_mux2_1": 3, "sg13g2_inv_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 3,
+                "sg13g2_o21ai_1": 3, "sg13g2_xor2_1": 2, "sg13g2_buf_2": 1}
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
 
@@ -94,7 +97,9 @@ def read_def(path):
         elif section == "NETS":
             found = re.match(r"- (\S+)(.*)", text)
             name = found[1].replace("\\", "")
-            connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", found[2])]
+            # Connections stand ahead of the first option; routed points follow it
+            head = found[2].split(" + ")[0]
+            connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
             layout["nets"][name] = connections
     return layout
 
@@ -338,34 +343,88 @@ def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
+def grid_counts(width, height, bound):
+    """Fewest boxes nx by ny for which w / 2nx + h / 2ny stays within the bound, as the spare step lays them."""
+    best = None
+    for ny in range(1, 21):
+        left = bound - height / (2.0 * ny)
+        if left <= 0:
+            continue
+        nx = max(1, math.ceil(width / (2.0 * left)))
+        if best is None or nx * ny < best[0] * best[1]:
+            best = (nx, ny)
+    return best
+
+
+def clock_roots(layout):
+    """Port behind each net, through buffers, inverters, delay cells and clock-gate clock pins."""
+    masters = {name: master for name, (master, _, _, _) in layout["components"].items()}
+    driver, pins_of = {}, defaultdict(dict)
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pins_of[inst][pin] = net
+            if inst == "PIN" or pin in ("X", "Y", "Q", "GCLK", "L_HI", "L_LO"):
+                driver[net] = (inst, pin)
+    roots = {}
+
+    def root(net):
+        seen = []
+        while net not in roots:
+            seen.append(net)
+            inst, pin = driver.get(net, (None, None))
+            master = masters.get(inst, "")
+            if inst == "PIN":
+                roots[net] = pin
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and "A" in pins_of[inst]:
+                net = pins_of[inst]["A"]
+                continue
+            elif master.startswith("sg13g2_slgcp") and "CLK" in pins_of[inst]:
+                net = pins_of[inst]["CLK"]
+                continue
+            else:
+                roots[net] = None
+            break
+        for visited in seen:
+            roots[visited] = roots[net]
+        return roots[net]
+    return root, pins_of, driver, masters
+
+
 def check_spares(check, layout, macros, cells, core, settings):
     groups = defaultdict(dict)
     for name, (master, box, _) in cells.items():
         found = SPARE_NAME.match(name)
         if found:
             groups[(found[1], int(found[2]))][found[3]] = (name, master, box)
+    bound = float(settings["SPARE_DISTANCE"])
+    regions = eco_regions(macros, core)
+    root, pins_of, driver, masters = clock_roots(layout)
 
-    # Cell mix of every group
+    # Count from the grid rule, with the second groups on axil_clk, and the cell mix of every group
+    axil = sum(root(pins_of[members["reg"][0]].get("CLK")) == "axil_clk" for members in groups.values()
+               if "reg" in members)
+    planned = axil + sum(math.prod(grid_counts(box[2] - box[0], box[3] - box[1], bound - 10.0))
+                         for name, boxes in regions.items() if name != "corridor" for box in boxes)
     wrong = [f"spare_{tag}_{index}" for (tag, index), members in groups.items()
              if {role: master for role, (_, master, _) in members.items()} != SPARE_GROUP]
-    wanted = int(settings["SPARE_GROUPS"])
     area = sum((box[2] - box[0]) * (box[3] - box[1]) for members in groups.values() for _, _, box in members.values())
     logic_area = sum((box[2] - box[0]) * (box[3] - box[1]) for name, (_, box, _) in cells.items()
                      if not SPARE_NAME.match(name))
-    check.judge("spare count", len(groups) == wanted and not wrong,
-                f"{len(groups)} groups of {len(SPARE_GROUP)} cells (planned {wanted}), {area:.0f} um2, "
+    check.judge("spare count", len(groups) == planned and not wrong,
+                f"{len(groups)} groups of {len(SPARE_GROUP)} cells (grid rule {planned - axil} and {axil} on axil_clk), "
+                f"{area:.0f} um2, "
                 f"{100.0 * area / logic_area:.2f}% of the logic's cell area, incomplete or mixed: {wrong[:3]}")
 
     # Every region that holds logic holds groups
     registers = {key: centre(members["reg"][2]) for key, members in groups.items() if "reg" in members}
     muxes = {key: centre(members["mux"][2]) for key, members in groups.items() if "mux" in members}
-    logic = [centre(box) for name, (_, box, _) in cells.items() if not SPARE_NAME.match(name)]
+    logic = {name: centre(box) for name, (_, box, _) in cells.items() if not SPARE_NAME.match(name)}
     counts, empty = [], []
-    for region, boxes in eco_regions(macros, core).items():
+    for region, boxes in regions.items():
         def inside(point):
             return any(box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3] for box in boxes)
         held = sum(inside(point) for point in registers.values())
-        has_logic = any(inside(point) for point in logic)
+        has_logic = any(inside(point) for point in logic.values())
         counts.append(f"{region} {held}")
         if has_logic and not held:
             empty.append(region)
@@ -373,49 +432,63 @@ def check_spares(check, layout, macros, cells, core, settings):
                 f"{empty}")
 
     # Distance in x plus y from each logic cell to the nearest spare register and spare mux
-    bound = float(settings["SPARE_DISTANCE"])
+    def nearest(point, places):
+        return min((abs(point[0] - x) + abs(point[1] - y) for x, y in places), default=float("inf"))
+
     worst, worst_cell, beyond = 0.0, None, 0
-    for point in logic:
-        distance = max(min((abs(point[0] - x) + abs(point[1] - y) for x, y in places.values()), default=float("inf"))
-                       for places in (registers, muxes))
+    for name, point in logic.items():
+        distance = max(nearest(point, registers.values()), nearest(point, muxes.values()))
         beyond += distance > bound
         if distance > worst:
-            worst, worst_cell = distance, point
+            worst, worst_cell = distance, name
     check.judge("spare reach", beyond == 0 and registers,
-                f"farthest logic cell {worst:.1f} um from a spare register and mux (bound {bound:g} um) at "
+                f"farthest logic cell {worst:.1f} um from a spare register and mux (bound {bound:g} um), "
                 f"{worst_cell}, {beyond} cells beyond")
 
-    # Registers clocked from the tree and in the chains, inputs tied
-    masters = {name: master for name, (master, _, _, _) in layout["components"].items()}
-    pins_of, drivers = defaultdict(dict), {}
-    for net, connections in layout["nets"].items():
-        for inst, pin in connections:
-            pins_of[inst][pin] = net
-            if inst == "PIN" and pin in SPARE_CLOCKS:
-                drivers[net] = pin
-            elif masters.get(inst, "").startswith(("sg13g2_tie", "sg13g2_sdf")) and pin in ("L_HI", "L_LO", "Q"):
-                drivers[net] = masters[inst]
-    faults, clocks = [], defaultdict(int)
+    # Each register within reach of a spare register on its own clock
+    spare_clocks = defaultdict(list)
     for key, members in groups.items():
-        if "reg" not in members:
+        if "reg" in members:
+            spare_clocks[root(pins_of[members["reg"][0]].get("CLK"))].append(registers[key])
+    far = defaultdict(int)
+    for name, (master, box, _) in cells.items():
+        if not master.startswith("sg13g2_sdf") or SPARE_NAME.match(name):
             continue
-        name = members["reg"][0]
-        pins = pins_of[name]
-        clock = drivers.get(pins.get("CLK"))
-        if clock in SPARE_CLOCKS:
-            clocks[clock] += 1
-        if not pins.get("CLK"):
-            faults.append(f"{name} has no clock")
-        if not str(drivers.get(pins.get("D"), "")).startswith("sg13g2_tielo") or \
-                not str(drivers.get(pins.get("RESET_B"), "")).startswith("sg13g2_tiehi"):
-            faults.append(f"{name} D or RESET_B untied")
-        if not pins.get("SCD") or not pins.get("SCE"):
-            faults.append(f"{name} off the scan chains")
-    ties = [(net, len(connections) - 1) for net, connections in layout["nets"].items()
-            if str(drivers.get(net, "")).startswith("sg13g2_tie") and len(connections) - 1 > 8]
+        clock = root(pins_of[name].get("CLK"))
+        if nearest(centre(box), spare_clocks.get(clock, [])) > bound:
+            far[clock] += 1
+    check.judge("spare clocks", set(spare_clocks) <= SPARE_CLOCKS and not far,
+                f"spare registers by clock {({clock: len(places) for clock, places in spare_clocks.items()})}, "
+                f"registers beyond reach of a spare on their clock {dict(far)}")
+
+    # Inputs on the group's own ties, outputs open, register on its clock tree and the scan enable tree
+    faults = []
+    for (tag, index), members in groups.items():
+        prefix = f"spare_{tag}_{index}"
+        lows = {pins_of[f"{prefix}_{role}"].get("L_LO") for role in ("tie_lo0", "tie_lo1", "tie_lo2")} - {None}
+        high = pins_of[f"{prefix}_tie_hi"].get("L_HI")
+        for role, (name, master, _) in members.items():
+            pins = pins_of[name]
+            if role.startswith("tie") and not (pins.get("L_LO") or pins.get("L_HI")):
+                faults.append(f"{name} drives nothing")
+            elif role == "diode" and pins.get("A"):
+                faults.append(f"{name} joined to {pins['A']}")
+            elif role == "reg":
+                if pins.get("D") not in lows or pins.get("RESET_B") != high:
+                    faults.append(f"{name} D or RESET_B off its group's ties")
+                if root(pins.get("SCE")) != "scan_en" or not pins.get("SCD"):
+                    faults.append(f"{name} off the scan chains")
+            elif not role.startswith("tie") and role != "diode":
+                inputs = {pin: net for pin, net in pins.items() if pin not in ("X", "Y")}
+                if any(net not in lows for net in inputs.values()) or len(inputs) != SPARE_INPUTS[master]:
+                    faults.append(f"{name} inputs {inputs}")
+                if "X" in pins or "Y" in pins:
+                    faults.append(f"{name} output joined")
+    tie_nets = [net for members in groups.values() for role, (name, _, _) in members.items() if role.startswith("tie")
+                for net in pins_of[name].values()]
+    ties = [(net, len(layout["nets"][net]) - 1) for net in tie_nets if len(layout["nets"][net]) - 1 > 8]
     check.judge("spare pins", not faults and not ties,
-                f"registers on {dict(clocks) or 'a clock behind the tree'}, faults {faults[:3]}, ties over 8 loads "
-                f"{ties[:3]}")
+                f"faults {faults[:3]}, spare ties over 8 loads {ties[:3]}")
 
 
 def main():
