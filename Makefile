@@ -42,6 +42,7 @@ $(FLOW_DIR)/span.txt: FORCE
 
 .PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed \
         span-sweep equivalence equivalence-routed early check-floorplan check-floorplan-bad check-spares-bad \
+        check-spare-reach check-spare-reach-bad \
         check-free-sites check-free-sites-bad check-pdn-bad FORCE cases cases-check model-tests signoff-function \
         ci xcheck bench-span32 signoff signoff-run signoff-run-prod signoff-run-metal pin-orders pin-orders-check \
         pin-orders-check-bad port-spef port-timing port-budgets
@@ -246,6 +247,20 @@ check-spares-bad: $(FLOW_DIR)/placed.def
 	grep -q "^FAIL spare pins .*spare_s1_0_nand0 inputs" $(FLOW_DIR)/spares_bad/rewired.txt
 	grep -q "^FAIL spare pins .*spare_s1_0_nand0 output joined" $(FLOW_DIR)/spares_bad/rewired.txt
 	@echo "check-spares-bad: the layout without the spares of S2 and the rewired spare NAND2 were refused"
+
+# Unbuffered reach of every spare output at the slow corner; the complex gates drive longer wires through the spare
+# buffer, and a bound of 250 um must be refused
+SPARE_REACH := python3 scripts/spare_reach.py --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+               --buffered sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
+
+check-spare-reach:
+	$(SPARE_REACH) --distance $(SPARE_DISTANCE)
+
+check-spare-reach-bad:
+	@mkdir -p $(FLOW_DIR)/spares_bad
+	! $(SPARE_REACH) --distance 250 > $(FLOW_DIR)/spares_bad/reach.txt
+	grep -q "^spare_reach: FAIL, sg13g2_nor2_1 reach less than 250 um" $(FLOW_DIR)/spares_bad/reach.txt
+	@echo "check-spare-reach-bad: the 250 um bound was refused"
 
 # A grid whose Metal5 stripes reach no TopMetal1 stripe must be refused
 check-pdn-bad: $(FLOW_DIR)/pins.odb

@@ -20,7 +20,7 @@ TPC bit to the downlink burst builder. The command is accepted at most 18 core c
 while the burst builder is ready. The typical latency is 16 cycles.
 
 The block is one flat level, ``ulsc``, clocked at 133 MHz (``core_clk``) with an AXI4-Lite port on a 66.5 MHz clock
-(``axil_clk``). It has about 34,500 instances of function as placed, 952 spare cells and eleven SRAMs. The production
+(``axil_clk``). It has about 34,500 instances of function as placed, 986 spare cells and eleven SRAMs. The production
 revision ``ulsc_prod`` is an ECO of the routed ``ulsc`` database, and the metal revision ``ulsc_prod_m1`` a metal-only
 change of the routed ``ulsc_prod`` database (section 10). The ports, the command word and the register map are given in
 the interface specification (ULSC interface specification).
@@ -37,18 +37,18 @@ each layout's DEF.
 ============ ============ ============ ============ ============ ============
 Kind         r03, placed  r08, placed  r08, routed  r13, placed  r13, routed
 ============ ============ ============ ============ ============ ============
-logic        27,794       25,951       26,166       25,938       25,991
-buffers      3,748        3,236        5,923        3,287        6,258
-tie          99           550          550          551          551
-scan         689          695          860          723          904
+logic        27,794       25,951       26,166       25,933       26,507
+buffers      3,748        3,236        5,923        3,169        4,620
+tie          99           550          550          550          550
+scan         689          695          860          809          841
 registers    3,617        3,919        3,919        3,919        3,919
 clock gates  74           76           76           76           76
-clock tree   0            0            1,400        0            1,460
+clock tree   0            0            1,400        0            1,387
 macros       11           11           11           11           11
-function     36,032       34,438       38,905       34,505       39,170
-spares       0            0            0            952          952
-total        36,032       34,438       38,905       35,457       40,122
-fill         0            0            98,821       0            98,513
+function     36,032       34,438       38,905       34,467       37,911
+spares       0            0            0            986          986
+total        36,032       34,438       38,905       35,453       38,897
+fill         0            0            98,821       0            98,920
 ============ ============ ============ ============ ============ ============
 
 The clock tree and repair add 13% to the placed count. The tie cells rose from 99 to 550 because each tie cell now
@@ -302,7 +302,9 @@ values read. Otherwise the command enters the FIFO with the next sequence number
 are written and WINDOW_COUNT is incremented.
 
 The TPC bit of a window without a path (``tpc_none``) depends on the revision, as the table gives. LAST_NO_PATH is
-the bit of the state read, so it is zero while RESTART is set.
+the bit of the state read, so it is zero while RESTART is set. RESTART here, as for the rest of the state read, is the
+value of the window's configuration read at E2, so an OAM write of RESTART after E2 takes effect from the next
+window.
 
 ============== =========================================================
 Revision       tpc_none
@@ -314,7 +316,8 @@ ulsc_prod_m1   not LAST_NO_PATH, so 0 (down) when it is 1 and 1 (up) when it is 
 
 In ``ulsc_prod_m1`` a window without a path sends TPC up when the last window that wrote the state found a path or
 the state is zero, as after initialization, and down when that window found none. A run of windows without a path
-therefore sends TPC up once and then down until a window finds a path again. While RESTART stays set, every window
+therefore sends TPC up once and then down until a window finds a path again, unless a dropped command or an OAM write
+of the state entry comes between, as the next paragraph gives. While RESTART stays set, every window
 without a path sends TPC up, because the state read is zero. These windows still store LAST_NO_PATH, so once RESTART
 is cleared the next window without a path sends TPC down if the last window under RESTART found no path.
 
@@ -555,7 +558,7 @@ sg13g2_nor2_1                2     NOR
 sg13g2_a21oi_1               1     AND-OR with inverted output
 sg13g2_o21ai_1               1     OR-AND with inverted output
 sg13g2_xor2_1                1     compare or parity
-sg13g2_buf_2                 1     a new wire longer than the reach below
+sg13g2_buf_2                 1     a wire longer than a gate's reach, or a hold delay
 sg13g2_antennanp             1     antenna diode for a rerouted net
 sg13g2_tiehi                 1     register reset held high
 sg13g2_tielo                 3     every other input held low, at most eight loads each
@@ -567,20 +570,37 @@ dont_touch, so that timing repair neither sizes nor removes them. A change lifts
 takes. The registers stay free of it because the tree builder refuses a dont_touch sink.
 
 Each register is clocked from the clock port's net before the tree is built, with D tied low and the reset high, so
-the tree balances it and the scan chains take it like any other register. A group takes ``axil_clk`` when AXI4-Lite
-registers make up a third or more of the registers within the reach below of it, and ``core_clk`` otherwise. The
-spare registers add 56 scan cells to the eight chains.
+the tree balances it and the scan chains take it like any other register. The spare registers add 58 registers to the
+eight chains.
 
-The reach is at most 200 um, measured in x plus y, from any logic cell to the nearest spare register and mux. The
-weakest spare output is the NOR2 of drive 1, whose rise transition at the slow corner reaches 0.64 ns, 80% of the
-production revision's 0.8 ns limit, at a load of 48 fF. Less 5 fF of pin load, the wire may carry 43 fF, which is
-222 um at 0.173 fF/um and the slow corner's capacitance scale of 1.12. Routes run about 10% longer than the x-plus-y
-distance, so 200 um remains. A change that has to join logic farther away uses the spare buffer.
+The reach is at most 200 um, measured in x plus y, from any logic cell to the nearest spare register and mux. It is
+set by the transition limit of the production revision, because a spare gate of drive 1 joined to distant logic is
+limited by its output slew before its delay matters. The table gives each spare output's longest wire at the slow
+corner for a transition of 0.64 ns, which is 80% of the 0.8 ns limit, with an input transition of 0.3 ns, 5 fF of pin
+load, 0.173 fF/um of wire at the slow corner's capacitance scale of 1.12, and routes 10% longer than the x-plus-y
+distance (``make check-spare-reach``).
+
+==================== ======== =========
+Output               Load fF  Reach um
+==================== ======== =========
+register, mux, INV   100      445
+NAND2                68       294
+NOR2                 48       203
+XOR2                 47       198
+AOI21                47       197
+OAI21                40       163
+buffer               200      918
+==================== ======== =========
+
+The register, the mux and the simple gates reach the bound. The XOR2, AOI21 and OAI21 drive a wire longer than their
+reach through the group's buffer. The wire adds delay as well: a NOR2 of drive 1 into 48 fF takes 0.62 ns at the slow
+corner, so a change that puts two spare stages and their wires into a path needs about 1.2 ns of setup slack there.
 
 Each region that holds logic is cut into nx by ny equal boxes with a group at the centre of each, taking the fewest
 groups for which w / 2nx + h / 2ny stays within 190 um. The other 10 um are left for the place of the register and
-the mux inside their group. Every box gets its group, because timing repair also puts buffers into stretches that
-hold no other logic. The table gives the grid of each region.
+the mux inside their group, and the spare step stops if a group's place would break the bound. Every box gets its
+group, because timing repair also puts buffers into stretches that hold no other logic. The table gives the grid of
+each region.
 
 =========================== ================== ======= =======
 Region                      Size (um)          Grid    Groups
@@ -589,15 +609,25 @@ channel S1                  1,629 x 203        10 x 1  10
 channel S2                  1,629 x 203        10 x 1  10
 channel S3                  1,629 x 131        7 x 1   7
 west column                 387 x 1,278        2 x 7   14
-south band                  2,016 x 163        10 x 1  10
+south band                  2,016 x 163        10 x 1  12
 free east part of R6        1,212 x 119        5 x 1   5
-total                                                  56
+total                                                  58
 =========================== ================== ======= =======
 
+The registers of the grid's groups are on ``core_clk``. Where AXI4-Lite registers make up a third or more of the
+registers within reach of a box centre, a second group on ``axil_clk`` stands beside the first, which gives two such
+groups in the south band, within reach of every AXI4-Lite register.
+
 The groups are placed between the first global placement and scan stitching, two rows of cells each on the nearest
-free rows to the box centre, and are fixed there so that the later placement steps work around them. The 56 groups
-hold 952 cells and 11,075 um2, which is 2.1% of the cell area of the logic (run r13). The floorplan check holds the
-count, the mix of every group, the groups in every region, the reach and the tied pins.
+free rows to the box centre, and are fixed there so that the later placement steps work around them. The 58 groups
+hold 986 cells and 11,471 um2, which is 2.1% of the cell area of the logic (run r13). The floorplan check holds the
+count against the grid rule, the mix of every group, the groups in every region, the reach to every logic cell, the
+reach from every register to a spare register on its own clock, and the tied inputs and open outputs.
+
+The set serves a change of a few registers and gates in one neighbourhood. A wider change, such as a counter or a
+comparison of eight bits, takes cells from several groups up to 400 um apart. A third register on ``axil_clk``, a
+register with a reset from the reset tree, a clock gate or a hold fix of more than one delay per group needs a change
+of the base layers.
 
 8. Power and clock structure
 ============================
@@ -679,8 +709,9 @@ TPC of a window without a path   up                 down when LAST_NO_PATH of th
 IDENT[15:8]                      0x01               0x02
 ================================ ================== ============================================================
 
-Section 4.6 gives the TPC rule in full. Windows that find a path, the SS decision, the state written and the layout
-of the command word are the same in all three revisions.
+Section 4.6 gives the TPC rule in full. Windows that find a path, the SS decision, the fields of the state entry and
+the rules by which they are written, and the layout of the command word are the same in all three revisions.
+TPC_TOTAL follows the TPC sent, so its value differs wherever the TPC bit does.
 
 10.2 Reason
 -----------
@@ -707,6 +738,10 @@ value, so the change is one register and a few gates on the TPC net:
    tpc_up (ulsc_prod_m1) = tpc_up (ulsc_prod) and not (no_path and captured and not RESTART)
 
 The IDENT change inverts bits 9 and 8 of a constant (0x01 to 0x02).
+
+The spare register that holds the captured bit is in a scan chain and now captures functional data, so the scan test
+patterns and the chain map of ``ulsc_prod`` must be generated again for ``ulsc_prod_m1``. The chains themselves, their
+order and their length are unchanged.
 
 The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the reference model of ``ulsc_prod_m1`` are
 the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also holds

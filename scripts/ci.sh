@@ -39,6 +39,8 @@ step signoff-early   make --no-print-directory early
 step floorplan-check make --no-print-directory check-floorplan
 step floorplan-bad   make --no-print-directory check-floorplan-bad
 step spares-bad      make --no-print-directory check-spares-bad
+step spare-reach     make --no-print-directory check-spare-reach
+step spare-reach-bad make --no-print-directory check-spare-reach-bad
 step supply-bad      make --no-print-directory check-pdn-bad
 
 if [ ${#failures[@]} -gt 0 ]; then

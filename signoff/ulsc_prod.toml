@@ -40,13 +40,13 @@ start  = "build/flow/final/ulsc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the production revision is an ECO on the routed base: clock tree, macros, pins and flops stay as signed off, and only sizes and buffers may change"
 
-# Added, resized and moved cells, at most 4% of the base's 40,123 instances (40,112 cells, the 952 spare cells among
-# them, and 11 SRAMs). The 98,513 fill cells are left out: they carry no function, and the ECO removes them and fills
+# Added, resized and moved cells, at most 4% of the base's 38,897 instances (38,886 cells, the 986 spare cells among
+# them, and 11 SRAMs). The 98,920 fill cells are left out: they carry no function, and the ECO removes them and fills
 # again around every change.
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1604
+max    = 1555
 
 # ------------------------------------------------------------------------------
 # Macros
