@@ -180,3 +180,140 @@ for none, and the test or run that covers it.
      - None needed: no clock net changed connection, and the clock tree is timed again on the production layout.
      - Own clock-tree check on sign-off's SPEF (2.144 ns insertion, 0.384 ns skew) and sign-off's clock check,
        run r11.
+
+3. Spare cells and the metal revision
+=====================================
+
+The plan for spare cells in the base and the metal-only change of ``ulsc_prod_m1`` was reviewed once by reading,
+against the design as released in 1.0 (findings S1 to S4). The specification change and the spare plan were then read
+again against the RTL, the spare step, the floorplan check and the metal map by a reviewer with no part in them
+(findings V1 to V16). Each finding gives the failing case, its severity, the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The released bench reads IDENT in every run and expects revision 0x01, and its workload already has users with
+       two windows without a path in a row. On the metal netlist every run fails, most of them outside the changed
+       cases, and the bench stops at its 20th error.
+     - Differential check: the model gives each case's expected values at both revisions, the patched bench passes on
+       the metal netlist, and the released bench on the metal netlist must fail with each failing line accounted for
+       as an IDENT read or an item where the revisions differ (``scripts/bench_diff.py``). The cut-off is stated.
+     - make bench-diff on the metal netlist and make bench-diff-bad (a stray line, an IDENT-only design and the
+       released design refused), run r16; sign-off's bench and gatesim on the patched bench, run r15.
+   * - S2
+     - high
+     - Rule 1 was stated both as "the previous window found no path" and as "LAST_NO_PATH of the state read", which
+       differ for a disabled user, while RESTART stays set, after a framing error and after an OAM write of the state.
+     - Rule 1 is defined by the state read alone, with its consequences for each case (specification, section 4.6).
+     - Bench run no_path_tpc (two and more windows without a path, one, RESTART held, a disabled user, a bad window,
+       a dropped command and OAM writes between) against the model at the metal revision, and the model's tests of
+       revision 2, run r15.
+   * - S3
+     - high
+     - LAST_NO_PATH is not captured at E3 and the SRAM output can change before E14, so the change needs a register
+       and a hold mux. A spare flop off the tree, or one with its scan enable tied, or one added after stitching,
+       fails the frozen clock-tree or the scan check.
+     - Spare registers are the design's scan flop, clocked from the tree, created between global placement and
+       stitching with D and reset tied, each paired with a spare mux, within a reach bound (specification, 7.4).
+     - Base sign-off with spares (frozen N/A, equiv, crossings), run r13; scan shift through all chains on the three
+       revisions; make check-floorplan and check-spares-bad; metal map record of distances and timing, run r15.
+   * - S4
+     - medium
+     - A miss of the metal revision could stand in signoff/pending while the release bars allow nothing open.
+     - One rule: v1.1 is tagged when all three revisions pass with the release bars.
+     - The release run of make signoff from a clean clone, run r17.
+   * - V1
+     - high
+     - The metal patch held the RTL and model changes only, so the case generator rejected ``--revision 2``.
+     - One patch, ``eco/ulsc_prod_m1.patch``, holds the RTL, the model, the case generator and the bench.
+     - make metal-sources from a clean clone, run r17.
+   * - V2
+     - medium
+     - The reach was derived from the NOR2, but the OAI21 is weaker (0.75 ns at 48 fF), and the input slew was not
+       given.
+     - The reach is given for every spare output at a stated input slew. The XOR2, AOI21 and OAI21 drive wires
+       beyond their reach through the spare buffer.
+     - make check-spare-reach and check-spare-reach-bad (a 250 um bound refused).
+   * - V3
+     - medium
+     - The bound limits transition on one wire and gives no setup allowance, while a change joins several nets.
+     - The specification gives the delay of a NOR2 at the bound and the setup slack that two spare stages need. The
+       metal record gives the reach of every joined pin and the slack of the changed paths.
+     - Metal map record and sign-off's slack check on the metal revision, run r15.
+   * - V4
+     - medium
+     - The metal map chose the nearest spare group without looking at its register's clock.
+     - The map takes only groups whose register is on the clock that the change needs, traced through the tree.
+     - make metal, run r15 (the TPC change on a ``core_clk`` group).
+   * - V5
+     - medium
+     - The floorplan check read the routing points of a routed DEF as connections, so tie nets seemed to have up to
+       90 loads.
+     - Connections are read ahead of the first option of each net, and the tie rule covers the spare ties.
+     - make check-free-sites on the routed base, run r13.
+   * - V6
+     - low
+     - The check held only the register's D and reset, not the gate inputs and outputs.
+     - Every spare input must be on its group's tie nets and every output open, and the register on the scan enable
+       tree.
+     - make check-spares-bad (a spare NAND2 joined to scan_en refused).
+   * - V7
+     - low
+     - The grid alone does not bound the reach when a group is placed off its box centre.
+     - The spare step stops when a group's register or mux lies too far from its box centre, and the check measures
+       the reach.
+     - make layout and make check-floorplan, run r13.
+   * - V8
+     - low
+     - Two groups on ``axil_clk`` had replaced core groups, so 20 core registers lay beyond reach of a core spare.
+     - The ``axil_clk`` groups stand beside the core groups, and the check holds reach for each clock.
+     - make check-floorplan (spare clocks), run r13.
+   * - V9
+     - low
+     - The limits of the set for an unknown change were not stated.
+     - Section 7.4 states what the set serves and what needs a base-layer change.
+     - None needed: a statement of scope.
+   * - V10
+     - low
+     - Section 10.1 said the state written is the same in every revision, but TPC_TOTAL differs.
+     - The fields and their rules are the same, and TPC_TOTAL follows the TPC sent.
+     - Bench run no_path_tpc (final state reads), run r15.
+   * - V11
+     - low
+     - "While RESTART is set" did not say which RESTART sample counts.
+     - RESTART is the window's configuration read at E2.
+     - Model tests of revision 2 (RESTART held and released), run r15.
+   * - V12
+     - low
+     - "Up once and then down" is untrue when a dropped command or an OAM write comes between.
+     - The sentence refers to those cases.
+     - Bench run no_path_tpc (users 206, 215, 64, 113), run r15.
+   * - V13
+     - low
+     - The spare registers were called scan cells, which the size table uses for the scan-enable tree.
+     - They are called registers added to the chains.
+     - None needed: wording.
+   * - V14
+     - low
+     - A comment named five regions where six are listed, and the spare count was a setting, not the rule.
+     - The comment is corrected, and the check computes the count from the grid rule.
+     - make check-floorplan and check-spares-bad.
+   * - V15
+     - low
+     - The metal map finds its nets by structure, so its correctness rests on equivalence.
+     - The map stops on any structure it does not expect, and make signoff runs the equivalence proof of the metal
+       netlist against the patched RTL, and against the frozen RTL, which must fail.
+     - make equivalence-metal and equivalence-metal-bad, run r15.
+   * - V16
+     - low
+     - The used spare register captures functional data, so the production scan patterns no longer hold.
+     - Section 10.3 says the patterns and chain map are generated again for the metal revision.
+     - Scan shift check on the metal netlist, run r15.
