@@ -12,7 +12,7 @@ METAL_RUN   := FLOW_DIR=$(METAL_DIR) FLOW_SDC=$(PROD_SDC) $(RUN)
 METAL_LOGS  := $(METAL_DIR)/logs
 METAL_FINAL := $(METAL_DIR)/final
 
-.PHONY: metal metal-sources metal-synth metal-picture metal-masks metal-masks-bad equivalence-metal \
+.PHONY: metal metal-sources metal-function metal-synth metal-picture metal-masks metal-masks-bad equivalence-metal \
         equivalence-metal-bad
 
 # ------------------------------------------------------------------------------
@@ -31,6 +31,11 @@ $(METAL_SRC)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv model/ulsc_model.py
 	python3 $(METAL_SRC)/model/gen_cases.py --revision 2 --out $(METAL_SRC)/tests/cases > $(METAL_DIR)/cases.log
 	python3 eco/metal_design.py design.json $(METAL_SRC) $(METAL_RUNS) > $@.new
 	mv $@.new $@
+
+# The model's tests and the patched bench on the patched RTL
+metal-function: $(METAL_SRC)/design.json
+	cd $(METAL_SRC) && python3 -m pytest -q model/test_model.py
+	signoff run signoff/ulsc_prod_m1.toml -j $(THREADS) --only design,bench --out build/signoff/metal_function
 
 # The patched RTL synthesized as the base is, for the logic checks
 metal-synth: $(METAL_DIR)/synth/ulsc.v

@@ -32,6 +32,9 @@ step signoff-function make --no-print-directory signoff-function
 step x-check         make --no-print-directory xcheck
 step bench-span32    make --no-print-directory bench-span32
 
+# Function of the metal revision from its patch
+step metal-function  make --no-print-directory metal-function
+
 # Flow through placement
 step flow-place      make --no-print-directory place
 step equivalence     make --no-print-directory equivalence
