@@ -331,7 +331,7 @@ signoff-run-metal:
 
 PORTS_DIR  := build/ports
 PIN_DEF    ?= $(FINAL_DIR)/ulsc.def
-PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r08
+PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r13
 PIN_ORDER  := python3 scripts/pin_order.py --source "$(PIN_SOURCE)"
 
 pin-orders:
@@ -361,7 +361,7 @@ PORT_SDC      ?= constraints/ulsc_prod_func.sdc
 else
 PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
 PORT_SDC      ?= constraints/ulsc_func.sdc
-PORT_RUNS     ?= layout r08, sign-off r09
+PORT_RUNS     ?= layout r13, sign-off r13
 endif
 
 port-spef:

@@ -64,14 +64,13 @@ extracted, in the functional mode with ``scan_en`` and ``test_mode`` held at 0 a
 taken at the slow corner with maximum RC and hold at the fast corner with minimum RC. The worst setup and hold slack of
 the whole block in this analysis are within 0.002 ns of sign-off's own figures. On output ports the analysis takes the
 reference register's early clock arrival for the setup check, where sign-off takes its late arrival, so the setup slack
-of an output group here is lower than sign-off's by up to the reference's early-to-late spread (0.075 ns on
-``m_cmd_tdata[8]`` at the fast corner).
+of an output group here is lower than sign-off's by up to the reference's early-to-late spread.
 
 The tables of sections 5 to 7 are generated from the layout and the timing reports. The pin orders are those of the
-r08 layout, and each timing table names the runs that its figures come from. The production revision keeps the pins,
-clock tree and registers of the base revision, so its pin order is the same. Its constraints raise the hold
-uncertainty to the 60 ps of the specification, section 9, and its rows in the timing tables come from the SPEF of its
-own sign-off run (r11).
+r13 layout of release 1.1, whose pins stand where release 1.0 put them, and each timing table names the runs that its
+figures come from. The production revision keeps the pins, clock tree and registers of the base revision, so its pin
+order is the same. Its constraints raise the hold uncertainty to the 60 ps of the specification, section 9, and its
+rows in the timing tables come from the SPEF of its own sign-off run (r14).
 
 5. Channel estimator, west edge
 ===============================
@@ -157,3 +156,21 @@ grid down to the block's TopMetal1 pins takes its own share on top.
 
 Firmware polls STATUS until CORE_READY before it touches a core address after a core reset. It writes CONTROL only in
 an idle gap of the estimate stream, and it enables each user after writing the user's configuration entry.
+
+10. Metal revision
+==================
+
+The metal revision ``ulsc_prod_m1`` keeps every cell, pin, macro and the clock tree of ``ulsc_prod`` and changes only
+metal and via layers Metal1 to Metal5 (specification, section 10). Its LEF abstract, pin order and constraints are
+those of the production revision, and its Liberty views and SPEF are written from its own layout by ``make views``.
+
+For the neighbours the function changes in two places. The burst builder receives TPC down for a user's window
+without a path when the user's last window that wrote the state also found none, and the command word keeps its
+layout. Firmware reads IDENT revision 0x02 and can tell the rule from it. Firmware that follows TPC_TOTAL must expect it
+to step down on such windows.
+
+Timed on the SPEF of its own sign-off run (r15), the port groups of the metal revision lie within 0.001 ns of the
+production revision's (run r14), with two exceptions. The AXI4-Lite inputs' setup slack at the slow corner falls from
++4.389 to +4.258 ns, because address bit 12 now reaches ``s_axil_rdata[9]`` through the spare NAND2 of the IDENT
+change. At the fast corner the hold slack of ``s_est_tready`` falls from +0.239 to +0.198 ns, against the 60 ps of the
+production revision's uncertainty. The budget tables of sections 5 to 7 therefore stand for the metal revision too.

@@ -185,14 +185,14 @@ gap. Otherwise the window in flight may use either value. CONTROL resets to POWE
 (one half) and NOISE_FRACTION 12 (three times the noise floor). The STATUS bits follow the core's state, seen through
 a register of the ``axil_clk`` domain, and read 1, 0, 0 while the core is held in reset.
 
-IDENT is a constant of each revision. The table gives its REVISION field and its value at L = 32.
+IDENT is a constant of each revision. The table gives its REVISION field and its value at the built span L = 24.
 
 ============== ========= ================
-Revision       REVISION  IDENT at L = 32
+Revision       REVISION  IDENT at L = 24
 ============== ========= ================
-ulsc           0x01      0x554C0120
-ulsc_prod      0x01      0x554C0120
-ulsc_prod_m1   0x02      0x554C0220
+ulsc           0x01      0x554C0118
+ulsc_prod      0x01      0x554C0118
+ulsc_prod_m1   0x02      0x554C0218
 ============== ========= ================
 
 5. Bank entries

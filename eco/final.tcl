@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl  Production database, DEF, netlist and reports
+# final.tcl  ECO database, DEF, netlist and reports
 # ==============================================================================
 
 source eco/eco_lib.tcl
@@ -20,9 +20,11 @@ check_placement -verbose
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-write_db  $final_dir/ulsc_prod.odb
-write_def $final_dir/ulsc_prod.def
-write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/ulsc_prod.v
+# The production revision by default, or the revision that sources this script
+set name [expr {[info exists eco_name] ? $eco_name : "ulsc_prod"}]
+write_db  $final_dir/$name.odb
+write_def $final_dir/$name.def
+write_verilog -remove_cells $::env(FILL_CELLS) $final_dir/$name.v
 
 # ------------------------------------------------------------------------------
 # Reports

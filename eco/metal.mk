@@ -62,7 +62,7 @@ $(METAL_DIR)/routed.odb: $(METAL_DIR)/mapped.odb $(call hashed,eco/metal_route.t
 	$(METAL_RUN) $(METAL_LOGS)/route.log $(LAYOUT) eco/metal_route.tcl
 
 $(METAL_FINAL)/ulsc_prod_m1.odb $(METAL_FINAL)/ulsc_prod_m1.def $(METAL_FINAL)/ulsc_prod_m1.v: \
-        $(METAL_DIR)/routed.odb $(call hashed,eco/metal_final.tcl)
+        $(METAL_DIR)/routed.odb $(call hashed,eco/final.tcl eco/metal_final.tcl)
 	$(METAL_RUN) $(METAL_LOGS)/final.log $(LAYOUT) eco/metal_final.tcl
 
 $(METAL_FINAL)/ulsc_prod_m1.gds: $(METAL_FINAL)/ulsc_prod_m1.def $(call hashed,flow/gds.py)

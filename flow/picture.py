@@ -17,6 +17,7 @@ FILL_PREFIX  = "sg13g2_fill"
 # Cell groups of the placed picture, first match wins. Only registers and clock gates keep their module in
 # their names, so the module groups show where each module's registers stand.
 GROUPS = [
+    ("spare cells",        r"spare_",                                      "#000000"),
     ("slices 0 to 3",      r"u_profile\.g_slice\[[0-3]\]",                 "#1f77b4"),
     ("slices 4 to 7",      r"u_profile\.g_slice\[[4-7]\]",                 "#17becf"),
     ("profile",            r"u_profile\.",                                 "#9467bd"),
