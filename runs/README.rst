@@ -31,13 +31,14 @@ r13    base with 58 spare groups     sign-off     +0.260   0        +0.050   0  
 r14    production ECO on r13         sign-off     +0.279   0        +0.030   0          0       38,976       609,758
 r15    metal ECO on r14              sign-off     +0.279   0        +0.030   0          0       38,976       609,758
 r16    released bench, r15 netlist   simulation   -        -        -        -          -       -            -
+r17    v1.1 clean clone, metal       release      +0.279   0        +0.030   0          0       38,976       609,758
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
 r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst, r06_first_route.rst, r07_first_signoff.rst (whole sign-off
 of the r06 layout), r08_signoff_pass.rst, r09_release_base.rst, r10_slice_anchor.rst, r11_production_eco.rst,
 r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-off was stopped at DRC),
-r14_production_spares.rst, r15_metal_eco.rst and r16_bench_differential.rst. From r06 on, WNS and hold are sign-off's
-own figures at its slow corner with maximum RC (hold at its fast corner), and DRC counts the router's checker. The r10
-row gives the flow's figures at global route. The hold slack of r11, r12, r14 and r15 is taken with the production
-revision's 60 ps of hold uncertainty.
+r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst and r17_release.rst. From r06 on, WNS and hold
+are sign-off's own figures at its slow corner with maximum RC (hold at its fast corner), and DRC counts the router's
+checker. The r10 row gives the flow's figures at global route. The hold slack of r11, r12, r14, r15 and r17 is taken
+with the production revision's 60 ps of hold uncertainty.

@@ -51,9 +51,9 @@ the macro inputs rest on the -55 C view with no -40 C figure to compare (specifi
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It adds spare cells to the base and the metal revision `ulsc_prod_m1`, and
-rebuilds the base and production revisions on the new base. What changed since release 1.0 (tag `v1.0`, commit
-8fcb352):
+Release 1.1 is the commit tagged `v1.1` (e6597a7). It adds spare cells to the base and the metal revision
+`ulsc_prod_m1`, and rebuilds the base and production revisions on the new base. What changed since release 1.0 (tag
+`v1.0`, commit 8fcb352):
 
 * The base layers carry 58 spare groups of 17 cells (a scan register, a mux, inverters, NAND, NOR, AOI, OAI, XOR, a
   buffer, an antenna diode and ties), placed by the new flow step `flow/spares.tcl` (specification, section 7.4). The
@@ -86,14 +86,15 @@ neighbours' budgets. Crosstalk is judged by no check.
 
 ## Status
 
-Closed: the three revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14 and r15). The release run of
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone is not yet made. The base carries the spare cells, and its
-spare registers are clocked from the tree and stitched into the eight chains, which the own scan-shift check flushes
-in every revision. The production netlist is proved equal to the frozen RTL, and the metal netlist to the patched RTL,
-while the proof against the frozen RTL must fail. The metal revision changed no cell and no base layer (sign-off's
-frozen check with base layers). It changed the masks Metal1 to Metal5 and Via1 to Via4, and no shape of the power grid
-(run r15). The RTL of `ulsc` and `ulsc_prod` is frozen at commit 0e76059. The bench has ten runs,
-and the metal revision's patched bench eleven (the new run no_path_tpc).
+Closed: the three revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14 and r15), and `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of `v1.1` (commit e6597a7) passed all 42 steps in 27 min, with SIGNOFF PASS
+under the release bars for each revision (run r17). The base carries the spare cells, and its spare registers are
+clocked from the tree and stitched into the eight chains, which the own scan-shift check flushes in every revision. The
+production netlist is proved equal to the frozen RTL, and the metal netlist to the patched RTL, while the proof against
+the frozen RTL must fail. The metal revision changed no cell and no base layer (sign-off's frozen check with base
+layers). It changed the masks Metal1 to Metal5 and Via1 to Via4, and no shape of the power grid (run r15). The RTL of
+`ulsc` and `ulsc_prod` is frozen at commit 0e76059. The bench has ten runs, and the metal revision's patched bench
+eleven (the new run no_path_tpc).
 
 Open: nothing stands in a pending list. Mutant 109 (rtl/ulsc_axil.sv, the abort condition of a core request) survives:
 it differs from the design only when test_mode changes during a core reset warning, which the specification rules out,
@@ -105,7 +106,8 @@ Unchecked: the released bench on the metal netlist compares nothing after its 20
 and 33 reads of workload and random are compared only by the patched bench (run r16). The scan test patterns of the
 metal revision are not generated here (specification, section 10.3).
 
-The figures above come from the sign-off runs r13 to r15, whose rows runs/signoff.csv holds.
+The figures above come from the sign-off runs r13 to r15, whose rows runs/signoff.csv holds at commit e6597a7, and the
+release run r17 reproduced them on that commit.
 
 ## Build and test
 
