@@ -281,7 +281,7 @@ def length(spans):
     return sum(right - left for left, right in spans)
 
 
-def eco_regions(macros, core):
+def eco_regions(macros, core, style="base"):
     """Regions of the floorplan as lists of boxes, found from the macro rows."""
     by_row = defaultdict(list)
     for _, box, _ in macros.values():
@@ -293,15 +293,26 @@ def eco_regions(macros, core):
     west_x = min(box[0] for row in rows for box in row)
     corridor = (r1[0][2], r1[1][0])
     left, bottom, right, top = core
+    corridors = [(corridor[0], r1[0][1], corridor[1], r1[0][3]),
+                 (corridor[0], r3[0][1], corridor[1], r2[0][3]),
+                 (corridor[0], r5[0][1], corridor[1], r4[0][3])]
+    # Compact floorplan: the log bank in the south-east corner at the core's bottom, with the south band west of it
+    if style == "compact":
+        return {
+            "S1":          [(west_x, r2[0][3], right, r1[0][1])],
+            "S2":          [(west_x, r4[0][3], right, r3[0][1])],
+            "S3":          [(west_x, r6[0][3], right, r5[0][1])],
+            "west column": [(left, r6[0][3], west_x, top)],
+            "south band":  [(left, bottom, r6[0][0], r6[0][3])],
+            "corridor":    corridors,
+        }
     return {
         "S1":          [(west_x, r2[0][3], right, r1[0][1])],
         "S2":          [(west_x, r4[0][3], right, r3[0][1])],
         "S3":          [(west_x, r6[0][3], right, r5[0][1])],
         "west column": [(left, r6[0][1], west_x, top)],
         "south band":  [(left, bottom, right, r6[0][1]), (r6[0][2], r6[0][1], right, r6[0][3])],
-        "corridor":    [(corridor[0], r1[0][1], corridor[1], r1[0][3]),
-                        (corridor[0], r3[0][1], corridor[1], r2[0][3]),
-                        (corridor[0], r5[0][1], corridor[1], r4[0][3])],
+        "corridor":    corridors,
     }
 
 
@@ -315,7 +326,7 @@ def check_free_sites(check, layout, macros, cells, core, settings):
         by_row[round(box[1], 2)].append((box[0], box[2]))
 
     limit = float(settings["ECO_FREE_MIN"])
-    for name, boxes in eco_regions(macros, core).items():
+    for name, boxes in eco_regions(macros, core, settings.get("FLOORPLAN_STYLE", "base")).items():
         sites = blocked = used = 0.0
         for row_left, row_y, row_right in rows:
             middle = row_y + ROW_HEIGHT / 2
@@ -397,7 +408,7 @@ def check_spares(check, layout, macros, cells, core, settings):
         if found:
             groups[(found[1], int(found[2]))][found[3]] = (name, master, box)
     bound = float(settings["SPARE_DISTANCE"])
-    regions = eco_regions(macros, core)
+    regions = eco_regions(macros, core, settings.get("FLOORPLAN_STYLE", "base"))
     root, pins_of, driver, masters = clock_roots(layout)
 
     # Count from the grid rule, with the second groups on axil_clk, and the cell mix of every group

@@ -44,6 +44,17 @@ def main():
     check_aspect(check, "core", core[2] - core[0], core[3] - core[1], args.aspect, args.tolerance)
     check_aspect(check, "die", die[2] - die[0], die[3] - die[1], args.aspect, args.tolerance)
     check_pins(check, layout)
+
+    # Starting utilization: the macros and the cell area at RTL freeze over the core, as the outline was derived
+    if "START_UTILIZATION" in settings:
+        target = float(settings["START_UTILIZATION"])
+        start_cells = float(settings["START_CELL_AREA"])
+        macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in macros.values())
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        share = 100.0 * (macro_area + start_cells) / core_area
+        check.judge("start utilization", abs(share - target) <= 0.1,
+                    f"({macro_area:.0f} + {start_cells:.0f}) um2 over {core_area:.0f} um2 of core, {share:.2f}%, "
+                    f"target {target:g}% within 0.1 points")
     print(f"check_outline: {len(cells) - len(logic)} fill and decap cells left out, {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 

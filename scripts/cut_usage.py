@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# cut_usage.py  Nets that must cross each channel mouth and column cut
+# ==============================================================================
+"""Usage: cut_usage.py --def PLACED.def --lef FILE... --style base|compact [--settings FILE]
+
+A net crosses a west mouth when it joins a cell in the channel to a cell west of the channel, and crosses a cut of
+the west column when its pins lie on both sides of the cut's height. Cells count at their centres and ports at their
+places. Signal and clock nets count; supply and tie nets do not. Tracks are the router grid's on the layers that run
+across each boundary, as specification section 11.6 derives them.
+"""
+
+import argparse
+import re
+import sys
+
+from check_floorplan import boxes, eco_regions, read_def, read_settings, read_sizes
+
+# Tracks per um across a west mouth (Metal3 and Metal5) and down the west column (Metal2 and Metal4)
+ACROSS_MOUTH  = 4.25
+DOWN_COLUMN   = 3.44
+# Metal2 and Metal4 tracks taken by the grid's via stacks under one TopMetal1 pair
+VIA_STACK_PAIR = 18
+TIE = re.compile(r"^sg13g2_tie")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--style", choices=["base", "compact"], required=True)
+    parser.add_argument("--pairs", type=int, default=3, help="TopMetal1 pairs over the west column")
+    args = parser.parse_args()
+
+    layout = read_def(args.def_file)
+    macros, cells = boxes(layout, read_sizes(args.lef))
+    dbu = layout["dbu"]
+    die = [value / dbu for value in layout["die"]]
+    rows = layout["rows"]
+    core = (min(int(row[3]) for row in rows) / dbu, min(int(row[4]) for row in rows) / dbu,
+            max(int(row[3]) + int(row[7]) * int(row[11]) for row in rows) / dbu,
+            max(int(row[4]) for row in rows) / dbu + 3.78)
+    regions = eco_regions(macros, core, args.style)
+    west_x = regions["S1"][0][0]
+
+    places = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, (_, box, _) in cells.items()}
+    # A bank's pins lie along its south edge, which faces up when the bank is mirrored
+    places.update({name: ((box[0] + box[2]) / 2, box[3] if orient == "FS" else box[1])
+                   for name, (_, box, orient) in macros.items()})
+    ties = {name for name, (master, _, _) in cells.items() if TIE.match(master)}
+    nets = []
+    for net, connections in layout["nets"].items():
+        if net in ("VDD", "VSS") or any(inst in ties for inst, _ in connections):
+            continue
+        points = []
+        for inst, pin in connections:
+            if inst == "PIN":
+                place = layout["pins"].get(pin, ([], None))[1]
+                if place:
+                    points.append((place[0] / dbu, place[1] / dbu))
+            elif inst in places:
+                points.append(places[inst])
+        if len(points) > 1:
+            nets.append(points)
+
+    print(f"cut_usage: {len(nets)} nets of {args.def_file}")
+    print(f"{'boundary':<28} {'open um':>8} {'tracks':>7} {'nets':>6} {'use':>6}")
+
+    # West mouths: channel cells joined to cells west of the channel
+    for name in ("S1", "S2", "S3"):
+        left, bottom, right, top = regions[name][0]
+        inside = lambda point: point[0] >= left and bottom <= point[1] < top
+        count = sum(1 for points in nets if any(map(inside, points)) and any(point[0] < west_x for point in points))
+        height = top - bottom - 10.0
+        tracks = ACROSS_MOUTH * height
+        print(f"{name + ' west mouth':<28} {height:8.1f} {tracks:7.0f} {count:6d} {100 * count / tracks:5.0f}%")
+
+    # West column cuts at the macro rows' edges: nets with pins both above and below the cut
+    if args.style == "compact":
+        heights = sorted({round(box[1], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0} |
+                         {round(box[3], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0})
+        tracks = DOWN_COLUMN * west_x - VIA_STACK_PAIR * args.pairs
+        for cut in heights:
+            count = sum(1 for points in nets if min(p[1] for p in points) < cut < max(p[1] for p in points))
+            print(f"{f'column at y {cut - core[1]:.1f}':<28} {west_x - core[0]:8.1f} {tracks:7.0f} {count:6d} "
+                  f"{100 * count / tracks:5.0f}%")
+
+
+if __name__ == "__main__":
+    main()
