@@ -394,3 +394,4 @@ include eco/eco.mk
 include eco/metal.mk
 include scripts/eco_checks.mk
 include flow/views.mk
+include flow/compact/compact.mk

@@ -46,6 +46,14 @@ step spare-reach     make --no-print-directory check-spare-reach
 step spare-reach-bad make --no-print-directory check-spare-reach-bad
 step supply-bad      make --no-print-directory check-pdn-bad
 
+# Compact derivative through placement, with its floorplan and outline checks
+step compact-place        make --no-print-directory compact-place
+step compact-early        make --no-print-directory compact-early
+step compact-floorplan    make --no-print-directory compact-check-floorplan
+step compact-floorplan-bad make --no-print-directory compact-check-floorplan-bad
+step compact-outline      make --no-print-directory compact-outline-check
+step compact-outline-bad  make --no-print-directory compact-outline-check-bad
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off of the three revisions and own checks
+# signoff.sh  Whole sign-off of the four revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -27,11 +27,13 @@ step() {
 make --no-print-directory layout || { echo "signoff: the base layout did not build"; exit 1; }
 make --no-print-directory prod || { echo "signoff: the production ECO did not build"; exit 1; }
 make --no-print-directory metal || { echo "signoff: the metal ECO did not build"; exit 1; }
+make --no-print-directory compact || { echo "signoff: the compact layout did not build"; exit 1; }
 
 # Sign-off command, every check in both modes, one revision at a time
 step signoff-base        make --no-print-directory signoff-run
 step signoff-prod        make --no-print-directory signoff-run-prod
 step signoff-metal       make --no-print-directory signoff-run-metal
+step signoff-compact     make --no-print-directory signoff-run-compact
 
 # Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
@@ -73,7 +75,19 @@ step metal-hold-area-bad make --no-print-directory metal-hold-area-check-bad
 step metal-clock-tree    make --no-print-directory metal-clock-tree-check
 step metal-clock-tree-bad make --no-print-directory metal-clock-tree-check-bad
 
-# Hand-off views of the three revisions and the neighbours' pin orders
+# Own checks of the compact revision, and the released layouts against release 1.1
+step compact-equivalence make --no-print-directory equivalence-compact
+step compact-scan-shift  make --no-print-directory compact-scan-check
+step compact-hold-area   make --no-print-directory compact-hold-area-check
+step compact-clock-tree  make --no-print-directory compact-clock-tree-check
+step compact-outline     make --no-print-directory compact-routed-outline-check
+step compact-outline-bad make --no-print-directory compact-outline-check-bad
+step compact-floorplan   make --no-print-directory compact-routed-floorplan-check
+step compact-floorplan-bad make --no-print-directory compact-check-floorplan-bad
+step released-defs       make --no-print-directory released-defs-check
+step released-defs-bad   make --no-print-directory released-defs-check-bad
+
+# Hand-off views of the four revisions and the neighbours' pin orders
 step views               make --no-print-directory views
 step views-check         make --no-print-directory views-check
 step views-check-bad     make --no-print-directory views-check-bad
