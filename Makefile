@@ -334,14 +334,22 @@ PIN_DEF    ?= $(FINAL_DIR)/ulsc.def
 PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r13
 PIN_ORDER  := python3 scripts/pin_order.py --source "$(PIN_SOURCE)"
 
+# The base's tables serve the production and metal revisions too, and the compact has tables of its own
+COMPACT_PIN_DEF    ?= build/compact/final/ulsc_compact.def
+COMPACT_PIN_SOURCE ?= build/compact/final/ulsc_compact.def, layout of run r21
+COMPACT_PIN_ORDER  := python3 scripts/pin_order.py --revision compact --source "$(COMPACT_PIN_SOURCE)"
+
 pin-orders:
 	$(PIN_ORDER) --def $(PIN_DEF) --out doc
+	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out doc
 
 # The committed tables must equal a fresh generation
 pin-orders-check:
 	$(PIN_ORDER) --def $(PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
+	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
 
-# A layout with m_cmd_tready moved 30 um north must be refused
+# A layout with m_cmd_tready moved 30 um north must be refused in either outline, and so must a missing
+# compact layout
 pin-orders-check-bad:
 	@mkdir -p $(PORTS_DIR)/pin_orders_bad
 	python3 tests/cases/pin_order_bad/derive.py $(PIN_DEF) $(PORTS_DIR)/pin_orders_bad/ulsc.def
@@ -350,19 +358,33 @@ pin-orders-check-bad:
 	grep -q "^FAIL pin_order_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check.txt
 	grep -q "^PASS pin_order_west.rst" $(PORTS_DIR)/pin_orders_bad/check.txt
 	@echo "pin-orders-check-bad: the moved command pin was refused"
+	python3 tests/cases/pin_order_bad/derive.py $(COMPACT_PIN_DEF) $(PORTS_DIR)/pin_orders_bad/ulsc_compact.def
+	! $(COMPACT_PIN_ORDER) --def $(PORTS_DIR)/pin_orders_bad/ulsc_compact.def --out $(PORTS_DIR)/pin_orders_bad \
+	    --check doc > $(PORTS_DIR)/pin_orders_bad/check_compact.txt
+	grep -q "^FAIL pin_order_compact_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
+	grep -q "^PASS pin_order_compact_west.rst" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
+	@echo "pin-orders-check-bad: the moved command pin of the compact was refused"
+	! $(MAKE) --no-print-directory pin-orders-check COMPACT_PIN_DEF=$(PORTS_DIR)/pin_orders_bad/absent.def \
+	    > $(PORTS_DIR)/pin_orders_bad/check_absent.txt 2>&1
+	grep -q "absent.def is missing" $(PORTS_DIR)/pin_orders_bad/check_absent.txt
+	@echo "pin-orders-check-bad: a missing compact layout failed the check"
 
 # Each revision is timed on copies of sign-off's SPEF, since the next sign-off run empties its folder
 PORT_REVISION ?= base
 TIMING_DIR    := $(PORTS_DIR)/$(PORT_REVISION)
-SPEF_FROM     ?= build/signoff/ulsc/parasitics
 ifeq ($(PORT_REVISION),prod)
 PORT_DEF      ?= build/prod/final/ulsc_prod.def
+PORT_SDC      ?= constraints/ulsc_prod_func.sdc
+else ifeq ($(PORT_REVISION),compact)
+SPEF_FROM     ?= build/signoff/ulsc_compact/parasitics
+PORT_DEF      ?= build/compact/final/ulsc_compact.def
 PORT_SDC      ?= constraints/ulsc_prod_func.sdc
 else
 PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
 PORT_SDC      ?= constraints/ulsc_func.sdc
 PORT_RUNS     ?= layout r13, sign-off r13
 endif
+SPEF_FROM     ?= build/signoff/ulsc/parasitics
 
 port-spef:
 	@mkdir -p $(TIMING_DIR)
@@ -380,10 +402,15 @@ port-timing:
 	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/fast.log 2>&1 || (tail -20 $(TIMING_DIR)/fast.log; exit 1)
 	@grep -h "^\(setup\|hold\) design" $(TIMING_DIR)/port_timing_*.txt
 
-# Budget tables from the base reports, and from the production reports once port-timing has made them
+# Budget tables from the base reports, and from the production reports once port-timing has made them. The
+# compact revision writes tables of its own from its own reports.
 port-budgets: port-timing
+ifeq ($(PORT_REVISION),compact)
+	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --compact $(TIMING_DIR) --out doc
+else
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --base $(PORTS_DIR)/base \
 	    $$(test -f $(PORTS_DIR)/prod/runs.txt && echo --production $(PORTS_DIR)/prod) --out doc
+endif
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks

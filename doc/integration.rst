@@ -174,3 +174,151 @@ production revision's (run r14), with two exceptions. The AXI4-Lite inputs' setu
 +4.389 to +4.258 ns, because address bit 12 now reaches ``s_axil_rdata[9]`` through the spare NAND2 of the IDENT
 change. At the fast corner the hold slack of ``s_est_tready`` falls from +0.239 to +0.198 ns, against the 60 ps of the
 production revision's uncertainty. The budget tables of sections 5 to 7 therefore stand for the metal revision too.
+
+11. Compact revision
+====================
+
+The compact revision ``ulsc_compact`` carries the production function on a smaller die, for a cost-down variant of the
+baseband chip. It is the base's netlist laid out anew under the production revision's constraints, so its function is
+that of ``ulsc_prod``, with IDENT revision 0x01 and without the TPC rule of the metal revision. Its ports, port names,
+clocks and port sides are the base's, and the clock, reset, budget, power and software requirements of sections 2 to
+4, 8 and 9 hold for it unchanged. Every pin stands at a new position. Its floorplan is given in the specification,
+section 11. The layout is that of run r21, which sign-off passed in run r22, and its LEF abstract and Liberty views are
+written from that layout by ``make views``.
+
+11.1 Outline
+------------
+
+The origin is the die's south-west corner, as for the other revisions, and the pin tables measure from the die's
+south and west edges. The table gives the compact's outline beside the base's, which the production and metal
+revisions share, as the layouts of runs r13 and r21 give them.
+
+======================== =================================== ======================
+Outline                  ulsc, ulsc_prod, ulsc_prod_m1 (r13) ulsc_compact (r21)
+======================== =================================== ======================
+die                      2,036.64 x 1,462.86 um              1,824.48 x 1,311.66 um
+die area                 2,979,319 um2                       2,393,097 um2
+core                     2,016.48 x 1,440.18 um              1,804.32 x 1,288.98 um
+core's south-west corner (10.08, 11.34) um                   (10.08, 11.34) um
+======================== =================================== ======================
+
+The core is 1.4:1 and was sized for a starting utilization of 65%. The chip's slot for the block shrinks by 212.16 um
+in x and 151.20 um in y, or 19.7% of its area. As in section 1, signals use Metal1 to Metal5 and TopMetal2 is free for
+the chip. The supply pins are 24 TopMetal1 stripe pairs at a 75.6 um pitch, against 26 pairs in the base.
+
+11.2 Pin order
+--------------
+
+The compact's pins keep the base's edges and layers: Metal3 at a pitch of at least 0.84 um on the west and east edges,
+and Metal2 at a pitch of at least 0.96 um on the south edge. The table gives the span of each group in both layouts.
+
+================== ======= ====================== ========================= =========================
+Pins               Edge    Measured from          ulsc, ulsc_prod (r13)     ulsc_compact (r21)
+================== ======= ====================== ========================= =========================
+s_est_* (172)      west    die's south edge       674.940 to 1,018.500 um   39.060 to 503.580 um
+m_cmd_* (18)       east    die's south edge       292.740 to 371.700 um     149.100 to 217.980 um
+south pins (136)   south   die's west edge        20.640 to 2,015.520 um    30.240 to 1,372.320 um
+s_axil_* (114)     south   die's west edge        1,139.040 to 1,264.800 um 650.400 to 921.120 um
+axil_clk           south   die's west edge        1,196.640 um              781.920 um
+core_clk           south   die's west edge        1,212.000 um              1,006.560 um
+================== ======= ====================== ========================= =========================
+
+The order within each edge changes as well, so a neighbour's pin assignment cannot be shifted from the base's tables.
+On the west edge ``s_est_tlast``, ``s_est_tready`` and ``s_est_tvalid`` now stand north to south in that order at
+224.7 to 227.2 um. On the east edge ``m_cmd_tvalid`` is the southernmost pin and ``m_cmd_tready`` the fifth from the
+south. On the south edge ``scan_in[0]`` to ``scan_in[3]`` stand at the west end and ``scan_in[4]`` to ``scan_in[7]``
+at the east end, where the base put two at the west end and six at the east end. ``core_clk`` stands between the two
+macro columns, 85.44 um east of the last AXI4-Lite pin.
+
+The table lists the west edge pins from north to south, with the centre of each pin measured from the die's south edge
+and the pitch to the pin before it.
+
+.. include:: pin_order_compact_west.rst
+
+The table lists the east edge pins from north to south, measured in the same way.
+
+.. include:: pin_order_compact_east.rst
+
+The table lists the south edge pins from west to east, with the centre of each pin measured from the die's west edge.
+
+.. include:: pin_order_compact_south.rst
+
+11.3 Port budgets
+-----------------
+
+The compact's budgets are those of section 4, with the 60 ps hold uncertainty of the production constraints. Its
+figures come from the analysis described in section 4, on the layout of run r21 with the SPEF of its sign-off run
+(r22). The worst setup and hold slack of the whole block in this analysis, +0.148 and +0.022 ns, equal sign-off's
+figures of run r22. The tables give the budgets, slack, clock arrival and clock-to-output times of the west, east and
+south edges in turn, arranged as in sections 5 to 7.
+
+.. include:: port_budget_compact_west.rst
+
+.. include:: port_budget_compact_east.rst
+
+.. include:: port_budget_compact_south.rst
+
+11.4 Clock arrival
+------------------
+
+The compact has a clock tree of its own, so the reference arrivals that the neighbours balance to are new. The table
+gives them beside the base's and the production revision's, which are equal.
+
+======== =============== ========================== ======================= =========
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_compact (r21, r22) Change
+======== =============== ========================== ======================= =========
+core_clk slow_1p08V_125C 1.854 ns                   1.764 ns                -0.090 ns
+core_clk fast_1p32V_m40C 0.818 ns                   0.788 ns                -0.030 ns
+axil_clk slow_1p08V_125C 1.909 ns                   1.740 ns                -0.169 ns
+axil_clk fast_1p32V_m40C 0.810 ns                   0.737 ns                -0.073 ns
+======== =============== ========================== ======================= =========
+
+At the slow corner the ``axil_clk`` reference is now 0.024 ns earlier than the ``core_clk`` reference, where the base's
+was 0.055 ns later. The block's own clock-tree check in run r22 measured a ``core_clk`` insertion delay of 1.696 to
+1.973 ns over the registers at the slow corner, within the 3.0 ns of section 2, with a skew of 0.277 ns.
+
+11.5 Changes for the neighbours
+-------------------------------
+
+Budgets, min delays, port names, sides, clocks and the driver and load of section 4 are unchanged. The slack and
+clock-to-output figures move with the new layout. The table lists every slack and clock-to-output figure that differs
+from the production revision's (run r14) by more than 0.01 ns, and section 11.4 gives the clock arrivals. The hold
+slack of the ``s_est_*`` inputs (+0.071 ns in the production revision, +0.073 ns here), of ``m_cmd_tready`` (+0.216 ns
+in both) and of the ``s_axil_*`` outputs (+0.156 and +0.147 ns) moves by less.
+
+================ =============== ================= =======================
+Ports            Figure          ulsc_prod (r14)   ulsc_compact (r21, r22)
+================ =============== ================= =======================
+s_est_* inputs   setup slack     +0.990 ns         +1.397 ns
+s_est_tready     setup slack     +3.003 ns         +2.490 ns
+s_est_tready     hold slack      +0.239 ns         +0.360 ns
+s_est_tready     clock-to-output 0.292 to 1.189 ns 0.453 to 1.706 ns
+m_cmd_* outputs  setup slack     +1.176 ns         +1.078 ns
+m_cmd_* outputs  hold slack      +0.194 ns         +0.347 ns
+m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.440 to 2.443 ns
+m_cmd_tready     setup slack     +1.610 ns         +1.878 ns
+s_axil_* inputs  setup slack     +4.389 ns         +3.853 ns
+s_axil_* inputs  hold slack      +0.073 ns         +0.101 ns
+s_axil_* outputs setup slack     +7.185 ns         +6.673 ns
+s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.183 to 1.384 ns
+================ =============== ================= =======================
+
+The channel estimator connects to pins at the foot of the west edge, 39.1 to 503.6 um from the die's south edge instead
+of 674.9 to 1,018.5 um, in the order of the compact's table. It balances its ``core_clk`` tree to the compact's
+reference of section 11.4, which is 0.090 ns earlier at the slow corner and 0.030 ns earlier at the fast corner.
+``s_est_tready`` changes no earlier than 0.453 ns after that reference, later than in the base, which eases the
+estimator's hold check. It settles by 1.706 ns, within the block's share.
+
+The burst builder connects to pins 149.1 to 218.0 um from the die's south edge instead of 292.7 to 371.7 um, in the
+order of the compact's table. The command outputs change no earlier than 0.440 ns after the ``core_clk`` reference and
+settle by 2.443 ns, 0.177 ns later than in the production revision, and the block keeps +1.078 ns of setup slack on
+them.
+
+The OAM master connects to AXI4-Lite pins between 650.4 and 921.1 um from the die's west edge instead of 1,139.0 to
+1,264.8 um. It balances its ``axil_clk`` tree to a reference 0.169 ns earlier at the slow corner and 0.073 ns earlier at
+the fast corner. The outputs change no earlier than 0.183 ns after that reference, 0.004 ns earlier than in the
+production revision, which is the figure for the master's hold check, and settle by 1.384 ns instead of 0.884 ns.
+
+The chip's floorplan gives the block a slot of 1,824.48 x 1,311.66 um and routes every signal, clock and reset to the
+positions of the compact's tables. ``core_clk`` enters 205.44 um further west than in the base, and the scan inputs
+split four and four between the two ends of the south pins. The chip's scan routing must follow that split.
