@@ -14,6 +14,21 @@ ulsc,setup_slack_ns,0.259763
 ulsc,synth_cells,29395
 ulsc,timed_endpoints,19628
 ulsc,wire_length_um,2.94013e+06
+ulsc_compact,bench_beats_per_cycle,1
+ulsc_compact,bench_command_latency_cycles,16
+ulsc_compact,cell_area_um2,620804
+ulsc_compact,core_area_um2,2.32573e+06
+ulsc_compact,die_area_um2,2.3931e+06
+ulsc_compact,excepted_endpoints,820
+ulsc_compact,exceptions,12
+ulsc_compact,hold_slack_ns,0.021856
+ulsc_compact,max_delays_ns,32.554
+ulsc_compact,period_ns,7.518
+ulsc_compact,power_mw,21.3536
+ulsc_compact,setup_slack_ns,0.147931
+ulsc_compact,synth_cells,29395
+ulsc_compact,timed_endpoints,19596
+ulsc_compact,wire_length_um,3.08408e+06
 ulsc_prod,bench_beats_per_cycle,1
 ulsc_prod,bench_command_latency_cycles,16
 ulsc_prod,cell_area_um2,609758

@@ -1,0 +1,65 @@
+.. ============================================================================
+.. r20_compact_anchor_lane.rst  Compact floorplans F4 and F5 at global route
+.. ============================================================================
+
+=====================================================
+r20: anchor lane and row gap, floorplans F4 and F5
+=====================================================
+
+In F2 (run r19) the peak and first-path anchors filled the west column up to the banks' west ends, so the partial
+results from the far slices had to go round them, and the rows R2 and R3, and R4 and R5, stood back to back with only
+the halos between them, so no wire could turn between the pairs.
+
+1. Changes
+==========
+
+F4 kept a lane of 20 um clear of anchored cells along the banks' west ends, with the anchors 140 um wide. F5 widened
+the lane to 30 um and set the gap between the rows of each pair to 14 um (17.30 um on the row grid), which moved R3 up
+to 706.86 um and R4 to 374.22 um, with S1 at 206.30 um, S2 at 213.86 um and S3 at 119.36 um.
+
+2. Result
+=========
+
+=================================== ============ ============ ============
+Figure, global route, slow corner   F2 (r19)     F4           F5
+=================================== ============ ============ ============
+setup slack (flow)                  -0.43 ns     -0.253 ns    -0.044 ns
+overflow, tracks                    3            2            0
+=================================== ============ ============ ============
+
+F4 was routed once: the first extraction gave +0.018 ns with 27 pins over the transition limit, and the repair rounds
+then diverged to -1.95 ns. F5 is the layout of ``flow/compact/settings.mk``. Its global route, as ``make compact``
+rebuilds it:
+
+.. code-block:: text
+
+   layer      resource     demand    usage  overflow
+   Metal2       240077      33534   13.97%         0
+   Metal3       370716     133217   35.94%         0
+   Metal4       428528     111173   25.94%         0
+   Metal5       598940     170794   28.52%         0
+   Total       1638261     448718   27.39%         0
+
+The -0.044 ns path is a scan-enable path, which the flow leaves free and sign-off holds at 0, and 146 pins were over
+0.8 ns before the routed repair. The nets across each boundary of the placed F5 layout (``scripts/cut_usage.py``):
+
+.. code-block:: text
+
+   boundary                      open um  tracks   nets    use
+   S1 west mouth                   196.3     834    293    35%
+   S2 west mouth                   203.9     866    315    36%
+   S3 west mouth                   109.4     465    207    45%
+   column at y 238.1               188.6     630    536    85%
+   column at y 493.0               188.6     630    486    77%
+   column at y 706.9               188.6     630    503    80%
+   column at y 961.7               188.6     630    459    73%
+
+The column cuts count every net with pins on both sides of the cut, and the corridor's vertical tracks take part of
+them, so the figures are an upper bound on the column's own use. The densest cut is at the top of R5, where the
+estimate and power-sample wiring from the column's foot meets the loop's inputs.
+
+3. Decision
+===========
+
+F5 goes on to detailed routing (run r21). The placed picture is ``doc/img/placed_compact.png``. F4's layout was not
+kept, for the reason given in run r18.
