@@ -32,13 +32,22 @@ r14    production ECO on r13         sign-off     +0.279   0        +0.030   0  
 r15    metal ECO on r14              sign-off     +0.279   0        +0.030   0          0       38,976       609,758
 r16    released bench, r15 netlist   simulation   -        -        -        -          -       -            -
 r17    v1.1 clean clone, metal       release      +0.279   0        +0.030   0          0       38,976       609,758
+r18    compact F1, no corridor       global route -2.06    -        -        14         -       -            -
+r19    compact F2, 46 um corridor    detail route -0.229   -        -        3          0       -            -
+r20    compact F5, lane and row gap  global route -0.044   -0.044   +0.100   0          -       40,838       618,638
+r21    compact F5 routed, ECO stage  GDS          +0.077   0        +0.015   0          0       40,938       620,804
+r22    r21 layout                    sign-off     +0.148   0        +0.022   0          0       40,938       620,804
+r23    r13 and r22 compared          comparison   -        -        -        -          -       -            -
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
 r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst, r06_first_route.rst, r07_first_signoff.rst (whole sign-off
 of the r06 layout), r08_signoff_pass.rst, r09_release_base.rst, r10_slice_anchor.rst, r11_production_eco.rst,
 r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-off was stopped at DRC),
-r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst and r17_release.rst. From r06 on, WNS and hold
-are sign-off's own figures at its slow corner with maximum RC (hold at its fast corner), and DRC counts the router's
-checker. The r10 row gives the flow's figures at global route. The hold slack of r11, r12, r14, r15 and r17 is taken
-with the production revision's 60 ps of hold uncertainty.
+r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst, r17_release.rst, r18_compact_west_column.rst,
+r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst and
+r23_compact_comparison.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner with maximum RC
+(hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at global route.
+The hold slack of r11, r12, r14, r15, r17 and r20 to r22 is taken with the production revision's 60 ps of hold
+uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their records were kept,
+and a dash stands for the rest.
