@@ -521,8 +521,13 @@ The corridor holds no cells. A placement blockage covers it beside the macro row
 mouth, so that its tracks are left to the wires between the channels and the south band. Metal2 is reserved for pin
 access only over rows that hold cells. During the first placement the peak and first-path registers are anchored in
 the west column between the channel mouths, because without that the placer drew them south towards the loop and the
-channels' partial results through the corridor (run r06). A channel mouth of
-200 um carries about 416 tracks a layer on Metal2 to Metal5 at the 0.48 um pitch, against about 300 signals.
+channels' partial results through the corridor (run r06).
+
+Only the layers whose preferred direction runs east to west cross a west mouth: Metal3 and Metal5, at their 0.42 um
+pitch. Global routing keeps 15% of Metal3 for detailed routing, and the Metal5 grid stripes take about 5% of Metal5, so
+the router grid gives about 4.3 tracks per um at a west mouth (2.0 on Metal3 and 2.2 on Metal5), or about 830 tracks
+at a 200 um channel less its two halos. The plan's estimate was about 300 signals a mouth. Counted from the slice
+ports, a channel whose four slices all leave through one mouth needs about 406 (section 11.6).
 
 Part of slice 6 is placed in channel S3, west of the corridor and below the configuration bank: 141 of its registers
 (the old, update and window values of its lanes, with their dither and align registers and four clock gates) and the
@@ -747,3 +752,375 @@ The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the
 the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also holds
 the bench and case generator of the metal revision. The model selects the rule with its revision setting, 1 for ``ulsc``
 and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the value that IDENT[15:8] reads.
+
+11. Compact derivative
+======================
+
+The compact derivative ``ulsc_compact`` is the production function, at the frozen RTL and IDENT revision 0x01, laid out
+anew on a die a fifth smaller than the base's, for a cost-down variant of the baseband chip. Its netlist is the base's
+synthesis, and its constraints are the production revision's: 60 ps of hold uncertainty on every clock and mode, 0.8 ns
+transition on core nets and 0.5 ns on clock nets, from the first run. Clocks, modes, port names and port sides are the
+base's. This section is its floorplan plan (floorplan F5), as the scripts in ``flow/compact/`` build it.
+``flow/compact/plan.py`` prints the planned figures of sections 11.1 and 11.3 to 11.10 from the base's settings and the
+compact's over them, with the cell areas of the routed base (run r13). Every figure measured on a layout names the run
+that made it, and the record of that run holds the reports.
+
+11.1 Outline
+------------
+
+The outline is a rectangle of 1.4:1 at 65% starting utilization of standard cells and macros over the core, from the
+figures that fixed the base: (981,294 + 530,313) / 0.65 = 2,325,549 um2 of core.
+
+============ ======================== ========= =====================================================
+Outline      Size                     Ratio     Derivation
+============ ======================== ========= =====================================================
+core         1,804.32 x 1,288.98 um   1.3998:1  341 rows x 3.78 um, 3,759 sites x 0.48 um, 64.99%
+die          1,824.48 x 1,311.66 um   1.3910:1  core and a margin of 10.08 um, 11.34 um (three rows) north and south
+============ ======================== ========= =====================================================
+
+The die is 2,393,097 um2, within the specification's 2,384,000 to 2,394,000 um2 and 19.7% less than the base's 2,979,319
+um2. The margin is the base's: 10.08 um on the site grid east and west, and 10.08 um rounded up to three rows north and
+south.
+
+11.2 Why the base floorplan does not fit
+----------------------------------------
+
+Two wide banks side by side take 1,568.96 um of the 1,804.32 um core width. With the base's 60 um corridor between them
+the west column shrinks from 387 to 175 um, and the base's stack of six macro rows, three channels and two row gaps
+(1,263 um) leaves a south band of 26 um, too little for the AXI4-Lite and OAM logic and the south ports. The base's west
+column held 143,300 um2 of cells, which would fill 175 um to 64% before any wire crossing the rows found room. Measured
+by unit in the routed base (run r13), that area is the combiner with its squarer array (48,700 um2), est_rx (27,500),
+peak (13,900), the profile's shared logic (7,800), first path (6,500), loop cells (4,200) and spares (2,900), with
+29,200 um2 of slices 0 and 4 that spread out of their channels.
+
+The compact keeps the base's data flow and rearranges the stack around it. The log bank, which only the loop writes and
+the OAM unit reads, moves to the south-east corner under channel S3, so that the AXI4-Lite and OAM logic stand in a
+south band beside it and no band is needed below the macros. The corridor narrows to 46.40 um, which leaves the west
+column 188.64 um wide. The estimate receiver and the combiner move from the middle of the column down to its foot, with
+the estimate pins beside them, because their only output to the channels is the power sample (22 signals), and the
+column's tracks between the channel mouths are left to the wires of the peak and first path.
+
+The corridor is kept because the floorplan without one failed (F1, run r18). F1 gave the corridor's width to the west
+column and ran the clock spine there. Its placement used at most 67% of the tracks at any column cut, but global routing
+overflowed by 14 tracks at -2.06 ns: the placer had pulled the channels' OAM read registers south toward the OAM unit,
+and each profile read ran down the column and back. Anchoring those registers in their channels (F1b) moved the
+congestion into the mouths, with 583 tracks of overflow at -3.07 ns. Every wire between a channel and the loop, the OAM
+unit or the clock root crosses the macro rows, and without a corridor all of them share the column with the estimate and
+power-sample wiring. With a 46 um corridor and the base's clock trunk in it (F2, run r19), global routing left 3 tracks
+of overflow at -0.43 ns.
+
+11.3 Macro rows
+---------------
+
+Every macro stands in its normal orientation (N) or mirrored about the x axis (FS), so that its Metal4 supply pins run
+north to south under the Metal5 straps, and every bank's pin edge faces a channel at least 100 um high. The east bank of
+each row stands at the core's east edge and the west bank 46.40 um west of it, the corridor's 46 um rounded up to the
+site grid. Each row stands below the one above it by its channel or row gap, rounded down to the row grid. The table
+gives the rows, with positions in um from the core's south-west corner.
+
+====== ====================================== ================== ========== ====== ==================
+Row    Banks                                  x                  y          Orient Pin edge faces
+====== ====================================== ================== ========== ====== ==================
+R1     profile banks 0 (west) and 1           188.64, 1,019.52   1,168.02   N      S1, down
+R2     profile banks 2 and 3                  188.64, 1,019.52   842.94     FS     S1, up
+R3     profile banks 4 and 5                  188.64, 1,019.52   706.86     N      S2, down
+R4     profile banks 6 and 7                  188.64, 1,019.52   374.22     FS     S2, up
+R5     configuration (west) and state banks   188.64, 1,019.52   238.14     N      S3, down
+R6     log bank                               1,387.68           0.00       FS     S3, up
+====== ====================================== ================== ========== ====== ==================
+
+Channel S1 is 206.30 um high, S2 213.86 um and S3 119.36 um. S1 and S2 are set from their cells (section 11.5), and S3
+takes the rest, because it joins the south band along its whole length west of the log bank. R1 ends 2.18 um below the
+core's north edge, and the log bank stands flush with the core's east and south edges. The rows of each back-to-back
+pair, R2 and R3, and R4 and R5, stand 17.30 um apart (a row gap of 14 um on the row grid). No cell row survives between
+their halos, but the gap lets wires turn between the two rows at the column and the corridor. With 13.52 um between the
+rows (a row gap of 10 um) and a 20 um anchor lane (F4), global routing left 2 tracks of overflow at -0.253 ns. With the
+17.30 um gap and the 30 um lane of section 11.4 (F5) it left none, at -0.044 ns (run r20).
+
+11.4 Regions and units
+----------------------
+
+The table gives the regions and the units that the plan puts in each. The channels run from the west column to the
+core's east edge, across the corridor's mouths.
+
+=========== ===================================== ===================================================================
+Region      Box (um)                              Units
+=========== ===================================== ===================================================================
+channel S1  x 188.64 to 1,804.32,                 slices 0 to 3, and channel 0's OAM read register at the corridor
+            y 961.72 to 1,168.02
+channel S2  x 188.64 to 1,804.32,                 slices 4 to 7, and channel 1's OAM read register at the corridor
+            y 493.00 to 706.86
+channel S3  x 188.64 to 1,804.32,                 ``ulsc_loop``, and the command FIFO (``ulsc_cmd_tx``) at the east end
+            y 118.78 to 238.14                    beside the command pins
+south band  x 0 to 1,387.68, y 0 to 118.78        ``ulsc_axil``, ``ulsc_oam``, both reset synchronizers, the clock root
+west column x 0 to 188.64, y 118.78 to 1,288.98   ``ulsc_est_rx`` and ``ulsc_combiner`` with its squarer array at the
+                                                  foot, up to R4's top (493.00), ``ulsc_first_path`` level with S2,
+                                                  ``ulsc_peak`` and the profile's shared logic between R3's foot and
+                                                  R2's top (706.86 to 961.72)
+corridor    x 973.12 to 1,019.52, beside every    no cells, but the clock trunk and the wires of the OAM unit's accesses
+            row                                   to the profile banks and of the channels' read registers
+=========== ===================================== ===================================================================
+
+A placement blockage covers the corridor beside each row and each back-to-back pair. At every mouth it reaches 20 um
+into the channel and 20 um beyond the corridor's sides, so that the corridor's wires turn into the channel over free
+rows. S3 and the south band meet along S3's whole south side west of the log bank, and the column's foot opens onto
+both, so the three form one placement area.
+
+During the first global placement only, four groups of cells are held in boxes, and no cell has a fence after it:
+
+* ``u_peak`` in x 13.64 to 153.64 from R3's foot to R2's top, and ``u_first_path`` in the same x from R4's top to R3's
+  foot. The anchors are 140 um wide and leave a lane of 30 um along the banks' west ends, where the wires from the
+  mouths turn north and south and the west bank of R3 takes its first pins. With the anchors at the halo, global routing
+  overflowed there by three tracks (run r19), and F4's lane of 20 um left two (run r20).
+* The OAM read register and multiplexer of each channel (``u_profile.g_channel[0]`` and ``[1]``) in x 796.12 to
+  1,196.12, 200 um either side of the corridor, in S1 or S2 clear of the halos, so that a profile read does not leave
+  its channel (run r18).
+
+The placed F5 layout holds the units' registers as the next table gives (scan registers counted by region of their
+centres by ``scripts/unit_regions.py``, run r20).
+
+=================================== ========== ===================================================================
+Unit                                Registers  By region
+=================================== ========== ===================================================================
+``ulsc_est_rx``                     196        column 113, south band 43, S3 40
+``ulsc_combiner``                   319        column 193, south band 92, S3 34
+slices 0, 1 and 3                   271 each   S1
+slice 2                             271        S1 181, column 90
+slices 4, 5 and 7                   271 each   S2, but 3 of slice 4
+slice 6                             271        S3 186, S2 78, south band 6, column 1
+channel read registers              32 each    at the corridor, x 936 to 1,080, in their own channels
+rest of ``ulsc_profile``            153        S2 48, column 38, S3 35, S1 32
+``ulsc_peak``                       81         column 62, S2 19
+``ulsc_first_path``                 52         column 43, S2 9
+``ulsc_loop``                       479        S3 319, south band 160
+``ulsc_cmd_tx``                     71         S3, x 1,621 to 1,741
+``ulsc_oam``                        229        south band 135, S3 92, S2 2
+``ulsc_axil``                       99         south band, x 668 to 1,061
+reset synchronizers                 8          south band
+=================================== ========== ===================================================================
+
+The placer spread about two fifths of est_rx and the combiner out of the column into the south band and S3. As in the
+base (section 7.2), two thirds of slice 6's registers stand in S3, below R5 and R4, so their wires to slice 6's bank in
+R4 cross both rows in the column or the corridor. A third of slice 2's registers stand in the column beside S1.
+
+11.5 Capacity
+-------------
+
+Each region's cell area is the base's measured cell area of the region that holds the same units (routed layout of run
+r13, fill taken as free), so the planned density is that after the tree, repair and spares. Open area is counted as the
+floorplan check counts it: the sites of the rows left by the halos, less the corridor's blockage. The table gives the
+plan and the used share of the open sites in the F5 layout after placement (run r20) and after the ECO stage (run r21).
+
+=========== ============ ============ ========== ============ ============
+Region      Open um2     Cells um2    Planned    Placed r20   Routed r21
+=========== ============ ============ ========== ============ ============
+channel S1  309,185      152,600      49.4%      47.8%        53.7%
+channel S2  321,399      171,300      53.3%      48.8%        55.2%
+channel S3  179,049      96,700       54.0%      51.9%        58.7%
+south band  161,990      44,700       27.6%      43.6%        46.9%
+west column 217,536      143,300      65.9%      41.2%        44.3%
+total       1,189,158    608,600      51.2%      46.9%        52.2%
+=========== ============ ============ ========== ============ ============
+
+The west column alone is planned above the placement density of 0.60, because it keeps the base's column cells in half
+the base's width. S3, the south band and the column form one placement area at 51.0%, and the placer used it: the column
+came out at 44.3% after routing and the south band at 46.9% (run r21). The base ran at 34% over all regions, with 44% to
+56% in its channels (run r13). The placement density target stays at 0.60.
+
+11.6 Tracks
+-----------
+
+Only the layers whose preferred direction crosses a boundary are counted, at their own pitch, after the global router's
+adjustments and the grid stripes. Across a west mouth run Metal3 (0.42 um pitch, 15% kept for detailed routing: 2.02 per
+um) and Metal5 (0.42 um pitch, less the stripes and their spacing: 2.22 per um), 4.25 per um in all. Down the west
+column run Metal2 (0.48 um pitch, 35% kept for pin access where cells stand: 1.35 per um) and Metal4 (2.08 per um), 3.44
+per um in all. The corridor holds no cells, so Metal2 keeps all of its 2.08 per um there, 4.17 per um with Metal4. The
+via stacks under a TopMetal1 pair close about 18 tracks of Metal2 and Metal4, and three pairs stand over the column and
+one over the corridor. Metal1 carries the rails and no routes. The macros block Metal1 to Metal4, so a signal crosses a
+macro row only in the column or the corridor.
+
+Signals are counted from the compact's unit placement (section 11.4):
+
+* A channel's west mouth is counted in the worst case, with all four slices leaving through it (the case that overflowed
+  the base's S2 by 455 tracks in run r10). Out go 56 signals a slice (partial maximum, field and sum, compares,
+  neighbour) and the 32 bits of the channel's OAM read register. In come 136 broadcast signals (power sample, loads,
+  alpha, the channel's dither state, bank controls and write data, compare load, threshold, first lane, word select),
+  the bank enable and OAM capture of each slice, and about 6 scan and reset nets. That makes 406 in all.
+* S3's west mouth carries the loop's inputs from the column (the window's end, state and user, peak and noise, the path
+  result: 51) and about 6 scan and reset nets, 57 in all.
+* The corridor carries the OAM unit's requests and write data to the profile (50), the done bit, the read register of
+  each channel above it (32 each) and the clock spine: 84 beside R2 and R3, and 116 beside R4 and R5.
+* A column cut carries, besides the buses between the column's units and the channels, the local nets of every unit that
+  stands across it, so the cuts are judged by measurement. A net with pins on both sides of a cut can cross it in the
+  column or in the corridor beside it, so it is set against both.
+
+``scripts/cut_usage.py`` counts on a placed layout the nets that join a channel's cells to cells west of it and the nets
+with pins on both sides of each cut. No make target runs it. The table gives the tracks and the planned signals with the
+nets that it counted on the placed F5 layout (run r20).
+
+================================= ======= =========== ======== ========= ======== ========
+Boundary                          Open um Tracks      Planned  Placed    Planned  Placed
+                                                      signals  nets r20  use      use
+================================= ======= =========== ======== ========= ======== ========
+S1 west mouth                     196.3   834         406      293       49%      35%
+S2 west mouth                     203.9   866         406      315       47%      36%
+S3 west mouth                     109.4   465         57       207       12%      45%
+corridor beside R2 and R3         46.4    175         84                 48%
+corridor beside R4 and R5         46.4    175         116                66%
+column cut at R5's foot, y 238.14 188.6   595 + 175            536                70%
+column cut at R4's top, y 493.00  188.6   595 + 175            486                63%
+column cut at R3's foot, y 706.86 188.6   595 + 175            503                65%
+column cut at R2's top, y 961.72  188.6   595 + 175            459                60%
+column cut at R1's foot, y 1,168  188.6   595 + 175            65                 8%
+================================= ======= =========== ======== ========= ======== ========
+
+The corridor's nets are counted with the column's at each cut. No boundary may exceed 85% of its tracks, and global
+routing must show no overflow before detailed routing. Against the column alone, the cut at R5's foot would be at 90%,
+because est_rx and the combiner stand across it and so do the wires of slice 6's registers in S3. F5's global route
+showed no overflow (run r20), so part of those nets crossed in the corridor.
+S3's mouth carries 207 nets against 57 planned signals, because est_rx, the combiner and slice 6 have registers on both
+sides of it.
+
+11.7 Pins
+---------
+
+Pins lie on Metal3 on the west and east edges and on Metal2 on the south edge, at least two tracks apart and 20 um clear
+of the corners. The table gives each edge's ports and the span that the pin script allows them, in um from the core's
+south-west corner.
+
+======== =========================================== ======================================= =======================
+Edge     Ports                                       Span                                    Beside
+======== =========================================== ======================================= =======================
+west     ``s_est_*`` (172)                           y 20.00 to 493.00, from 20 um above the ``ulsc_est_rx`` and the
+                                                     core's south edge to R4's top           combiner
+east     ``m_cmd_*`` (18)                            y 123.78 to 233.14, S3 between the      ``ulsc_cmd_tx``
+                                                     halos of the log bank and R5
+south    ``s_axil_*`` (114), ``scan_in``,            x 20.00 to 1,362.68, west of the log    ``ulsc_axil``, reset
+         ``scan_out``, ``scan_en``, ``test_mode``,   bank, 20 um clear of the corner and     synchronizers
+         ``core_rst_n``, ``axil_rst_n``,             of the halo
+         ``axil_clk`` (21)
+south    ``core_clk``                                x 996.32, the corridor's centre         clock root
+======== =========================================== ======================================= =======================
+
+In the F5 layout the pins stand at y 27.72 to 492.24 on the west edge, y 137.76 to 206.64 on the east edge and x 20.16
+to 1,362.24 on the south edge (run r20). The AXI4-Lite registers stand at x 668 to 1,061, so the south pins at the
+band's west end are reached over about 650 um of wire.
+
+11.8 Power grid
+---------------
+
+The grid is the base's (section 8.1), built by a copy of its script: Metal1 rails, Metal5 stripes of 1.6 um midway
+between rails every 20 rows (75.6 um), TopMetal1 stripe pairs of 2.2 um, 4.0 um apart, every 75.6 um as block pins, and
+Metal5 straps of 2.2 um at 12.6 um over each bank's Metal4 supply pins. One TopMetal1 pair is centred on the corridor (x
+996.32), so that the corridor's short rails reach a stripe. The core carries 24 pairs from x 10.42, three of them over
+the west column.
+
+The IR drop is estimated from the base's. The block draws about the base's power, 21.43 mW at sign-off (run r13), or
+about 17.9 mA at 1.2 V. Each TopMetal1 pair carries its share of the current along its length, so the drop scales with
+the current a pair (26 pairs in the base, 24 here) and with the stripe length (1,289 um against 1,440 um). The estimate
+is the base's 0.091% (run r13) times 0.97, about 0.09% against the 3% allowed on each rail. Sign-off measured 0.061% on
+VDD and 0.078% on VSS (run r22).
+
+11.9 Clock tree
+---------------
+
+The tree plan is the base's (section 8.2) in the compact's outline. ``core_clk`` enters on the south edge at the
+corridor's centre, x 996.32. A buf_16 root 5 um above the core's south edge drives a spine up the corridor, with a
+buf_16 tap 12 um either side of it at each level: the south band (y 59.39, half the log bank's height), S3 (178.46), S2
+(599.93) and S1 (1,064.87). A sink joins the tap of its side and level: S1 from y 834.29 (midway between R3 and R2), S2
+from 365.57 (midway between R5 and R4), S3 from the log bank's top (118.78) and the south band below it. The west column
+hangs on the west taps through the mouths. A tree is grown under each tap and each clock gate, the shallow taps and the
+``axil_clk`` tree are held back by chains of buffers to the mean arrival of the latest tap, and each SRAM clock pin gets
+a chain to the registers' mean.
+
+The insertion delay is estimated from the base's. The spine runs about 1,060 um from the root to the S1 taps, against
+about 1,210 um in the base, and the farthest sink, at the column's north-west corner, lies about 1,210 um from its tap,
+against about 1,410 um. The base measured 1.62 to 2.25 ns over its registers (runs r06 and r13), so the compact's
+estimate is about 1.6 to 2.2 ns at the slow corner, within 3.0 ns.
+
+The skew budget is 0.6 ns. The base's tree spread its sinks over 0.44 ns in its first routed layout (run r06) and its
+registers over 0.49 ns with the spares (run r13), and the compact's taps are balanced the same way on estimated wires.
+Routes that come out longer or shorter than the estimate can move a tap by about 0.1 ns, which the tree cannot follow
+once it is built, so the skew estimate is about 0.5 ns, which leaves about 0.1 ns. The own clock-tree check on the
+extracted layout holds the 0.6 ns. Where routing moves a tap past the budget, delay buffers go ahead of it by ECO on the
+routed database. On the routed F5 layout the own check measured an insertion delay of 1.696 to 1.973 ns and a register
+skew of 0.277 ns on ``core_clk`` and 0.069 ns on ``axil_clk`` (run r22).
+
+11.10 Spare cells
+-----------------
+
+The spare rule of section 7.4 holds unchanged: groups of 17 cells, 200 um reach, each region cut into nx by ny boxes
+with w / 2nx + h / 2ny within 190 um, and a second group on ``axil_clk`` where AXI4-Lite registers make up a third of
+the registers within reach of a box centre. The regions are those of the floorplan check: the channels from the column
+to the core's east edge, the west column from R6's top, and the south band west of the log bank. The table gives the
+grid of each region.
+
+=========== ================== ======= ======== =======
+Region      Size (um)          Grid    Reach    Groups
+=========== ================== ======= ======== =======
+channel S1  1,615.68 x 206.30  10 x 1  183.9 um 10
+channel S2  1,615.68 x 213.86  10 x 1  187.7 um 10
+channel S3  1,615.68 x 119.36  7 x 1   175.1 um 7
+west column 188.64 x 1,170.20  1 x 7   177.9 um 7
+south band  1,387.68 x 118.78  6 x 1   175.0 um 6
+total                                           40
+=========== ================== ======= ======== =======
+
+The compact's south band lies beside S3, so the share of AXI4-Lite registers near a box centre stays near a third, and
+the AXI4-Lite unit can fall between two centres. Where a register on ``axil_clk`` is then left beyond 190 um of every
+spare register on its own clock, the spare step adds an ``axil_clk`` group (``spare_axil_N``) at the centre of those
+registers, at most three times, and stops with an error if any register is still beyond. In the F5 layout one south band
+box took a second group, 25 AXI4-Lite registers were left beyond it, and ``spare_axil_0`` stands at their centre (x
+1,017, y 14). The layout carries 42 groups, 2 of them on ``axil_clk``: 714 cells and 8,306 um2, 1.51% of the logic's
+cell area. The farthest logic cell lies 187.3 um from a spare register and mux (run r20).
+
+11.11 Flow files and checks
+---------------------------
+
+The compact has its own settings, floorplan, pin, grid, first-placement, spare, clock and final scripts in
+``flow/compact/``, which find the banks by instance name, and its own make rules (``flow/compact/compact.mk``). The grid
+script is a copy of the base's, which centres a TopMetal1 pair on the corridor wherever the banks stand. The compact
+shares the stages that read no outline (scan swap, scan stitching, detailed placement, global and detailed routing, the
+final stage), which take their sizes from the base's settings with the compact's over them. ``make compact`` builds it
+into build/compact/. The base, production and metal revisions build from the files they built from in release 1.1, and
+their routed DEFs must equal those of a clean build of release 1.1.
+
+The table gives the compact's settings that differ from the base's or that only the compact reads, by stage.
+
+======================== ==================== =================================================================
+Setting                  Value                Use
+======================== ==================== =================================================================
+``CORE_WIDTH``,          1,804.32, 1,288.98   outline (section 11.1)
+``CORE_HEIGHT``          um
+``CHANNEL_S1``,          205, 212 um          channel heights before the row grid, with S3 taking the rest
+``CHANNEL_S2``
+``ROW_GAP``              14 um                gap of the back-to-back rows, 17.30 um on the row grid
+``CORRIDOR_WIDTH``       46 um                corridor, 46.40 um on the site grid
+``ANCHOR_WIDTH``,        140, 30 um           peak and first-path anchors, and the lane east of them
+``ANCHOR_LANE``
+``CHANNEL_ANCHOR_WIDTH`` 200 um               half the width of the channel read registers' anchors
+``UTILIZATION_MIN``,     60, 72%              placed utilization window of the floorplan check
+``UTILIZATION_MAX``
+``START_UTILIZATION``,   65%, 530,313 um2     starting utilization of the outline check
+``START_CELL_AREA``
+``ROUTED_REPAIR_ROUNDS`` 0                    no repair rounds after detailed routing, which the ECO stage does
+======================== ==================== =================================================================
+
+The global router keeps the base's shares, 0.35 of Metal2 where cells stand, 0.15 of Metal3 and none above, and the
+placement density is the base's 0.60. Lower shares (0.30 and 0.10, 0.34 and 0.14) and more router iterations were tried
+on F2 and withdrawn, because they only moved the congestion into detailed routing (run r19).
+
+The flow's repair rounds after detailed routing legalize every cell and reroute, and on this outline they diverged. F5's
+first extraction gave -0.071 ns with 86 pins over the 0.8 ns limit, and by the seventh round the slack was -1.418 ns
+(run r21). The compact's flow therefore stops after the first extraction, and an ECO stage repairs the routed layout as
+the production revision does on the base (section 9): ``eco/fix.tcl`` and ``eco/final.tcl`` run in build/compact/eco on
+a copy of the routed database, through ``flow/compact/final.tcl``. Its rounds freeze the registers, clock gates, lockup
+latches, clock tree and macros, legalize only the cells that they add or resize, and reroute only the nets that changed.
+On F5 three rounds reached +0.077 ns with no pin over 0.8 ns. Two hold ends stayed below the stage's 0.02 ns margin at
++0.015 ns, so the stage ended with those two listed as misses (run r21).
+
+The compact's own checks: the outline (1.4:1 and 65%, computed), the floorplan check with the compact's regions (macros,
+halos, pin sides, free sites, spare count, mix, spread, reach and ties), the no-overflow gate ahead of detailed routing,
+the clock tree's insertion and skew by register, the hold-buffer share, scan shift through all eight chains, and
+equivalence of its routed netlist with the frozen RTL. The frozen-cell checks of the ECO revisions do not apply, because
+the compact is a new layout.

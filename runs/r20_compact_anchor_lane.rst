@@ -14,8 +14,8 @@ the halos between them, so no wire could turn between the pairs.
 ==========
 
 F4 kept a lane of 20 um clear of anchored cells along the banks' west ends, with the anchors 140 um wide. F5 widened
-the lane to 30 um and set the gap between the rows of each pair to 14 um (17.30 um on the row grid), which moved R3 up
-to 706.86 um and R4 to 374.22 um, with S1 at 206.30 um, S2 at 213.86 um and S3 at 119.36 um.
+the lane to 30 um and set the gap between the rows of each pair to 14 um (17.30 um on the row grid), which put R3 at
+706.86 um and R4 at 374.22 um, with S1 at 206.30 um, S2 at 213.86 um and S3 at 119.36 um.
 
 2. Result
 =========
@@ -49,14 +49,16 @@ The -0.044 ns path is a scan-enable path, which the flow leaves free and sign-of
    S1 west mouth                   196.3     834    293    35%
    S2 west mouth                   203.9     866    315    36%
    S3 west mouth                   109.4     465    207    45%
-   column at y 238.1               188.6     630    536    85%
-   column at y 493.0               188.6     630    486    77%
-   column at y 706.9               188.6     630    503    80%
-   column at y 961.7               188.6     630    459    73%
+   corridor                         46.4     175
+   column at y 238.1               188.6     595    536    90%,  70% with the corridor
+   column at y 493.0               188.6     595    486    82%,  63% with the corridor
+   column at y 706.9               188.6     595    503    85%,  65% with the corridor
+   column at y 961.7               188.6     595    459    77%,  60% with the corridor
 
-The column cuts count every net with pins on both sides of the cut, and the corridor's vertical tracks take part of
-them, so the figures are an upper bound on the column's own use. The densest cut is at the top of R5, where the
-estimate and power-sample wiring from the column's foot meets the loop's inputs.
+The column cuts count every net with pins on both sides of the cut, and such a net can cross in the column or in the
+corridor beside it, so the use is given against both. The densest cut is at the foot of R5, which est_rx and the
+combiner stand across and which the wires of slice 6's registers in S3 cross. Against the column alone it is over the
+plan's 85%. The global route that followed had no overflow.
 
 3. Decision
 ===========

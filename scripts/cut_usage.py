@@ -2,7 +2,7 @@
 # ==============================================================================
 # cut_usage.py  Nets that must cross each channel mouth and column cut
 # ==============================================================================
-"""Usage: cut_usage.py --def PLACED.def --lef FILE... --style base|compact [--settings FILE]
+"""Usage: cut_usage.py --def PLACED.def --lef FILE... --style base|compact [--pairs N]
 
 A net crosses a west mouth when it joins a cell in the channel to a cell west of the channel, and crosses a cut of
 the west column when its pins lie on both sides of the cut's height. Cells count at their centres and ports at their
@@ -19,6 +19,8 @@ from check_floorplan import boxes, eco_regions, read_def, read_settings, read_si
 # Tracks per um across a west mouth (Metal3 and Metal5) and down the west column (Metal2 and Metal4)
 ACROSS_MOUTH  = 4.25
 DOWN_COLUMN   = 3.44
+# Down the corridor, which holds no cells, so Metal2 keeps its whole pitch
+IN_CORRIDOR   = 4.17
 # Metal2 and Metal4 tracks taken by the grid's via stacks under one TopMetal1 pair
 VIA_STACK_PAIR = 18
 TIE = re.compile(r"^sg13g2_tie")
@@ -79,11 +81,16 @@ def main():
     if args.style == "compact":
         heights = sorted({round(box[1], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0} |
                          {round(box[3], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0})
-        tracks = DOWN_COLUMN * west_x - VIA_STACK_PAIR * args.pairs
+        # A net across a cut may run in the column or in the corridor beside it, whose one TopMetal1 pair closes
+        # its own via stacks
+        tracks = DOWN_COLUMN * (west_x - core[0]) - VIA_STACK_PAIR * args.pairs
+        corridor = regions["corridor"][0]
+        corridor_tracks = IN_CORRIDOR * (corridor[2] - corridor[0]) - VIA_STACK_PAIR
+        print(f"{'corridor':<28} {corridor[2] - corridor[0]:8.1f} {corridor_tracks:7.0f}")
         for cut in heights:
             count = sum(1 for points in nets if min(p[1] for p in points) < cut < max(p[1] for p in points))
             print(f"{f'column at y {cut - core[1]:.1f}':<28} {west_x - core[0]:8.1f} {tracks:7.0f} {count:6d} "
-                  f"{100 * count / tracks:5.0f}%")
+                  f"{100 * count / tracks:5.0f}%, {100 * count / (tracks + corridor_tracks):3.0f}% with the corridor")
 
 
 if __name__ == "__main__":
