@@ -317,3 +317,111 @@ again against the RTL, the spare step, the floorplan check and the metal map by 
      - The used spare register captures functional data, so the production scan patterns no longer hold.
      - Section 10.3 says the patterns and chain map are generated again for the metal revision.
      - Scan shift check on the metal netlist, run r15.
+
+4. Compact derivative
+=====================
+
+The plan of the compact derivative ``ulsc_compact`` was reviewed once by reading, against the requirements and the
+released layouts, before its layout (findings C1 to C5). Specification section 11, as the final floorplan builds it,
+was then read by a reviewer with no part in it, against the requirements, the specification and the run records of
+the released and compact layouts (findings K1 onwards). Each finding gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - If the compact ends three floorplans at a small setup miss, the miss stands in a pending list, and under the
+       release bars nothing may be open, so the release run fails and release 1.2 could never be tagged, although a
+       missed target is meant to stay listed while the work goes on.
+     - The rule is stated: after three well-founded floorplans that miss, the miss stays pending with its best figures
+       and cause, the three released revisions are signed off with the release bars, the compact runs without them and
+       its best routed database is handed off, and the README says that it is not signed off. The compact passed
+       sign-off on its third floorplan (F5), so the release runs all four revisions with the bars.
+     - Compact sign-off, run r22; the release run of make signoff from a clean clone, run r24.
+   * - C2
+     - high
+     - The base's pin, grid and spare scripts are written around the base's macro rows. Making them serve the compact
+       re-hashes the base's stages, and one moved pin rebuilds ``ulsc_prod`` and ``ulsc_prod_m1`` on new base layers
+       while the metal revision's frozen check still passes against the rebuilt production DEF.
+     - The compact has its own settings, floorplan, pin, grid, spare and clock-trunk files in ``flow/compact/`` and
+       shares only the library procedures and the stages that read no outline. The routed DEFs of the three released
+       revisions built on main must equal those of a clean build of release 1.1 by content hash.
+     - make released-defs-check (the hashes of a clean v1.1 build at eight threads) and released-defs-check-bad (a
+       moved cell refused), in make signoff; runs r23 and r24.
+   * - C3
+     - medium
+     - Section 7.2 counted about 416 tracks a layer on Metal2 to Metal5 at a 200 um mouth, but only the layers that run
+       east to west cross a west mouth, after the router's adjustments and the grid stripes: about 4.3 tracks per um,
+       half the stated figure. A channel sized on the old basis overflows, as S2 did in run r10 with all four slices
+       leaving through one mouth.
+     - Section 7.2 is corrected. Section 11.6 counts tracks per layer that crosses each boundary, at its pitch, after
+       adjustments and stripes, and counts signals from the compact's unit placement with all four slices of a
+       channel through one mouth.
+     - The placed F5 layout's nets across each boundary (``scripts/cut_usage.py``) and its global route with usage and
+       overflow by layer, run r20.
+   * - C4
+     - medium
+     - CI placed and checked only the base, so a change to a shared step could put the compact's estimate pins off
+       their range or a spare group beyond 200 um, unseen until the next whole sign-off.
+     - CI places the compact through global and detailed placement, runs sign-off's early check on its placed layout,
+       and runs the floorplan and outline checks with its settings, with a bad compact layout that each refuses.
+     - CI steps compact-place, compact-early, compact-floorplan, compact-floorplan-bad, compact-outline and
+       compact-outline-bad.
+   * - C5
+     - medium
+     - The locked pending list holds one row ``*``, so a row for a released revision also passes the lock check, and an
+       ordinary make signoff could report SIGNOFF OPEN for it.
+     - Not taken: the locked pending list stays open to the project while the bench is locked. The released revisions
+       are held by the release bars, under which nothing may be open, and by the DEF comparison of C2. No pending
+       list is committed.
+     - The release run of make signoff from a clean clone, run r24, and the DEF comparison of C2.
+   * - K1
+     - high
+     - Section 11.6 planned 84 and 116 signals in the corridor against 175 tracks, but left out the bank controls to
+       every slice, the loop's wires to the state bank and slice 6's wires from S3. The routed layout carries 176 to
+       193 nets there, 100% to 110% of the estimate, and Metal2 holds 84 to 88 of its 96 tracks. No check applied the
+       85% rule to the corridor alone.
+     - Not fixed in the layout: it routed with no overflow and no violation and passed sign-off (runs r21, r22), and a
+       wider corridor means a new floorplan. Section 11.6 gives the routed counts and says that the 85% rule is not met
+       in the corridor, that a later metal-only change has no free track along it, and that about 61 um taken from the
+       column (which uses at most half of its tracks) would meet the rule. ``scripts/cut_usage.py --routed`` counts
+       the nets across each boundary of a routed layout. The README lists the miss.
+     - ``scripts/cut_usage.py --routed`` on the routed layout, run r21; sign-off's routing and DRC, run r22.
+   * - K2
+     - medium
+     - The plan put est_rx and the combiner (76,200 um2 of cells in run r13) at the column's foot, which has 69,216 um2
+       of open sites. Two fifths of their registers spread into the south band and S3, which raised S3's mouth to 207
+       nets against 57 planned and the column cut at R5's foot to 90% of the column's own tracks.
+     - Section 11.4 gives them the foot together with the west ends of the south band and S3, and section 11.6
+       explains the counts at S3's mouth and R5's cut from that spread.
+     - ``scripts/unit_regions.py`` and ``scripts/cut_usage.py`` on the placed layout, run r20.
+   * - K3
+     - low
+     - The worst case counted from the slice ports (406 signals a mouth) is exceeded in the routed layout: 476 nets at
+       S2's mouth and 370 at S1's, because the column's and the south band's units have cells on both sides.
+     - Section 11.6 judges the mouths by the routed count as well (44% to 55% of their tracks).
+     - ``scripts/cut_usage.py --routed``, run r21.
+   * - K4
+     - medium
+     - Section 11.9 promised delay buffers ahead of a late tap by ECO, but the ECO stage freezes the clock tree, no
+       flow stage stops on skew, and the margin left on the base's 0.49 ns was about 0.01 ns, not 0.1 ns.
+     - The claim is removed. Section 11.9 says that skew is judged on the routed layout by the own clock-tree check on
+       sign-off's extraction, and that a layout that missed would need a new tree. F5 measured 0.277 ns.
+     - make compact-clock-tree-check, run r22.
+   * - K5
+     - low
+     - Several figures of section 11 disagreed with the files: the unit areas of 11.2 summed to 140,700 um2 against
+       143,300, the corridor's width and the east banks' position, the base's channel densities, Metal1 said to carry
+       no routes, the south pins' spans and ``core_clk``'s x, the farthest clock sink, and figures attributed to run
+       r20 whose record did not hold them.
+     - Each figure is corrected against the layout, and run r20's record holds the placed densities, the spare reach
+       and the registers by region.
+     - ``flow/compact/plan.py``, the pin-order tables of the integration notes, and run r20's record.

@@ -791,7 +791,7 @@ the west column shrinks from 387 to 175 um, and the base's stack of six macro ro
 column held 143,300 um2 of cells, which would fill 175 um to 64% before any wire crossing the rows found room. Measured
 by unit in the routed base (run r13), that area is the combiner with its squarer array (48,700 um2), est_rx (27,500),
 peak (13,900), the profile's shared logic (7,800), first path (6,500), loop cells (4,200) and spares (2,900), with
-29,200 um2 of slices 0 and 4 that spread out of their channels.
+29,200 um2 of slices 0 and 4 that spread out of their channels and 2,600 um2 of other units.
 
 The compact keeps the base's data flow and rearranges the stack around it. The log bank, which only the loop writes and
 the OAM unit reads, moves to the south-east corner under channel S3, so that the AXI4-Lite and OAM logic stand in a
@@ -814,8 +814,9 @@ of overflow at -0.43 ns.
 
 Every macro stands in its normal orientation (N) or mirrored about the x axis (FS), so that its Metal4 supply pins run
 north to south under the Metal5 straps, and every bank's pin edge faces a channel at least 100 um high. The east bank of
-each row stands at the core's east edge and the west bank 46.40 um west of it, the corridor's 46 um rounded up to the
-site grid. Each row stands below the one above it by its channel or row gap, rounded down to the row grid. The table
+each row stands at x 1,019.52, the core's width less the bank's rounded down to the site grid, so that it ends 0.32 um
+inside the core's east edge. The west bank stands at x 188.64, rounded down to the site grid from the corridor's 46 um,
+which leaves the corridor 46.40 um wide. Each row stands below the one above it by its channel or row gap, rounded down to the row grid. The table
 gives the rows, with positions in um from the core's south-west corner.
 
 ====== ====================================== ================== ========== ====== ==================
@@ -852,7 +853,8 @@ channel S2  x 188.64 to 1,804.32,                 slices 4 to 7, and channel 1's
             y 493.00 to 706.86
 channel S3  x 188.64 to 1,804.32,                 ``ulsc_loop``, and the command FIFO (``ulsc_cmd_tx``) at the east end
             y 118.78 to 238.14                    beside the command pins
-south band  x 0 to 1,387.68, y 0 to 118.78        ``ulsc_axil``, ``ulsc_oam``, both reset synchronizers, the clock root
+south band  x 0 to 1,387.68, y 0 to 118.78        ``ulsc_axil``, ``ulsc_oam``, both reset synchronizers, the clock root,
+                                                  and at its west end part of ``ulsc_est_rx`` and ``ulsc_combiner``
 west column x 0 to 188.64, y 118.78 to 1,288.98   ``ulsc_est_rx`` and ``ulsc_combiner`` with its squarer array at the
                                                   foot, up to R4's top (493.00), ``ulsc_first_path`` level with S2,
                                                   ``ulsc_peak`` and the profile's shared logic between R3's foot and
@@ -899,7 +901,9 @@ rest of ``ulsc_profile``            153        S2 48, column 38, S3 35, S1 32
 reset synchronizers                 8          south band
 =================================== ========== ===================================================================
 
-The placer spread about two fifths of est_rx and the combiner out of the column into the south band and S3. As in the
+The estimate receiver and the combiner need 76,200 um2 of cells (run r13), and the column's foot below R4's top has
+69,216 um2 of open sites, so the plan gives them the foot together with the west ends of the south band and S3, which
+join it. The placer put two fifths of their registers there. As in the
 base (section 7.2), two thirds of slice 6's registers stand in S3, below R5 and R4, so their wires to slice 6's bank in
 R4 cross both rows in the column or the corridor. A third of slice 2's registers stand in the column beside S1.
 
@@ -924,8 +928,8 @@ total       1,189,158    608,600      51.2%      46.9%        52.2%
 
 The west column alone is planned above the placement density of 0.60, because it keeps the base's column cells in half
 the base's width. S3, the south band and the column form one placement area at 51.0%, and the placer used it: the column
-came out at 44.3% after routing and the south band at 46.9% (run r21). The base ran at 34% over all regions, with 44% to
-56% in its channels (run r13). The placement density target stays at 0.60.
+came out at 44.3% after routing and the south band at 46.9% (run r21). The base's routed layout ran at 9.6% to 56.1% by
+region, 48.6% to 56.1% in its channels (run r23). The placement density target stays at 0.60.
 
 11.6 Tracks
 -----------
@@ -936,7 +940,8 @@ um) and Metal5 (0.42 um pitch, less the stripes and their spacing: 2.22 per um),
 column run Metal2 (0.48 um pitch, 35% kept for pin access where cells stand: 1.35 per um) and Metal4 (2.08 per um), 3.44
 per um in all. The corridor holds no cells, so Metal2 keeps all of its 2.08 per um there, 4.17 per um with Metal4. The
 via stacks under a TopMetal1 pair close about 18 tracks of Metal2 and Metal4, and three pairs stand over the column and
-one over the corridor. Metal1 carries the rails and no routes. The macros block Metal1 to Metal4, so a signal crosses a
+one over the corridor. Metal1 carries the rails and a few short routes, which the track count leaves out (13 to 29 nets
+at each west mouth of the routed layout). The macros block Metal1 to Metal4, so a signal crosses a
 macro row only in the column or the corridor.
 
 Signals are counted from the compact's unit placement (section 11.4):
@@ -948,8 +953,10 @@ Signals are counted from the compact's unit placement (section 11.4):
   the bank enable and OAM capture of each slice, and about 6 scan and reset nets. That makes 406 in all.
 * S3's west mouth carries the loop's inputs from the column (the window's end, state and user, peak and noise, the path
   result: 51) and about 6 scan and reset nets, 57 in all.
-* The corridor carries the OAM unit's requests and write data to the profile (50), the done bit, the read register of
-  each channel above it (32 each) and the clock spine: 84 beside R2 and R3, and 116 beside R4 and R5.
+* The corridor was planned for the OAM unit's requests and write data to the profile (50), the done bit, the read
+  register of each channel above it (32 each) and the clock spine: 84 beside R2 and R3, and 116 beside R4 and R5. That
+  count left out the bank controls that run to every slice, the loop's wires to the state bank and the wires of slice
+  6's registers in S3, which the routed layout shows there.
 * A column cut carries, besides the buses between the column's units and the channels, the local nets of every unit that
   stands across it, so the cuts are judged by measurement. A net with pins on both sides of a cut can cross it in the
   column or in the corridor beside it, so it is set against both.
@@ -974,12 +981,33 @@ column cut at R2's top, y 961.72  188.6   595 + 175            459              
 column cut at R1's foot, y 1,168  188.6   595 + 175            65                 8%
 ================================= ======= =========== ======== ========= ======== ========
 
-The corridor's nets are counted with the column's at each cut. No boundary may exceed 85% of its tracks, and global
-routing must show no overflow before detailed routing. Against the column alone, the cut at R5's foot would be at 90%,
-because est_rx and the combiner stand across it and so do the wires of slice 6's registers in S3. F5's global route
-showed no overflow (run r20), so part of those nets crossed in the corridor.
-S3's mouth carries 207 nets against 57 planned signals, because est_rx, the combiner and slice 6 have registers on both
-sides of it.
+The corridor's nets are counted with the column's at each cut, since the placement does not say which of the two a
+net takes. The plan's rule is that no boundary exceed 85% of its tracks, judged at placement, and that global routing
+show no overflow before detailed routing. F5's global route showed none (run r20). Against the column alone the cut at
+R5's foot would be at 90%, because est_rx and the combiner stand across it and so do the wires of slice 6's registers
+in S3. S3's mouth carries 207 nets against 57 planned signals, for the same reason.
+
+The routed layout shows where the nets went. ``scripts/cut_usage.py --routed`` counts the nets whose wires cross each
+boundary in the routed F5 layout (run r21). The table gives them beside the tracks.
+
+================================= =========== ========== ========== =================================================
+Boundary                          Tracks      Nets, r21  Use        By layer
+================================= =========== ========== ========== =================================================
+S1 west mouth                     834         370        44%        Metal3 216, Metal5 131, Metal1 27, Metal2 3
+S2 west mouth                     866         476        55%        Metal3 271, Metal5 178, Metal1 29, Metal2 3
+S3 west mouth                     465         238        51%        Metal3 135, Metal5 87, Metal1 13, Metal2 2
+corridor beside R2 and R3         175         176 to 177 100, 101%  Metal2 87 to 88, Metal4 84 to 85
+corridor beside R4 and R5         175         191 to 193 109, 110%  Metal2 84 to 86, Metal4 98 to 100
+column beside R2 and R3           595         243 to 260 41, 44%    Metal4 160, Metal2 83 to 101
+column beside R4 and R5           595         267 to 299 45, 50%    Metal4 164 to 197, Metal2 103
+================================= =========== ========== ========== =================================================
+
+The mouths carry more nets than the worst case counted from the slice ports (up to 476 against 406), because the
+units of the column and the south band have cells on both sides of each mouth, and stay at 44% to 55% of their tracks.
+The corridor is full: the router fitted about 176 to 193 nets on Metal2 and Metal4 where the estimate gave 175 tracks,
+with no violation and no overflow (runs r21 and r22). The 85% rule is not met there, and a later metal-only change has
+no free track along the corridor. The column beside it uses at most half of its tracks. A corridor of about 61 um, for
+about 200 nets at 85% with its via stacks, taken from the column, would meet the rule.
 
 11.7 Pins
 ---------
@@ -1003,8 +1031,10 @@ south    ``core_clk``                                x 996.32, the corridor's ce
 ======== =========================================== ======================================= =======================
 
 In the F5 layout the pins stand at y 27.72 to 492.24 on the west edge, y 137.76 to 206.64 on the east edge and x 20.16
-to 1,362.24 on the south edge (run r20). The AXI4-Lite registers stand at x 668 to 1,061, so the south pins at the
-band's west end are reached over about 650 um of wire.
+to 1,362.24 on the south edge (run r20). The AXI4-Lite pins stand at x 640.32 to 911.04, level with the AXI4-Lite
+registers (x 668 to 1,061). Four scan inputs stand at the band's west end and four at its east end, with the scan
+outputs, resets and ``test_mode`` just west of the AXI4-Lite pins. ``core_clk`` stands at x 996.48, 0.16 um east of
+the corridor's centre, on the pin grid.
 
 11.8 Power grid
 ---------------
@@ -1034,16 +1064,17 @@ hangs on the west taps through the mouths. A tree is grown under each tap and ea
 a chain to the registers' mean.
 
 The insertion delay is estimated from the base's. The spine runs about 1,060 um from the root to the S1 taps, against
-about 1,210 um in the base, and the farthest sink, at the column's north-west corner, lies about 1,210 um from its tap,
-against about 1,410 um. The base measured 1.62 to 2.25 ns over its registers (runs r06 and r13), so the compact's
+about 1,210 um in the base, and the farthest sinks, at the west ends of the S2 tap's bounds, lie about 1,220 um from
+their tap, against about 1,410 um. The base measured 1.62 to 2.25 ns over its registers (runs r06 and r13), so the compact's
 estimate is about 1.6 to 2.2 ns at the slow corner, within 3.0 ns.
 
 The skew budget is 0.6 ns. The base's tree spread its sinks over 0.44 ns in its first routed layout (run r06) and its
 registers over 0.49 ns with the spares (run r13), and the compact's taps are balanced the same way on estimated wires.
 Routes that come out longer or shorter than the estimate can move a tap by about 0.1 ns, which the tree cannot follow
-once it is built, so the skew estimate is about 0.5 ns, which leaves about 0.1 ns. The own clock-tree check on the
-extracted layout holds the 0.6 ns. Where routing moves a tap past the budget, delay buffers go ahead of it by ECO on the
-routed database. On the routed F5 layout the own check measured an insertion delay of 1.696 to 1.973 ns and a register
+once it is built. Taken on the base's 0.49 ns, that leaves no margin, so the skew is judged on the routed layout: the
+flow reports it at the tree and after routing, and the own clock-tree check on sign-off's extraction holds the 0.6 ns.
+No flow stage stops on skew, and the compact's ECO stage leaves the tree as it is, so a layout that missed would need a
+new tree. On the routed F5 layout the own check measured an insertion delay of 1.696 to 1.973 ns and a register
 skew of 0.277 ns on ``core_clk`` and 0.069 ns on ``axil_clk`` (run r22).
 
 11.10 Spare cells
@@ -1072,7 +1103,8 @@ spare register on its own clock, the spare step adds an ``axil_clk`` group (``sp
 registers, at most three times, and stops with an error if any register is still beyond. In the F5 layout one south band
 box took a second group, 25 AXI4-Lite registers were left beyond it, and ``spare_axil_0`` stands at their centre (x
 1,017, y 14). The layout carries 42 groups, 2 of them on ``axil_clk``: 714 cells and 8,306 um2, 1.51% of the logic's
-cell area. The farthest logic cell lies 187.3 um from a spare register and mux (run r20).
+cell area. The farthest logic cell lies 187.3 um from a spare register and mux, on the placed and on the routed layout
+(runs r20 and r22).
 
 11.11 Flow files and checks
 ---------------------------

@@ -60,6 +60,39 @@ corridor beside it, so the use is given against both. The densest cut is at the 
 combiner stand across and which the wires of slice 6's registers in S3 cross. Against the column alone it is over the
 plan's 85%. The global route that followed had no overflow.
 
+The floorplan check on the placed F5 layout (``make compact-check-floorplan``) gave the free share of each region and
+the spare reach:
+
+.. code-block:: text
+
+   PASS free S1      52.2% of 170406 open sites free (limit 15%), 1560 sites under blockage
+   PASS free S2      51.2% of 177138 open sites free (limit 15%), 1560 sites under blockage
+   PASS free S3      48.1% of 98682 open sites free (limit 15%), 690 sites under blockage
+   PASS free west column 58.8% of 119894 open sites free (limit 15%), 0 sites under blockage
+   PASS free south band 56.4% of 89280 open sites free (limit 15%), 0 sites under blockage
+   PASS spare reach  farthest logic cell 187.3 um from a spare register and mux (bound 200 um), 0 cells beyond
+
+and ``scripts/unit_regions.py`` the units' scan registers by region:
+
+.. code-block:: text
+
+   est_rx                     196  west column 113, south band 43, S3 40
+   combiner                   319  west column 193, south band 92, S3 34
+   slice 2                    271  S1 181, west column 90
+   slice 4                    271  S2 268, S1 2, west column 1
+   slice 6                    271  S3 186, S2 78, south band 6, west column 1
+   channel read registers      64  S1 32, S2 32
+   rest of profile            153  S2 48, west column 38, S3 35, S1 32
+   peak                        81  west column 62, S2 19
+   first path                  52  west column 43, S2 9
+   loop                       479  S3 319, south band 160
+   cmd_tx                      71  S3 71
+   oam                        229  south band 135, S3 92, S2 2
+   axil                        99  south band 99
+   reset synchronizers          8  south band 8
+
+Slices 0, 1, 3, 5 and 7 have all 271 registers in their own channels.
+
 3. Decision
 ===========
 

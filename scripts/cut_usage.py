@@ -2,12 +2,13 @@
 # ==============================================================================
 # cut_usage.py  Nets that must cross each channel mouth and column cut
 # ==============================================================================
-"""Usage: cut_usage.py --def PLACED.def --lef FILE... --style base|compact [--pairs N]
+"""Usage: cut_usage.py --def LAYOUT.def --lef FILE... --style base|compact [--pairs N] [--routed]
 
 A net crosses a west mouth when it joins a cell in the channel to a cell west of the channel, and crosses a cut of
 the west column when its pins lie on both sides of the cut's height. Cells count at their centres and ports at their
 places. Signal and clock nets count; supply and tie nets do not. Tracks are the router grid's on the layers that run
-across each boundary, as specification section 11.6 derives them.
+across each boundary, as specification section 11.6 derives them. With --routed, a routed DEF's wires are read
+instead, and a net counts at a boundary where one of its wires crosses it, by layer.
 """
 
 import argparse
@@ -26,12 +27,80 @@ VIA_STACK_PAIR = 18
 TIE = re.compile(r"^sg13g2_tie")
 
 
+WIRE = re.compile(r"(?:\+ ROUTED|NEW)\s+(\w+)\s+\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)\s*"
+                  r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
+
+
+def routed_wires(path, dbu):
+    """Signal wires of a routed DEF as (net, layer, x0, y0, x1, y1) in um."""
+    wires = []
+    net = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if text.startswith("NETS "):
+                inside = True
+                continue
+            if text.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if text.startswith("- "):
+                net = text.split()[1]
+                continue
+            found = WIRE.match(text)
+            if found:
+                layer, x0, y0, x1, y1 = found.groups()
+                x0, y0 = int(x0), int(y0)
+                x1 = x0 if x1 == "*" else int(x1)
+                y1 = y0 if y1 == "*" else int(y1)
+                wires.append((net, layer, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
+    if not wires:
+        raise SystemExit(f"cut_usage: {path} holds no routed wires")
+    return wires
+
+
+def crossing(wires, across_y, low, high):
+    """Nets by layer whose wires cross a line: horizontal at y = across_y when across_y is set, else vertical at x."""
+    nets = {}
+    for net, layer, x0, y0, x1, y1 in wires:
+        if across_y is not None and x0 == x1 and low[0] <= x0 < high[0] and min(y0, y1) < across_y < max(y0, y1):
+            nets.setdefault(layer, set()).add(net)
+        if across_y is None and y0 == y1 and low[1] <= y0 < high[1] and min(x0, x1) < low[0] < max(x0, x1):
+            nets.setdefault(layer, set()).add(net)
+    every = set().union(*nets.values()) if nets else set()
+    return len(every), ", ".join(f"{layer} {len(names)}" for layer, names in sorted(nets.items()))
+
+
+def report_routed(path, dbu, regions, west_x, core, tracks, corridor_tracks):
+    wires = routed_wires(path, dbu)
+    print(f"cut_usage: {len(wires)} routed wire segments of {path}")
+    print(f"{'boundary':<28} {'tracks':>7} {'nets':>6} {'use':>6}  by layer")
+    for name in ("S1", "S2", "S3"):
+        left, bottom, right, top = regions[name][0]
+        count, layers = crossing(wires, None, (west_x + 0.01, bottom), (right, top))
+        mouth = ACROSS_MOUTH * (top - bottom - 10.0)
+        print(f"{name + ' west mouth':<28} {mouth:7.0f} {count:6d} {100 * count / mouth:5.0f}%  {layers}")
+    corridor = regions["corridor"][0]
+    r_low, r_high = min(box[1] for box in regions["corridor"]), max(box[3] for box in regions["corridor"])
+    for box in regions["corridor"]:
+        for y in (box[1] + (box[3] - box[1]) / 4, box[1] + 3 * (box[3] - box[1]) / 4):
+            count, layers = crossing(wires, y, (corridor[0], 0), (corridor[2], 0))
+            print(f"{f'corridor at y {y - core[1]:.1f}':<28} {corridor_tracks:7.0f} {count:6d} "
+                  f"{100 * count / corridor_tracks:5.0f}%  {layers}")
+            count, layers = crossing(wires, y, (core[0], 0), (west_x, 0))
+            print(f"{f'column at y {y - core[1]:.1f}':<28} {tracks:7.0f} {count:6d} "
+                  f"{100 * count / tracks:5.0f}%  {layers}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--style", choices=["base", "compact"], required=True)
     parser.add_argument("--pairs", type=int, default=3, help="TopMetal1 pairs over the west column")
+    parser.add_argument("--routed", action="store_true", help="count the routed wires across each boundary")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
@@ -44,6 +113,15 @@ def main():
             max(int(row[4]) for row in rows) / dbu + 3.78)
     regions = eco_regions(macros, core, args.style)
     west_x = regions["S1"][0][0]
+
+    if args.routed:
+        if args.style != "compact":
+            raise SystemExit("cut_usage: --routed counts the compact floorplan's boundaries only")
+        corridor = regions["corridor"][0]
+        report_routed(args.def_file, dbu, regions, west_x, core,
+                      DOWN_COLUMN * (west_x - core[0]) - VIA_STACK_PAIR * args.pairs,
+                      IN_CORRIDOR * (corridor[2] - corridor[0]) - VIA_STACK_PAIR)
+        return
 
     places = {name: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, (_, box, _) in cells.items()}
     # A bank's pins lie along its south edge, which faces up when the bank is mirrored
