@@ -20,13 +20,13 @@ no router violation. The hold buffers took 4.45% of the cell area. The remaining
 
 Three router settings were tried on F2 and withdrawn:
 
-=================================================== ================= ====================================
-Change                                              Global route      After detailed routing
-=================================================== ================= ====================================
-global-route adjustment 0.30 (Metal2), 0.10 (Metal3) no overflow      repair rounds diverged to -1.77 ns
-adjustment 0.34 and 0.14                            3 tracks          not routed
-200 router iterations                               no change         not routed
-=================================================== ================= ====================================
+==================================================== ================= ====================================
+Change                                               Global route      After detailed routing
+==================================================== ================= ====================================
+global-route adjustment 0.30 (Metal2), 0.10 (Metal3) no overflow       repair rounds diverged to -1.77 ns
+adjustment 0.34 and 0.14                             3 tracks          not routed
+200 router iterations                                no change         not routed
+==================================================== ================= ====================================
 
 2. Decision
 ===========
