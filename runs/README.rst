@@ -38,6 +38,7 @@ r20    compact F5, lane and row gap  global route -0.044   -0.044   +0.100   0  
 r21    compact F5 routed, ECO stage  GDS          +0.077   0        +0.015   0          0       40,938       620,804
 r22    r21 layout                    sign-off     +0.148   0        +0.022   0          0       40,938       620,804
 r23    r13 and r22 compared          comparison   -        -        -        -          -       -            -
+r24    785ad20 clean clone, compact  release      +0.148   0        +0.022   0          0       40,938       620,804
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
@@ -45,9 +46,9 @@ r03_span_sweep.rst, r04_metal5_grid.rst, r05_narrow_oam.rst, r06_first_route.rst
 of the r06 layout), r08_signoff_pass.rst, r09_release_base.rst, r10_slice_anchor.rst, r11_production_eco.rst,
 r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-off was stopped at DRC),
 r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst, r17_release.rst, r18_compact_west_column.rst,
-r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst and
-r23_compact_comparison.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner with maximum RC
-(hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at global route.
-The hold slack of r11, r12, r14, r15, r17 and r20 to r22 is taken with the production revision's 60 ps of hold
-uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their records were kept,
-and a dash stands for the rest.
+r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst,
+r23_compact_comparison.rst and r24_release.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
+with maximum RC (hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at
+global route. The hold slack of r11, r12, r14, r15, r17 and r20 to r22 and r24 is taken with the production revision's
+60 ps of hold uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their
+records were kept, and a dash stands for the rest.

@@ -5,9 +5,10 @@ six carrier-sectors of an eight-antenna array, 240 users in all. For every 32-be
 updates the user's power-delay profile, finds the first path to an eighth of a chip, and sends one command word with
 the SS step and the TPC bit to the downlink burst builder, at most 18 core cycles after the window's last beat. The
 block is one flat level, `ulsc`, with eleven SRAMs (eight profile banks, configuration, state and log) and an AXI4-Lite
-port for OAM. It is built in three revisions: the base `ulsc`, the production revision `ulsc_prod` (an ECO of the routed
-base for the production constraints), and the metal revision `ulsc_prod_m1` (a metal-only change of the production
-layout, made on the spare cells of the base).
+port for OAM. It is built in four revisions: the base `ulsc`, the production revision `ulsc_prod` (an ECO of the routed
+base for the production constraints), the metal revision `ulsc_prod_m1` (a metal-only change of the production
+layout, made on the spare cells of the base), and the compact revision `ulsc_compact` (the production function laid
+out anew on a die a fifth smaller, for a cost-down variant of the baseband chip).
 
 ![Routed layout of ulsc](doc/img/routed.png)
 
@@ -15,39 +16,62 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/interface.rst](doc/interface.rst), the requirements on the chip around the block are in
 [doc/integration.rst](doc/integration.rst), and the review findings with their covers are in
 [doc/design_review.rst](doc/design_review.rst). The placed layout with its spare cells is in
-[doc/img/placed.png](doc/img/placed.png), the production layout in [doc/img/routed_prod.png](doc/img/routed_prod.png).
+[doc/img/placed.png](doc/img/placed.png), the production layout in [doc/img/routed_prod.png](doc/img/routed_prod.png),
+and the compact layout in [doc/img/routed_compact.png](doc/img/routed_compact.png).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in each revision of release 1.1, with
+The table gives each target of the specification against the figure measured in each revision of release 1.2, with
 the run that measured it. Runs are listed in [runs/README.rst](runs/README.rst). Timing figures are sign-off's, at the
 slow corner with maximum RC and 5% derates for setup, and at the fast corner with minimum RC for hold. The base figures
-come from run r13, the production figures from run r14 and the metal revision's from run r15, each a whole sign-off
-run that gave SIGNOFF PASS and wrote its rows of runs/signoff.csv.
+come from run r13, the production figures from run r14, the metal revision's from run r15 and the compact revision's
+from run r22, each a whole sign-off run that gave SIGNOFF PASS and wrote its rows of runs/signoff.csv. The compact's
+outline targets are its own (1.4:1 at 65% starting utilization, a die of 2,384,000 to 2,394,000 um2), with the
+production rules from its first layout.
 
-| Target | Specification | Base `ulsc` (r13) | Production `ulsc_prod` (r14) | Metal `ulsc_prod_m1` (r15) |
-|---|---|---|---|---|
-| Core clock, setup | 7.518 ns, 0.25 ns uncertainty | slack +0.260 ns | slack +0.279 ns | slack +0.279 ns |
-| Hold | 40 ps base, 60 ps production and metal | slack +0.050 ns | slack +0.030 ns | slack +0.030 ns |
-| Max transition | 1.2 ns base, 0.8 ns production and metal, 0.5 ns clock | no pin over | no pin over (worst 0.743 ns) | no pin over (worst 0.743 ns) |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.245 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) |
-| ECO changes | production at most 4% of instances, metal none to cells | - | 144 of 38,897 (0.37%) | 0 cells, 18 nets rewired |
-| Frozen layout | production: clock tree, macros, pins, flops; metal: every cell and fill | - | unchanged (sign-off frozen check, own check) | unchanged (sign-off frozen check, base layers) |
-| Equivalence | production with the frozen RTL, metal with the patched RTL | sign-off equiv and rtl | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof |
-| Hold buffers | within 8% of cell area | 2.07% | 2.06% | 2.06% |
-| Command latency | at most 18 cycles | 16 cycles (FIGURE command_latency_cycles) | same RTL | 16 cycles |
-| Throughput | 1 beat per cycle | 1.0 (FIGURE beats_per_cycle) | same RTL | 1.0 |
-| Outline | 1.4:1 at 52% starting utilization | core 2,016.48 x 1,440.18 um, die 2,979,319 um2 | unchanged | unchanged |
-| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares |
-| Spare cells | groups of 17 within 200 um of every logic cell | 58 groups, 2.1% of cell area, farthest 192.0 um | same | 7 cells taken from 2 groups |
-| Static IR drop | within 3% per rail | 0.091% | 0.091% | 0.091% |
-| Power, workload | - | 21.4 mW | 21.4 mW | 21.4 mW |
-| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| Pin sides, layers | estimates west, commands east, AXI and scan south; Metal1 to Metal5 | all 328 ports on their edge | unchanged | unchanged |
+| Target | Specification | Base `ulsc` (r13) | Production `ulsc_prod` (r14) | Metal `ulsc_prod_m1` (r15) | Compact `ulsc_compact` (r22) |
+|---|---|---|---|---|---|
+| Core clock, setup | 7.518 ns, 0.25 ns uncertainty | slack +0.260 ns | slack +0.279 ns | slack +0.279 ns | slack +0.148 ns |
+| Hold | 40 ps base, 60 ps production, metal and compact | slack +0.050 ns | slack +0.030 ns | slack +0.030 ns | slack +0.022 ns |
+| Max transition | 1.2 ns base, 0.8 ns the other revisions, 0.5 ns clock | no pin over | no pin over (worst 0.743 ns) | no pin over (worst 0.743 ns) | no pin over (worst 0.718 ns) |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.245 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 1.973 ns, 0.277 ns (own check) |
+| ECO changes | production at most 4% of instances, metal none to cells | - | 144 of 38,897 (0.37%) | 0 cells, 18 nets rewired | - (new layout; its ECO stage repairs its own routed layout, run r21) |
+| Frozen layout | production: clock tree, macros, pins, flops; metal: every cell and fill | - | unchanged (sign-off frozen check, own check) | unchanged (sign-off frozen check, base layers) | - |
+| Equivalence | production and compact with the frozen RTL, metal with the patched RTL | sign-off equiv and rtl | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof |
+| Hold buffers | within 8% of cell area | 2.07% | 2.06% | 2.06% | 3.71% |
+| Command latency | at most 18 cycles | 16 cycles (FIGURE command_latency_cycles) | same RTL | 16 cycles | 16 cycles |
+| Throughput | 1 beat per cycle | 1.0 (FIGURE beats_per_cycle) | same RTL | 1.0 | 1.0 |
+| Outline | 1.4:1 at 52% starting utilization | core 2,016.48 x 1,440.18 um, die 2,979,319 um2 | unchanged | unchanged | 1.4:1 at 65%: core 1,804.32 x 1,288.98 um, die 2,393,097 um2 |
+| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares | 40,938 routed with 714 spare cells |
+| Spare cells | groups of 17 within 200 um of every logic cell | 58 groups, 2.1% of cell area, farthest 192.0 um | same | 7 cells taken from 2 groups | 42 groups, 1.4% of cell area, farthest 187.3 um |
+| Static IR drop | within 3% per rail | 0.091% | 0.091% | 0.091% | 0.078% |
+| Power, workload | - | 21.4 mW | 21.4 mW | 21.4 mW | 21.4 mW |
+| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| Pin sides, layers | estimates west, commands east, AXI and scan south; Metal1 to Metal5 | all 328 ports on their edge | unchanged | unchanged | all 328 ports on their edge, new positions |
 
 The SRAMs' fast view is the kit's characterization at 1.32 V and -55 C, while the cells' is at -40 C. Read data
 therefore come out of the macros early, which makes the hold checks on them pessimistic, but the hold requirements at
 the macro inputs rest on the -55 C view with no -40 C figure to compare (specification, section 6.2).
+
+## Release 1.2
+
+Release 1.2 adds the compact revision `ulsc_compact` and leaves the three released revisions as they were. What
+changed since release 1.1 (tag `v1.1`, commit e6597a7):
+
+* `make compact` lays out the base's netlist on a core of 1,804.32 x 1,288.98 um (1.4:1, 65% starting utilization),
+  into build/compact/, from its own settings, floorplan, pin, grid, spare and clock-trunk scripts in flow/compact/ and
+  the shared stages (specification, section 11). A 46 um corridor between the two banks of each row carries the clock
+  trunk and the OAM and channel wires, the peak and first path stand in a west column 188.64 um wide, and the log bank
+  sits in the south-east corner under channel S3. It was the third floorplan tried (runs r18 to r20).
+* The flow's repair rounds on the routed wires diverged on this outline, so the compact's layout ends with an ECO
+  stage on its routed database, the production ECO's repair rounds (run r21). It passed the whole sign-off with the
+  production rules (run r22) and is compared with the base in run r23.
+* The routed DEFs of `ulsc`, `ulsc_prod` and `ulsc_prod_m1` built on main equal those of a clean build of v1.1 by
+  content hash (`make released-defs-check`, signoff/released_v1.1.sha256).
+* CI places the compact and runs sign-off's early check and the floorplan and outline checks on it, each with a bad
+  case. `make signoff` builds and signs off all four revisions.
+* Specification section 7.2 now counts the tracks of the layers that cross a channel mouth, about 4.3 per um.
+* The integration notes give the compact's outline, pin orders and port budgets (doc/integration.rst, section 11).
 
 ## Release 1.1
 
@@ -69,16 +93,16 @@ Release 1.1 is the commit tagged `v1.1` (e6597a7). It adds spare cells to the ba
 
 The hand-off is built by make under build/, and none of it is committed.
 
-| View | Base | Production | Metal | Made by |
-|---|---|---|---|---|
-| Routed database | build/flow/final/ulsc.odb | build/prod/final/ulsc_prod.odb | build/metal/final/ulsc_prod_m1.odb | `make layout`, `make prod`, `make metal` |
-| Merged GDS | build/flow/final/ulsc.gds | build/prod/final/ulsc_prod.gds | build/metal/final/ulsc_prod_m1.gds | `make layout`, `make prod`, `make metal` |
-| LEF, Liberty per corner, netlists, SPEF, chip SDC | build/views/ulsc/ | build/views/ulsc_prod/ | build/views/ulsc_prod_m1/ | `make views` |
-| Pin orders and budgets | [doc/integration.rst](doc/integration.rst), sections 5 to 7 | same | same pins; section 10 | `make pin-orders`, `make port-budgets` |
-| Masks changed | - | - | build/metal/masks/masks.txt | `make metal-masks` |
+| View | Base | Production | Metal | Compact | Made by |
+|---|---|---|---|---|---|
+| Routed database | build/flow/final/ulsc.odb | build/prod/final/ulsc_prod.odb | build/metal/final/ulsc_prod_m1.odb | build/compact/final/ulsc_compact.odb | `make layout`, `make prod`, `make metal`, `make compact` |
+| Merged GDS | build/flow/final/ulsc.gds | build/prod/final/ulsc_prod.gds | build/metal/final/ulsc_prod_m1.gds | build/compact/final/ulsc_compact.gds | the same |
+| LEF, Liberty per corner, netlists, SPEF, chip SDC | build/views/ulsc/ | build/views/ulsc_prod/ | build/views/ulsc_prod_m1/ | build/views/ulsc_compact/ | `make views` |
+| Pin orders and budgets | [doc/integration.rst](doc/integration.rst), sections 5 to 7 | same | same pins; section 10 | section 11 | `make pin-orders`, `make port-budgets` |
+| Masks changed | - | - | build/metal/masks/masks.txt | - | `make metal-masks` |
 
 `make views-check` holds the LEF's pins to the routed ports, the Liberty pins to the netlist's ports, and each corner's
-model timing at the port groups to the block's own timing on its SPEF within 15 ps, for each revision.
+model timing at the port groups to the block's own timing on its SPEF within 15 ps, for each of the four revisions.
 
 Not checked: the views' GDS is a copy and is not compared, the chip SDC is written by the timer and not compared, and
 the models' clock-tree, pulse-width and period arcs are not compared. Typical corner and shift mode are not in the
@@ -86,28 +110,35 @@ neighbours' budgets. Crosstalk is judged by no check.
 
 ## Status
 
-Closed: the three revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14 and r15), and `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of `v1.1` (commit e6597a7) passed all 42 steps in 27 min, with SIGNOFF PASS
-under the release bars for each revision (run r17). The base carries the spare cells, and its spare registers are
-clocked from the tree and stitched into the eight chains, which the own scan-shift check flushes in every revision. The
+Closed: the four revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15 and r22), and `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone passed all 53 steps in 34 min, with SIGNOFF PASS under the release bars for
+each of the four revisions (run r24, on commit 785ad20). The routed DEFs of `ulsc`, `ulsc_prod` and
+`ulsc_prod_m1` in that run equal those of release 1.1 by content hash. The compact revision's netlist is proved equal
+to the frozen RTL, its eight scan chains shift, its hold buffers, clock tree, outline and floorplan pass the own checks
+(run r22), and its views pass the views check. The base carries the spare cells, and its spare registers are clocked
+from the tree and stitched into the eight chains, which the own scan-shift check flushes in every revision. The
 production netlist is proved equal to the frozen RTL, and the metal netlist to the patched RTL, while the proof against
-the frozen RTL must fail. The metal revision changed no cell and no base layer (sign-off's frozen check with base
-layers). It changed the masks Metal1 to Metal5 and Via1 to Via4, and no shape of the power grid (run r15). The RTL of
-`ulsc` and `ulsc_prod` is frozen at commit 0e76059. The bench has ten runs, and the metal revision's patched bench
-eleven (the new run no_path_tpc).
+the frozen RTL must fail. The metal revision changed no cell and no base layer. The RTL of `ulsc`, `ulsc_prod` and
+`ulsc_compact` is frozen at commit 0e76059. The bench has ten runs, and the metal revision's patched bench eleven.
 
 Open: nothing stands in a pending list. Mutant 109 (rtl/ulsc_axil.sv, the abort condition of a core request) survives:
 it differs from the design only when test_mode changes during a core reset warning, which the specification rules out,
-so no legal input shows it. The clock tree is deeper than the plan's six levels and within its limits, and its register
-skew rose to 0.490 ns of the 0.6 ns limit in release 1.1 (run r13). Part of slice 6 lies in channel S3, which
-lengthens its wires but not its timing (specification, section 7.2, run r10).
+so no legal input shows it. In the compact layout the corridor between the banks is full: 176 to 193 nets cross it on
+about 175 tracks, against the plan's rule of 85%, so a later metal-only change has no free track along it
+(specification, section 11.6; design review K1). Its setup slack, +0.148 ns, is the lowest of the four revisions, on
+the peak detector's compare tree from the far slice of channel S2, and its hold slack is +0.022 ns at 60 ps (run
+r22). The compact's ECO stage ends its three rounds with two hold endpoints under its 0.02 ns repair margin, both with
+positive slack (run r21). The base's clock tree is deeper than the plan's six levels and within its limits, with a
+register skew of 0.490 ns of the 0.6 ns limit (run r13). Part of slice 6 lies in channel S3 in both floorplans, which
+lengthens its wires but not its timing (specification, sections 7.2 and 11.4).
 
 Unchecked: the released bench on the metal netlist compares nothing after its 20th error, so 30 differing commands
 and 33 reads of workload and random are compared only by the patched bench (run r16). The scan test patterns of the
-metal revision are not generated here (specification, section 10.3).
+metal revision are not generated here (specification, section 10.3). The layouts and pictures of the compact's first
+floorplans (runs r18 and r19) were not kept, and their records give the figures read from the flow's logs.
 
-The figures above come from the sign-off runs r13 to r15, whose rows runs/signoff.csv holds at commit e6597a7, and the
-release run r17 reproduced them on that commit.
+The figures above come from the sign-off runs r13 to r15 and r22, whose rows runs/signoff.csv holds from commit
+f9159ab on, and the release run r24 reproduced them on commit 785ad20.
 
 ## Build and test
 
@@ -115,6 +146,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests, a
 fresh generation, the function checks of sign-off (lock, design, bench, coverage, mutants), the four-state X check, the
 bench at span 32, the metal revision's model tests and patched bench, the flow through placement, the equivalence of
 the placed netlist with the RTL, sign-off's early run on the placed layout, and the floorplan and spare checks with
+their bad cases, and then the compact revision's placement, its early run and its floorplan and outline checks with
 their bad cases. It ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
@@ -123,8 +155,9 @@ their bad cases. It ends with a line `ci: N passed, N failed`.
 | `make layout` | through routing, GDS and pictures |
 | `make prod` | the production ECO on a copy of the routed base, into build/prod/ |
 | `make metal` | the metal revision's sources, its synthesis and the metal-only ECO on a copy of the production layout, into build/metal/ |
-| `make views` | the hand-off views of the three revisions, into build/views/ |
-| `make signoff` | the three revisions, their sign-off runs, the views and the own checks with their bad inputs |
+| `make compact` | the compact revision through routing, its ECO stage, GDS and pictures, into build/compact/ |
+| `make views` | the hand-off views of the four revisions, into build/views/ |
+| `make signoff` | the four revisions, their sign-off runs, the views and the own checks with their bad inputs |
 | `make ci` | the checks above |
 | `make cases` | regenerates tests/cases from the model |
 | `make span-sweep` | places spans 24, 28 and 32 side by side |
