@@ -38,7 +38,7 @@ r20    compact F5, lane and row gap  global route -0.044   -0.044   +0.100   0  
 r21    compact F5 routed, ECO stage  GDS          +0.077   0        +0.015   0          0       40,938       620,804
 r22    r21 layout                    sign-off     +0.148   0        +0.022   0          0       40,938       620,804
 r23    r13 and r22 compared          comparison   -        -        -        -          -       -            -
-r24    785ad20 clean clone, compact  release      +0.148   0        +0.022   0          0       40,938       620,804
+r24    719f027 clean clone, compact  release      +0.148   0        +0.022   0          0       40,938       620,804
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,

@@ -48,6 +48,12 @@ verdict                                   PASS             PASS             PASS
 The routed DEFs of ``ulsc``, ``ulsc_prod`` and ``ulsc_prod_m1`` in this run equal, by SHA-256, those of the clean
 build of release 1.1 listed in signoff/released_v1.1.sha256, so the released layouts did not move.
 
+The same command was repeated from a fresh clone of commit 719f027, which adds to 785ad20 the corrected specification
+section 11, the design review rows of the compact, run records and two scripts that make does not run
+(``scripts/cut_usage.py`` and ``scripts/unit_regions.py``). All 53 steps passed again in 32 min 10 s with the same
+figures, and the four sign-off runs gave SIGNOFF PASS with the release bars. Commit 719f027 is release 1.2, tagged
+``v1.2``.
+
 Not run in this release run: with the release bars, sign-off leaves out the kit's extra DRC rules above 10,000 cells,
 and it prints so. They ran and passed on the same layouts in runs r13, r14, r15 and r22. The lock check is not
 applicable in a clone, which has no locked limits beside it, and it passes in the working tree.

@@ -55,8 +55,8 @@ the macro inputs rest on the -55 C view with no -40 C figure to compare (specifi
 
 ## Release 1.2
 
-Release 1.2 adds the compact revision `ulsc_compact` and leaves the three released revisions as they were. What
-changed since release 1.1 (tag `v1.1`, commit e6597a7):
+Release 1.2 is the commit tagged `v1.2` (719f027). It adds the compact revision `ulsc_compact` and leaves the three
+released revisions as they were. What changed since release 1.1 (tag `v1.1`, commit e6597a7):
 
 * `make compact` lays out the base's netlist on a core of 1,804.32 x 1,288.98 um (1.4:1, 65% starting utilization),
   into build/compact/, from its own settings, floorplan, pin, grid, spare and clock-trunk scripts in flow/compact/ and
@@ -112,7 +112,7 @@ neighbours' budgets. Crosstalk is judged by no check.
 
 Closed: the four revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15 and r22), and `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone passed all 53 steps in 34 min, with SIGNOFF PASS under the release bars for
-each of the four revisions (run r24, on commit 785ad20). The routed DEFs of `ulsc`, `ulsc_prod` and
+each of the four revisions (run r24, on commit 785ad20 and again on 719f027, the commit of release 1.2). The routed DEFs of `ulsc`, `ulsc_prod` and
 `ulsc_prod_m1` in that run equal those of release 1.1 by content hash. The compact revision's netlist is proved equal
 to the frozen RTL, its eight scan chains shift, its hold buffers, clock tree, outline and floorplan pass the own checks
 (run r22), and its views pass the views check. The base carries the spare cells, and its spare registers are clocked
@@ -138,7 +138,7 @@ metal revision are not generated here (specification, section 10.3). The layouts
 floorplans (runs r18 and r19) were not kept, and their records give the figures read from the flow's logs.
 
 The figures above come from the sign-off runs r13 to r15 and r22, whose rows runs/signoff.csv holds from commit
-f9159ab on, and the release run r24 reproduced them on commit 785ad20.
+f9159ab on, and the release run r24 reproduced them on commits 785ad20 and 719f027.
 
 ## Build and test
 
