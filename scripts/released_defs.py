@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# released_defs.py  Routed DEFs of the released revisions against release 1.1
+# released_defs.py  Routed DEFs of the released revisions against the last release
 # ==============================================================================
 """Usage: released_defs.py --expect LIST [--write --source TEXT] [--root DIR]
 
 Compares the SHA-256 of each routed DEF named in LIST, under DIR (the checkout by default), with the hash that LIST
-holds. With --write, LIST is generated from the DEFs under DIR instead.
+holds. LIST names the four released revisions, in order, and names the release in its header. With --write, LIST is
+generated from the DEFs under DIR instead.
 """
 
 import argparse
@@ -17,6 +18,7 @@ LAYOUTS = [
     ("ulsc",         "build/flow/final/ulsc.def"),
     ("ulsc_prod",    "build/prod/final/ulsc_prod.def"),
     ("ulsc_prod_m1", "build/metal/final/ulsc_prod_m1.def"),
+    ("ulsc_compact", "build/compact/final/ulsc_compact.def"),
 ]
 
 
@@ -67,8 +69,8 @@ def main():
         found = digest(target)
         same = found == wanted
         failures += not same
-        print(f"{'PASS' if same else 'FAIL'} {revision:<13} {path} sha256 {found[:16]}, release 1.1 {wanted[:16]}")
-    print(f"released_defs: {failures} of {len(expected)} differ from release 1.1")
+        print(f"{'PASS' if same else 'FAIL'} {revision:<13} {path} sha256 {found[:16]}, reference {wanted[:16]}")
+    print(f"released_defs: {failures} of {len(expected)} differ from {args.expect}")
     sys.exit(1 if failures else 0)
 
 

@@ -75,7 +75,7 @@ step metal-hold-area-bad make --no-print-directory metal-hold-area-check-bad
 step metal-clock-tree    make --no-print-directory metal-clock-tree-check
 step metal-clock-tree-bad make --no-print-directory metal-clock-tree-check-bad
 
-# Own checks of the compact revision, and the released layouts against release 1.1
+# Own checks of the compact revision, and the released layouts against release 1.2
 step compact-equivalence make --no-print-directory equivalence-compact
 step compact-scan-shift  make --no-print-directory compact-scan-check
 step compact-hold-area   make --no-print-directory compact-hold-area-check
