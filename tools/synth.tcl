@@ -45,7 +45,12 @@ link_design ulsc
 # Clock gates whose enable is constant would go without this
 set_dont_touch [get_cells -hierarchical *u_cell]
 
-read_sdc -read_dir /opt/signoff constraints/ulsc_func.sdc
+# The base's constraints, or a revision's own where make names them in SYNTH_SDC
+set synth_sdc constraints/ulsc_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set synth_sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $synth_sdc
 
 # ------------------------------------------------------------------------------
 # Build
