@@ -27,7 +27,7 @@ $(METAL_SRC)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv model/ulsc_model.py
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
 	cp -r rtl model tb $(METAL_SRC)/
-	patch -p1 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_PATCH)
+	patch -p1 --fuzz=0 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_PATCH)
 	python3 $(METAL_SRC)/model/gen_cases.py --revision 2 --out $(METAL_SRC)/tests/cases > $(METAL_DIR)/cases.log
 	python3 eco/metal_design.py design.json $(METAL_SRC) $(METAL_RUNS) > $@.new
 	mv $@.new $@

@@ -470,7 +470,7 @@
              (folder / f"{name}.hex").write_text(text)
  
      def summary(self):
-@@ -969,6 +995,162 @@
+@@ -1012,6 +1038,162 @@
  
  
  # ------------------------------------------------------------------------------
@@ -633,7 +633,7 @@
  # Main
  # ------------------------------------------------------------------------------
  
-@@ -982,21 +1164,26 @@
+@@ -1025,21 +1207,26 @@
      return int(match.group(1))
  
  
@@ -669,7 +669,7 @@
      arguments = parser.parse_args()
  
      # The bench's cases must match the RTL's span; other spans only go elsewhere
-@@ -1004,10 +1191,10 @@
+@@ -1047,10 +1234,10 @@
      span   = arguments.span or design or 32
      if design is not None and span != design and Path(arguments.out).resolve() == REPOSITORY / "tests" / "cases":
          sys.exit(f"gen_cases: --span {span} differs from SEARCH_SPAN {design} in rtl/ulsc.sv")

@@ -537,11 +537,54 @@ def case_stall(span):
                 break
             case.window(user, channels[user].window(rng))
 
-    # Long stall, random ready, final stall into the drain
+    # Long stall, random ready, stall into a ready pause
     case.set_tready(800, 1100, 0)
     for line in case.lines[1500:2000]:
         line.tready = rng.getrandbits(1)
     case.set_tready(2950, len(case.lines), 0)
+
+    # The pause drains the FIFO as the end of the stream would, so the windows above keep their outcomes
+    case.idle(32)
+
+    # Drop decision at E13. Four fillers fill the FIFO under a stall, and each edge window then finds it full with
+    # the stall ending exactly at its E13 (one command leaves and its own is sent) or at its E14 (its own is
+    # dropped). A filler after each drop fills the FIFO again, and the last one stalls into the drain.
+    edge_rng = random.Random(313)
+    enabled  = [user for index, user in enumerate(users) if index != 5]
+    kinds    = ["fill"] * 4 + ["sent", "sent", "dropped", "fill", "dropped", "fill", "sent", "dropped", "fill"]
+    stall    = len(case.lines)
+    edges    = []
+    for index, kind in enumerate(kinds):
+        user = enabled[index % len(enabled)]
+        case.window(user, channels[user].window(edge_rng))
+        if kind != "fill":
+            edges.append((case.planned[-1].last_line, kind == "dropped"))
+    case.set_tready(stall, len(case.lines), 0)
+    for last_line, dropped in edges:
+        case.lines[last_line + 13 + dropped].tready = 1
+
+    # Line n is edge n + 1 and E0 is the edge of the last beat; a command enters the FIFO at E15
+    planned_check = case.check_planned
+
+    def check_edges(model):
+        planned_check(model)
+        windows = {window.last_line: window for window in model.windows}
+        pushes  = [window.e0 + 15 for window in model.windows if window.command is not None]
+        for last_line, dropped in edges:
+            window = windows[last_line]
+            e12    = window.e0 + 12
+            queued = (sum(push <= e12 for push in pushes)
+                      - sum(accepted.accept_edge <= e12 for accepted in model.accepted))
+            leaves = [accepted.accept_edge for accepted in model.accepted if accepted.accept_edge > e12][:1]
+            planned = "dropped" if dropped else "sent"
+            got     = "dropped" if window.dropped else "sent"
+            if window.decision is None or queued != 4 or leaves != [e12 + 1 + dropped] or got != planned:
+                raise ValueError(f"stall: window of user {window.user} ending on line {last_line} is {got} "
+                                 f"with {queued} commands queued after E12 and the next one leaving at edge "
+                                 f"{leaves[0] - window.e0 if leaves else None} after E0, planned {planned} with "
+                                 f"4 queued and the stall ending at E{13 + dropped}")
+
+    case.check_planned = check_edges
 
     for user in users:
         case.final_user(user)
