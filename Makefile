@@ -55,7 +55,7 @@ all: place
 
 synth: $(FLOW_DIR)/synth/ulsc.v
 
-$(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk) $(FLOW_DIR)/span.txt
+$(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk $(FLOW_SETTINGS)) $(FLOW_DIR)/span.txt
 	@mkdir -p $(@D) $(LOGS)
 	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
@@ -64,7 +64,9 @@ $(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/setti
 # Layout stages
 # ------------------------------------------------------------------------------
 
-FLOW_COMMON := $(call hashed,flow/lib.tcl flow/run_stage.py flow/settings.mk $(SDC))
+# A revision that runs these stages with settings of its own names its settings file in FLOW_SETTINGS
+FLOW_SETTINGS ?=
+FLOW_COMMON := $(call hashed,flow/lib.tcl flow/run_stage.py flow/settings.mk $(SDC) $(FLOW_SETTINGS))
 
 floorplan: $(FLOW_DIR)/pdn.odb
 
@@ -74,8 +76,12 @@ $(FLOW_DIR)/floorplan.odb: $(NETLIST) $(call hashed,flow/floorplan.tcl) $(FLOW_C
 $(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/floorplan.odb $(call hashed,flow/scan_swap.tcl) $(FLOW_COMMON)
 	$(RUN) $(LOGS)/scan_swap.log $(LAYOUT) flow/scan_swap.tcl
 
-$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/scan_swap.odb $(call hashed,flow/pins.tcl) $(FLOW_COMMON)
-	$(RUN) $(LOGS)/pins.log $(LAYOUT) flow/pins.tcl
+# A revision on the base's pins gives its own pin script and the inputs it reads
+PINS_SCRIPT ?= flow/pins.tcl
+PINS_INPUTS ?=
+
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/scan_swap.odb $(call hashed,$(PINS_SCRIPT) $(PINS_INPUTS)) $(FLOW_COMMON)
+	$(RUN) $(LOGS)/pins.log $(LAYOUT) $(PINS_SCRIPT)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pins.odb $(call hashed,flow/pdn.tcl) $(FLOW_COMMON)
 	$(RUN) $(LOGS)/pdn.log $(LAYOUT) flow/pdn.tcl
@@ -422,3 +428,5 @@ include eco/metal.mk
 include scripts/eco_checks.mk
 include flow/views.mk
 include flow/compact/compact.mk
+include scripts/patch.mk
+include flow/speed/speed.mk

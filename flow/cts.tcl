@@ -218,8 +218,43 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     }
 }
 set target [mean_arrival $register_pins]
+
+# Read registers of a bank: the register data pins that its read data reach
+proc read_register_clock_pins {macro} {
+    set pins {}
+    foreach endpoint [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only -flat] {
+        set name [get_full_name [$endpoint instance]]
+        if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} continue
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {[llength $clock_pin]} {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    lsort -unique $pins
+}
+
+# MACRO_CLOCK_PLAN mean: each bank's clock pin is held back to the mean arrival of the registers. read: no later
+# than its earliest read register less MACRO_CLOCK_LEAD either, since at the speed grade's period the read path
+# has no room for the bank's clock to lag its read registers (specification, section 12).
+set macro_plan [expr {[info exists ::env(MACRO_CLOCK_PLAN)] ? $::env(MACRO_CLOCK_PLAN) : "mean"}]
+if {$macro_plan ni {mean read}} {
+    error "MACRO_CLOCK_PLAN is $macro_plan, not mean or read"
+}
 foreach pin $macro_pins {
-    set count [expr {int(floor(($target - [mean_arrival [list $pin]]) / $delay_step + 0.3))}]
+    set pin_target $target
+    if {$macro_plan eq "read"} {
+        set macro [get_full_name [[get_pins $pin] instance]]
+        set read_pins [read_register_clock_pins $macro]
+        if {![llength $read_pins]} {
+            error "bank $macro has no read register"
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap read_pin $read_pins {
+            get_property [get_pins $read_pin] arrival_max_rise }]]
+        set pin_target [tcl::mathfunc::min $target [expr {$earliest - $::env(MACRO_CLOCK_LEAD)}]]
+        puts [format "cts: bank %s, %d read registers, earliest %.3f ns, pin %.3f ns, target %.3f ns" $macro \
+                  [llength $read_pins] $earliest [mean_arrival [list $pin]] $pin_target]
+    }
+    set count [expr {int(floor(($pin_target - [mean_arrival [list $pin]]) / $delay_step + 0.3))}]
     set inst [$block findInst [get_full_name [[get_pins $pin] instance]]]
     set pin_box [[$inst findITerm A_CLK] getBBox]
     set location [list [to_microns [$pin_box xMin]] [to_microns [$pin_box yMin]]]
@@ -249,7 +284,7 @@ clock_report cts_unrepaired
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # Delay cells serve hold, above all at the SRAM inputs
 unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]

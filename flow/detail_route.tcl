@@ -33,10 +33,11 @@ unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_
 proc routed_misses {} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                       [sta::max_fanout_violation_count]}]
-    foreach side {max min} {
-        if {[sta::worst_slack -$side] < 0.0} {
-            incr misses
-        }
+    if {[worst_setup_slack] < 0.0} {
+        incr misses
+    }
+    if {[sta::worst_slack -min] < 0.0} {
+        incr misses
     }
     return $misses
 }
@@ -53,7 +54,7 @@ while 1 {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
+    repair_setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
     detailed_placement
     global_route -end_incremental

@@ -24,7 +24,7 @@ unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_
 proc repair_on_routes {} {
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
     detailed_placement
     global_route -end_incremental

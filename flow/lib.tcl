@@ -38,6 +38,35 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Sign-off times the functional mode with scan_en and test_mode held at 0. Where SCAN_HELD_FOR_SETUP is 1, setup
+# repair and the setup figures hold them so too, while hold repair keeps them free for the shift paths.
+proc scan_held_for_setup {} {
+    expr {[info exists ::env(SCAN_HELD_FOR_SETUP)] && $::env(SCAN_HELD_FOR_SETUP)}
+}
+
+proc hold_scan_controls {held} {
+    if {![scan_held_for_setup]} return
+    set controls [get_ports {scan_en test_mode}]
+    if {$held} {
+        set_case_analysis 0 $controls
+    } else {
+        unset_case_analysis $controls
+    }
+}
+
+proc repair_setup {args} {
+    hold_scan_controls 1
+    repair_timing -setup {*}$args
+    hold_scan_controls 0
+}
+
+proc worst_setup_slack {} {
+    hold_scan_controls 1
+    set slack [sta::worst_slack -max]
+    hold_scan_controls 0
+    return $slack
+}
+
 proc read_stage {name {corners slow}} {
     read_views $corners
     read_db $::env(FLOW_DIR)/$name.odb
@@ -227,6 +256,17 @@ proc timing_report {stage {extra {}}} {
         set scene [sta::find_corner $corner]
         puts $out [format "%-34s %12.3f ns" "worst setup slack, $corner" [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
         puts $out [format "%-34s %12.3f ns" "worst hold slack, $corner"  [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    }
+    if {[scan_held_for_setup]} {
+        hold_scan_controls 1
+        foreach corner [lmap scene [sta::corners] { $scene name }] {
+            set scene [sta::find_corner $corner]
+            puts $out [format "%-34s %12.3f ns" "worst setup slack, $corner, scan held" \
+                           [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
+        }
+        with_output_to_variable held_tns { report_tns -max -digits 3 }
+        puts $out [format "%-34s %12s ns" "total negative setup, scan held" [lindex $held_tns end]]
+        hold_scan_controls 0
     }
     with_output_to_variable setup_tns { report_tns -max -digits 3 }
     with_output_to_variable hold_tns  { report_tns -min -digits 3 }

@@ -154,7 +154,7 @@ report_worst_slack -max
 report_tns
 
 set buffers_before [buffer_count]
-repair_timing -setup
+repair_setup
 set buffers_after [buffer_count]
 puts "repair_timing: buffers $buffers_before before, $buffers_after after"
 report_worst_slack -max

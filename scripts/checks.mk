@@ -7,6 +7,7 @@ CLOCK_DEF    ?= $(FLOW_DIR)/final/ulsc.def
 CLOCK_SPEF   ?= build/signoff/ulsc/parasitics/slow_1p08V_125C.spef
 LAYOUT_DEF   ?= $(FLOW_DIR)/final/ulsc.def
 CHECK_DIR    ?= $(FLOW_DIR)/checks
+CLOCK_ARGS   ?=
 LAYOUT_LEFS  := $(CELL_LEF) $(MACRO_LEFS)
 
 .PHONY: scan-check scan-check-bad clock-tree-check clock-tree-check-bad hold-area-check hold-area-check-bad \
@@ -35,7 +36,8 @@ scan-check-bad:
 	@echo "scan-check-bad: the swapped, cut, held and test_mode-gated cases were refused"
 
 clock-tree-check:
-	python3 scripts/clock_tree.py $(CLOCK_DEF) $(CHECK_DIR)/clock $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --threads $(THREADS)
+	python3 scripts/clock_tree.py $(CLOCK_DEF) $(CHECK_DIR)/clock $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --threads $(THREADS) \
+	    $(CLOCK_ARGS)
 
 # A skew limit of 0.01 ns must be refused
 clock-tree-check-bad:

@@ -26,6 +26,8 @@ step() {
 # Model and cases
 step model-tests     python3 -m pytest -q model/test_model.py
 step cases-current   make --no-print-directory cases-check
+step patch-check     make --no-print-directory patch-check
+step patch-check-bad make --no-print-directory patch-check-bad
 
 # Function
 step signoff-function make --no-print-directory signoff-function
@@ -53,6 +55,14 @@ step compact-floorplan    make --no-print-directory compact-check-floorplan
 step compact-floorplan-bad make --no-print-directory compact-check-floorplan-bad
 step compact-outline      make --no-print-directory compact-outline-check
 step compact-outline-bad  make --no-print-directory compact-outline-check-bad
+
+# Speed grade: function at 6.666 ns, placement with its early run, floorplan, outline and class checks
+step speed-function       make --no-print-directory speed-function
+step speed-place          make --no-print-directory speed-place
+step speed-early          make --no-print-directory speed-early
+step speed-floorplan      make --no-print-directory speed-check-floorplan
+step speed-outline        make --no-print-directory speed-outline-check
+step speed-classes-bad    make --no-print-directory speed-classes-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

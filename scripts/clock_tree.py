@@ -2,7 +2,11 @@
 # ==============================================================================
 # clock_tree.py  Clock insertion delay and skew over all sinks
 # ==============================================================================
-"""Usage: clock_tree.py DEF WORK_DIR [--spef FILE] [--max-insertion NS] [--max-skew NS] [--threads N]
+"""Usage: clock_tree.py DEF WORK_DIR [--spef FILE] [--max-insertion NS] [--max-skew NS] [--max-bank-lag NS]
+                     [--threads N]
+
+Each SRAM's clock arrival is listed against the earliest of its read registers; with --max-bank-lag, a bank whose
+clock arrives more than that after its earliest read register fails.
 
 Needs TECH_LEF, CELL_LEF, MACRO_LEFS, SLOW_LIBS, RC_SCRIPT and FLOW_SDC in the environment, as make exports them."""
 
@@ -26,6 +30,7 @@ def main():
     parser.add_argument("--spef", default="")
     parser.add_argument("--max-insertion", type=float, default=MAX_INSERTION)
     parser.add_argument("--max-skew", type=float, default=MAX_SKEW)
+    parser.add_argument("--max-bank-lag", type=float, default=None)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -54,7 +59,15 @@ def main():
     faults = []
     sinks = {clock: [] for clock in CLOCKS}
     macro_pins = 0
+    banks = []
     for line in lines[:-1]:
+        if line.startswith("bank "):
+            fields = line.split()
+            if len(fields) != 6 or fields[4] == "none":
+                faults.append(f"bank line without read registers: {line}")
+                continue
+            banks.append((fields[1], float(fields[2]), int(fields[3]), fields[4], float(fields[5])))
+            continue
         pin, master, arrival, clocks = line.split(" ", 3)
         clocks = clocks.strip("{}").split()
         if len(clocks) != 1 or clocks[0] not in sinks:
@@ -65,6 +78,8 @@ def main():
     macros = int(lines[-1].split()[1])
     if macro_pins != macros:
         faults.append(f"{macro_pins} SRAM clock pins timed, {macros} SRAMs placed")
+    if len(banks) != macros:
+        faults.append(f"{len(banks)} SRAMs with read registers listed, {macros} SRAMs placed")
 
     # Figures and limits
     source = args.spef or "placement estimate"
@@ -95,6 +110,16 @@ def main():
         details += [f"  {time:8.3f}  {master:<32} {pin}" for time, pin, master in found[:SHOWN]]
         details.append(f"{clock}, latest sinks:")
         details += [f"  {time:8.3f}  {master:<32} {pin}" for time, pin, master in found[-SHOWN:]]
+
+    limit = "none" if args.max_bank_lag is None else f"{args.max_bank_lag:.3f} ns"
+    print(f"SRAM clock against its earliest read register, lag limit {limit}:")
+    print(f"  {'SRAM':<44} {'clock':>8} {'reads':>6} {'earliest':>9} {'lag':>7}")
+    for name, arrival, count, _, earliest in banks:
+        lag = arrival - earliest
+        print(f"  {name:<44} {arrival:8.3f} {count:6d} {earliest:9.3f} {lag:+7.3f}")
+        if args.max_bank_lag is not None and lag > args.max_bank_lag:
+            faults.append(f"bank lag {name}: clock {lag:.3f} ns after its earliest read register, over "
+                          f"{args.max_bank_lag:.3f} ns")
 
     print("\n".join(details))
     for fault in faults[:20]:

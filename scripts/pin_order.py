@@ -2,7 +2,7 @@
 # ==============================================================================
 # pin_order.py  Pin order of each edge from a routed DEF
 # ==============================================================================
-"""Usage: pin_order.py --def LAYOUT.def --source TEXT --out DIR [--revision NAME] [--check DIR]
+"""Usage: pin_order.py --def LAYOUT.def --source TEXT --out DIR [--revision NAME] [--check DIR] [--rows-only]
                     [--edges west east south]"""
 
 import argparse
@@ -139,6 +139,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--revision", help="revision with a layout of its own, named in its tables' file names")
     parser.add_argument("--check", help="folder of committed tables that must equal this generation")
+    parser.add_argument("--rows-only", action="store_true",
+                        help="with --check, compare all but the first line, for a layout that takes another's pins")
     parser.add_argument("--edges", nargs="+", default=["west", "east", "south"], choices=EDGES)
     args = parser.parse_args()
 
@@ -175,6 +177,8 @@ def main():
             failures += 1
             continue
         old, new = committed.read_text().splitlines(), text.splitlines()
+        if args.rows_only:
+            old, new = old[1:], new[1:]
         if old == new:
             print(f"PASS {name}: equals a fresh generation")
             continue

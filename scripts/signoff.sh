@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off of the four revisions and own checks
+# signoff.sh  Whole sign-off of the five revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -23,17 +23,19 @@ step() {
     fi
 }
 
-# The three revisions to GDS; nothing below can run without them
+# The five revisions to GDS; nothing below can run without them
 make --no-print-directory layout || { echo "signoff: the base layout did not build"; exit 1; }
 make --no-print-directory prod || { echo "signoff: the production ECO did not build"; exit 1; }
 make --no-print-directory metal || { echo "signoff: the metal ECO did not build"; exit 1; }
 make --no-print-directory compact || { echo "signoff: the compact layout did not build"; exit 1; }
+make --no-print-directory speed || { echo "signoff: the speed grade's layout did not build"; exit 1; }
 
 # Sign-off command, every check in both modes, one revision at a time
 step signoff-base        make --no-print-directory signoff-run
 step signoff-prod        make --no-print-directory signoff-run-prod
 step signoff-metal       make --no-print-directory signoff-run-metal
 step signoff-compact     make --no-print-directory signoff-run-compact
+step signoff-speed       make --no-print-directory signoff-run-speed
 
 # Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
@@ -75,7 +77,7 @@ step metal-hold-area-bad make --no-print-directory metal-hold-area-check-bad
 step metal-clock-tree    make --no-print-directory metal-clock-tree-check
 step metal-clock-tree-bad make --no-print-directory metal-clock-tree-check-bad
 
-# Own checks of the compact revision, and the released layouts against release 1.2
+# Own checks of the compact revision
 step compact-equivalence make --no-print-directory equivalence-compact
 step compact-scan-shift  make --no-print-directory compact-scan-check
 step compact-hold-area   make --no-print-directory compact-hold-area-check
@@ -84,10 +86,27 @@ step compact-outline     make --no-print-directory compact-routed-outline-check
 step compact-outline-bad make --no-print-directory compact-outline-check-bad
 step compact-floorplan   make --no-print-directory compact-routed-floorplan-check
 step compact-floorplan-bad make --no-print-directory compact-check-floorplan-bad
+
+# Own checks of the speed grade
+step speed-equivalence   make --no-print-directory equivalence-speed
+step speed-scan-shift    make --no-print-directory speed-scan-check
+step speed-hold-area     make --no-print-directory speed-hold-area-check
+step speed-clock-tree    make --no-print-directory speed-clock-tree-check
+step speed-clock-tree-bad make --no-print-directory speed-clock-tree-check-bad
+step speed-outline       make --no-print-directory speed-routed-outline-check
+step speed-floorplan     make --no-print-directory speed-routed-floorplan-check
+step speed-pin-order     make --no-print-directory speed-pin-order-check
+step speed-pin-order-bad make --no-print-directory speed-pin-order-check-bad
+step speed-classes       make --no-print-directory speed-classes
+step speed-classes-bad   make --no-print-directory speed-classes-bad
+step patch-check         make --no-print-directory patch-check
+step patch-check-bad     make --no-print-directory patch-check-bad
+
+# The released layouts against release 1.2
 step released-defs       make --no-print-directory released-defs-check
 step released-defs-bad   make --no-print-directory released-defs-check-bad
 
-# Hand-off views of the four revisions and the neighbours' pin orders
+# Hand-off views of the five revisions and the neighbours' pin orders
 step views               make --no-print-directory views
 step views-check         make --no-print-directory views-check
 step views-check-bad     make --no-print-directory views-check-bad
