@@ -322,3 +322,94 @@ production revision, which is the figure for the master's hold check, and settle
 The chip's floorplan gives the block a slot of 1,824.48 x 1,311.66 um and routes every signal, clock and reset to the
 positions of the compact's tables. ``core_clk`` enters 205.44 um further west than in the base, and the scan inputs
 split four and four between the two ends of the south pins. The chip's scan routing must follow that split.
+
+12. 150 MHz speed grade
+=======================
+
+The speed grade ``ulsc_150`` carries the production function at 150 MHz, for a variant of the baseband chip that runs
+the channel estimator and the burst builder at that clock. Its function, IDENT (revision 0x01), ports, port names,
+port sides and pin positions are those of ``ulsc_prod``, and it takes the same slot in the chip. Its floorplan and
+clock plan are given in the specification, section 12. The layout is that of run r26, which sign-off passed in the same
+run, and its LEF abstract and Liberty views are written from that layout by ``make views``.
+
+12.1 Clocks and pins
+--------------------
+
+The chip must deliver the clocks as the table gives. The other clock requirements of section 2 hold unchanged,
+including the 0.10 ns between the two clock ports and the 3.0 ns limit on the block's insertion delay.
+
+=============== ========== ===================================================================================
+Clock port      Period     Requirement
+=============== ========== ===================================================================================
+core_clk        6.666 ns   150 MHz
+axil_clk        13.332 ns  exactly two core_clk periods, rising edges aligned
+both            20 ns      in phase from the tester clock in scan shift
+=============== ========== ===================================================================================
+
+Every pin stands where the base's tables of sections 5.1, 6.1 and 7.1 put it, with the same layer and shape, and the
+die is the base's 2,036.64 x 1,462.86 um. The pin-order check holds the routed layout of run r26 to those tables.
+
+12.2 Port budgets
+-----------------
+
+The budgets are those of section 4 in nanoseconds, so the block's share of each core period shrinks by 0.852 ns. The
+figures come from the analysis of section 4 on the layout of run r26 with the SPEF of its sign-off run. The worst setup
+and hold slack of the whole block in this analysis, +0.137 and +0.114 ns, equal sign-off's figures of run r26. The
+tables give the budgets, slack, clock arrival and clock-to-output times of the west, east and south edges in turn.
+
+.. include:: port_budget_150_west.rst
+
+.. include:: port_budget_150_east.rst
+
+.. include:: port_budget_150_south.rst
+
+12.3 Clock arrival
+------------------
+
+The speed grade's tree is built by the base's scripts with the SRAM clock pins placed earlier (specification,
+section 12.4), and the reference arrivals that the neighbours balance to stay within 2 ps of the base's. The table
+gives them.
+
+======== =============== ========================== ================ =========
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_150 (r26)   Change
+======== =============== ========================== ================ =========
+core_clk slow_1p08V_125C 1.854 ns                   1.852 ns         -0.002 ns
+core_clk fast_1p32V_m40C 0.818 ns                   0.818 ns         0.000 ns
+axil_clk slow_1p08V_125C 1.909 ns                   1.911 ns         +0.002 ns
+axil_clk fast_1p32V_m40C 0.810 ns                   0.810 ns         0.000 ns
+======== =============== ========================== ================ =========
+
+The block's own clock-tree check on the layout of run r26 measured a ``core_clk`` insertion delay of 1.751 to
+2.170 ns over registers and SRAM clock pins at the slow corner, with a skew of 0.419 ns.
+
+12.4 Changes for the neighbours
+-------------------------------
+
+Pin positions, budgets in nanoseconds, min delays, port names, sides and the driver and load of section 4 are
+unchanged, and the reference arrivals move by at most 2 ps. The clock periods of section 12.1 are new. The table
+lists the slack and clock-to-output figures beside the production revision's (run r14).
+
+================ =============== ================= =================
+Ports            Figure          ulsc_prod (r14)   ulsc_150 (r26)
+================ =============== ================= =================
+s_est_* inputs   setup slack     +0.990 ns         +0.678 ns
+s_est_* inputs   hold slack      +0.071 ns         +0.134 ns
+s_est_tready     setup slack     +3.003 ns         +1.580 ns
+s_est_tready     clock-to-output 0.292 to 1.189 ns 0.493 to 1.760 ns
+m_cmd_* outputs  setup slack     +1.176 ns         +0.575 ns
+m_cmd_* outputs  hold slack      +0.194 ns         +0.206 ns
+m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.301 to 2.014 ns
+m_cmd_tready     setup slack     +1.610 ns         +0.779 ns
+m_cmd_tready     hold slack      +0.216 ns         +0.177 ns
+s_axil_* inputs  setup slack     +4.389 ns         +2.831 ns
+s_axil_* inputs  hold slack      +0.073 ns         +0.114 ns
+s_axil_* outputs setup slack     +7.185 ns         +5.469 ns
+s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.182 to 0.885 ns
+================ =============== ================= =================
+
+The channel estimator and the burst builder keep their connections and their own shares, and must meet them at
+6.666 ns. ``s_est_tready`` settles by 1.760 ns after the ``core_clk`` reference and the command outputs by 2.014 ns,
+both within the neighbours' 3.0 and 3.75 ns of the 6.666 ns period. The command outputs change no earlier than
+0.301 ns after the reference, and ``s_est_tready`` no earlier than 0.493 ns, which the neighbours' hold checks use.
+The OAM master sees the same AXI4-Lite figures as before at half the period of the core clock, and the paths between
+the two clocks inside the block are timed at one core period of 6.666 ns.

@@ -281,3 +281,24 @@ axil_rst_n while a core request is in flight         the core drops the request;
 both resets                                          both of the above; the order of release is free
 STATUS read at any time outside axil_rst_n           answered at once in the axil_clk domain
 ==================================================== ===================================================================
+
+7. Speed grade
+==============
+
+The 150 MHz speed grade ``ulsc_150`` keeps the production revision's pipeline, so its edges, counted in core cycles of
+6.666 ns from E0 of the window, are those of sections 1.2 and 6. The table gives them.
+
+============================================ ===================================================================
+Event                                        Edge in ``ulsc_150``
+============================================ ===================================================================
+drop decision                                registered at E14 from the FIFO occupancy after E13, four drop it
+log bank write                               E14
+state bank write                             E15, enabled users, whether the command is sent or dropped
+CMD_DROPS increment                          E15 of the dropped window
+``m_cmd_tvalid`` high                        E15, with the burst builder ready accepted at E16 (16 cycles)
+OAM write hold, profile entry                until E6
+OAM write hold, state entry                  until E15
+============================================ ===================================================================
+
+The latency in nanoseconds is therefore 16 x 6.666 = 106.7 ns with the burst builder ready, against 120.3 ns at
+133 MHz, and the 18-cycle limit is 120 ns.

@@ -22,7 +22,9 @@ while the burst builder is ready. The typical latency is 16 cycles.
 The block is one flat level, ``ulsc``, clocked at 133 MHz (``core_clk``) with an AXI4-Lite port on a 66.5 MHz clock
 (``axil_clk``). It has about 34,500 instances of function as placed, 986 spare cells and eleven SRAMs. The production
 revision ``ulsc_prod`` is an ECO of the routed ``ulsc`` database, and the metal revision ``ulsc_prod_m1`` a metal-only
-change of the routed ``ulsc_prod`` database (section 10). The ports, the command word and the register map are given in
+change of the routed ``ulsc_prod`` database (section 10). The compact derivative ``ulsc_compact`` lays the production
+function out on a smaller die (section 11), and the speed grade ``ulsc_150`` closes it at 150 MHz on the base's die and
+pins (section 12). The ports, the command word and the register map are given in
 the interface specification (ULSC interface specification).
 
 The plan estimated about 32,000 instances. The count at ``SEARCH_SPAN`` 24, the lowest span that the function allows, is
@@ -312,6 +314,8 @@ Revision       tpc_none
 ulsc           1 (up)
 ulsc_prod      1 (up)
 ulsc_prod_m1   not LAST_NO_PATH, so 0 (down) when it is 1 and 1 (up) when it is 0
+ulsc_compact   1 (up)
+ulsc_150       1 (up)
 ============== =========================================================
 
 In ``ulsc_prod_m1`` a window without a path sends TPC up when the last window that wrote the state found a path or
@@ -1156,3 +1160,160 @@ halos, pin sides, free sites, spare count, mix, spread, reach and ties), the no-
 the clock tree's insertion and skew by register, the hold-buffer share, scan shift through all eight chains, and
 equivalence of its routed netlist with the frozen RTL. The frozen-cell checks of the ECO revisions do not apply, because
 the compact is a new layout.
+
+12. 150 MHz speed grade
+=======================
+
+The speed grade ``ulsc_150`` is the production function closed at 150 MHz, for a variant of the baseband chip that
+runs the channel estimator and the burst builder at that clock. Its ports, register map, resets, command word and
+IDENT (revision 0x01) are those of ``ulsc_prod``, and it takes the base's die and pin positions, so that it fits the
+same slot in the chip. It is synthesized and laid out anew at 6.666 ns with the production rules from its first run:
+60 ps of hold uncertainty on every clock and mode, 0.8 ns transition on core nets and 0.5 ns on clock nets. The clocks
+and modes keep their names, and their periods are given in the table.
+
+============ ========== ============ =========================================
+Clock        Period     Frequency    Source
+============ ========== ============ =========================================
+core_clk     6.666 ns   150 MHz      core_clk port
+axil_clk     13.332 ns  75 MHz       axil_clk port, divided from the same source
+shift        20 ns      50 MHz       both clock ports, scan shift
+============ ========== ============ =========================================
+
+The port budgets stay as they are in nanoseconds (3.0 ns on the estimate stream, 3.75 ns on the command stream,
+6.8 ns on AXI4-Lite), because the neighbours' shares are their own logic and wires and do not shrink with the period.
+
+12.1 Source and schedule
+------------------------
+
+The speed grade's RTL is the frozen RTL of the other revisions, file for file, with no patch and no module of its own.
+The frozen netlist, timed at 6.666 ns on the base's placed and globally routed layout, misses by at most 0.362 ns in
+any path class, and every class misses by less than the setup margin that the base's repair kept in hand at 133 MHz
+(run r25). Synthesis at the new period and the clock plan of section 12.4 close every class without a new stage, so
+the schedule of section 5 holds unchanged. The edge table, the bank schedule, the FIFO and its drop rule (the
+occupancy after E13 of the window), the OAM holds at E6 and E15, and the latency of 16 cycles with the burst builder
+ready are those of the production revision. The interface specification, section 7, gives the speed grade's edges.
+
+Had a stage been needed, the changed modules would have been speed-grade copies in files of their own, which the
+speed grade's file list takes in place of the released ones. A patch would have had to touch the loop's E3 read
+registers and E14 decision, the lines on which the metal revision's patch anchors its hunks, and the two patches would
+then no longer apply exactly to the same tree.
+
+The stall case of the testbench has windows whose ``m_cmd_tready`` stall ends at E13 and at E14 of a window that finds
+the FIFO full (three of each). A design that decided the drop one edge late, or one edge early, sends or drops the
+wrong window and fails the case, while the earlier stall case passed both. The model's case generator writes and
+confirms them, and every revision passes them.
+
+12.2 Path classes and budgets
+-----------------------------
+
+Every register-to-register path at the slow corner has the period less 0.25 ns of uncertainty, 0.40 ns of clock to
+output and 0.31 ns of setup of the scan flop, and 0.10 ns for the launch and capture clocks' difference, which leaves
+5.61 ns for logic and wire. The table gives each path class with its budget, the figure of the frozen netlist on the
+base layout (run r25) and the speed grade's own figure at global routing (run r26), both as the worst slack of the class
+at 6.666 ns. A class whose endpoints all have over 1 ns of slack shows a dash.
+
+================================= ============================================ ========== ==========
+Path class                        Budget at 6.666 ns                           r25, ns    r26, ns
+================================= ============================================ ========== ==========
+SRAM read                         section 12.3                                 -0.362     +0.160
+SRAM setup                        5.61 ns less the macro's setup over 0.31 ns  +0.336     -
+squarers and power sum            5.61 ns                                      -0.169     +0.447
+broadcast and lane update         5.61 ns                                      -0.253     +0.308
+peak compare tree                 5.61 ns, across a channel to the peak unit   -0.240     +0.341
+noise floor and threshold         5.61 ns                                      -0.080     +0.428
+above-threshold and earliest lane 5.61 ns                                      +0.014     +0.718
+interpolation and SIR products    5.61 ns                                      -0.079     +0.583
+loop decision and state write     5.61 ns                                      +0.543     +0.789
+command FIFO and ports            section 12.5                                 +0.328     +0.657
+AXI4-Lite and OAM                 13.332 ns, or 6.666 ns between the clocks    -          -
+clock-gate enables                5.61 ns less the gate's setup over 0.31 ns   +0.483     -
+reset and scan-enable trees       recovery in one core period                  -          -
+================================= ============================================ ========== ==========
+
+The setup figures of the flow and of this table hold ``scan_en`` and ``test_mode`` at 0, as sign-off's functional mode
+does. The flow's hold repair times them free, so that the shift paths get hold buffers.
+
+12.3 SRAM read path
+-------------------
+
+The read data of a bank go straight to their read registers with no logic, so the read path is the macro's access, the
+DOUT wire and the register's setup in one period. The table gives each term at the slow corner, with the access time
+at 0.19 ns of clock slew and 34 fF of load as the worst case of the Liberty for the loads that the layout gives.
+
+=============================================== =========== ============================================
+Term                                            ns          Note
+=============================================== =========== ============================================
+period                                          6.666
+setup uncertainty                               -0.250
+access, 5.29 ns with the 5% late derate         -5.556
+read register setup (scan flop, sharp edge)     -0.310      0.45 ns at a DOUT slew of 0.41 ns
+derates on the unshared clock paths             -0.090      5% of about 0.9 ns each way
+left for the DOUT wire and the bank's lag       0.460
+DOUT wire, buffer and slew, planned             -0.250
+bank clock after its earliest read register     -0.150      at most, checked per bank
+margin                                          0.060
+=============================================== =========== ============================================
+
+The base layout gave 0.506 ns to a long DOUT wire with a weak inverter, and clocked the bank 0.364 ns after its read
+register (run r25). The DOUT net must therefore be short and strong, which the repair at 6.666 ns gives it, and the
+bank's clock must not trail its read registers, which section 12.4 plans. Section 6.2's read budget of 1.76 ns at
+133 MHz assumed 0.1 ns of register setup; the scan flop's own Liberty setup is 0.31 ns at a sharp edge.
+
+12.4 Clock plan
+---------------
+
+The trunk, the taps and the trees are the base's (section 8.2), as are the chains that hold the early taps back. The
+SRAM clock pins are placed differently. In the base each bank's clock pin is held back to the mean arrival of all
+registers, but a bank's read registers stand behind their slices' clock gates and arrive earlier than the mean. At
+6.666 ns each bank's clock pin is therefore held back to no later than its earliest read register less 0.05 ns, and
+to the register mean where that comes first. The read registers of a bank are those that its DOUT pins reach.
+
+A bank clocked early costs the SRAM setup paths (address, data, bit mask and enables) the same amount, and it takes its
+share of the 0.6 ns skew limit over registers and SRAM clock pins. The bank is never clocked more than a delay
+buffer's step (0.13 ns) early against the target, because the clock pin only takes whole buffers.
+
+The own clock-tree check reports, for every bank, its clock arrival, its earliest read register and the lag between
+them on the signed-off layout, and fails a bank whose clock arrives more than 0.15 ns after its earliest read register.
+Insertion delay stays within 3.0 ns and skew within 0.6 ns over all registers and SRAM clock pins.
+
+12.5 Ports at 150 MHz
+---------------------
+
+The port budgets are those of the other revisions, and the block's share shrinks with the period. The estimate inputs
+had 0.99 ns of slack at 133 MHz (run r14) and lose 0.852 ns of it. The command outputs keep 6.666 - 3.75 - 0.25 = 2.67 ns
+for the clock's insertion, the register's clock to output and the wire to the pin, against about 1.9, 0.4 and 0.2 ns.
+AXI4-Lite has 13.332 - 6.8 - 0.25 = 6.28 ns inside the block. Paths between the two clocks are timed as single-cycle
+paths of one core period with 0.35 ns of setup uncertainty (section 2.1). Run r26 gives the slack of each port group,
+and the integration notes give them to the neighbours.
+
+12.6 Floorplan, pins and flow
+-----------------------------
+
+The die, the macro rows, the channels, the corridor, the grid and the spare groups are the base's (sections 7 and 8),
+since no class needs a different floorplan. The pin stage places no pins of its own: it takes each port's shape and
+position from the base's pin stage, because the base's pin placer orders the ports by the netlist's connections and
+would give the speed grade's netlist other positions. The pin-order check holds every port to the base's tables.
+
+``make speed`` builds the speed grade into build/speed/ with the base's make rules and scripts, from its own synthesis at
+6.666 ns. ``flow/speed/`` holds only what differs: the settings over the base's and the pin script. The table gives the
+settings.
+
+========================= ========= ==================================================================
+Setting                   Value     Use
+========================= ========= ==================================================================
+``SCAN_HELD_FOR_SETUP``   1         setup repair and setup figures hold ``scan_en`` and ``test_mode`` at 0
+``MACRO_CLOCK_PLAN``      read      each bank's clock pin held back against its earliest read register
+``MACRO_CLOCK_LEAD``      0.05 ns   lead of the bank's clock target on its earliest read register
+========================= ========= ==================================================================
+
+The settings default to the base's behaviour where they are not given, and the routed DEFs of the four released
+revisions built on this tree equal those of a clean build of release 1.2 by content hash.
+
+12.7 Checks
+-----------
+
+The speed grade is signed off with its own limits at 6.666 ns. Its own checks are the outline, the floorplan check with
+the base's regions (macros, halos, pin sides, free sites and the spare count, mix, spread, reach and ties), the pin order
+against the base's tables, the clock tree's insertion and skew with the per-bank lag of section 12.4, the hold-buffer
+share, scan shift through all eight chains with the spares in them, and the equivalence of its routed netlist with the
+frozen RTL. The path-class table of section 12.2 is made by ``make speed-classes`` on any globally routed layout.

@@ -14,6 +14,21 @@ ulsc,setup_slack_ns,0.259763
 ulsc,synth_cells,29395
 ulsc,timed_endpoints,19628
 ulsc,wire_length_um,2.94013e+06
+ulsc_150,bench_beats_per_cycle,1
+ulsc_150,bench_command_latency_cycles,16
+ulsc_150,cell_area_um2,633774
+ulsc_150,core_area_um2,2.90409e+06
+ulsc_150,die_area_um2,2.97932e+06
+ulsc_150,excepted_endpoints,820
+ulsc_150,exceptions,12
+ulsc_150,hold_slack_ns,0.114292
+ulsc_150,max_delays_ns,29.998
+ulsc_150,period_ns,6.666
+ulsc_150,power_mw,24.5994
+ulsc_150,setup_slack_ns,0.137389
+ulsc_150,synth_cells,29627
+ulsc_150,timed_endpoints,19628
+ulsc_150,wire_length_um,2.91739e+06
 ulsc_compact,bench_beats_per_cycle,1
 ulsc_compact,bench_command_latency_cycles,16
 ulsc_compact,cell_area_um2,620804

@@ -2,7 +2,8 @@
 # ==============================================================================
 # port_budget.py  Port budget tables from the port timing reports
 # ==============================================================================
-"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR) --out DIR"""
+"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR | --speed DIR)
+                      --out DIR"""
 
 import argparse
 import re
@@ -218,20 +219,26 @@ def main():
     sources = parser.add_mutually_exclusive_group(required=True)
     sources.add_argument("--base", help="folder of the base revision's reports")
     sources.add_argument("--compact", help="folder of the compact revision's reports, for tables of its own")
+    sources.add_argument("--speed", help="folder of the speed grade's reports, for tables of its own")
     parser.add_argument("--production", help="folder of the production revision's reports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
 
-    # The compact has its own pins and clock tree, so its rows stand apart from the released ones
-    if args.compact:
+    # The compact and the speed grade have their own clock trees and periods, so their rows stand apart from the
+    # released ones
+    own = [(folder, prefix, name) for folder, prefix, name in ((args.compact, "compact_", "compact"),
+                                                               (args.speed, "150_", "150 MHz"))
+           if folder]
+    if own:
         if args.production:
             parser.error("--production goes with --base")
-        compact = read_revision(args.compact, args.slow, args.fast)
-        source = f"{args.compact} ({compact['runs']})"
+        folder, prefix, name = own[0]
+        revision = read_revision(folder, args.slow, args.fast)
+        source = f"{folder} ({revision['runs']})"
         for edge in EDGES:
-            path = out / f"port_budget_compact_{edge}.rst"
-            path.write_text(render(edge, [("compact", compact)], source, args.slow, args.fast, "compact_", "compact"))
+            path = out / f"port_budget_{prefix}{edge}.rst"
+            path.write_text(render(edge, [(name, revision)], source, args.slow, args.fast, prefix, name))
             print(f"port_budget: {path}")
         return
 
