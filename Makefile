@@ -435,4 +435,5 @@ include scripts/eco_checks.mk
 include flow/views.mk
 include flow/compact/compact.mk
 include scripts/patch.mk
+include scripts/stall.mk
 include flow/speed/speed.mk
