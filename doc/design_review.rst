@@ -425,3 +425,119 @@ the reason for none, and the test or run that covers it.
      - Each figure is corrected against the layout, and run r20's record holds the placed densities, the spare reach
        and the registers by region.
      - ``flow/compact/plan.py``, the pin-order tables of the integration notes, and run r20's record.
+
+5. Speed grade
+==============
+
+The plan of the 150 MHz speed grade ``ulsc_150`` was reviewed once by reading, against the requirements, the locked
+limits, the bench and the released design, before its layout (findings G1 to G5). Specification section 12, as the
+first layout built it, was then read by a reviewer with no part in it, against the requirements, the specification,
+the released runs and the signed-off layout, with timing of its own on the layout (findings H1 onwards). Each finding
+gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - A pending list with the one row ``*`` matches a released revision's items as well as the speed grade's. A change
+       that breaks a released revision's bench could be listed as a narrowing of ``*``, CI's function checks would end
+       SIGNOFF OPEN with exit 0, and the break would land.
+     - The locked list holds ``ulsc_150:*`` for sign-off's items and ``ulsc_150_*`` for the own checks' keys. The
+       project lists nothing, so every revision's items must pass.
+     - Sign-off's lock check in CI (signoff-function and speed-function) and in every sign-off run.
+   * - G2
+     - high
+     - No compact hash was on record, and a reference written after an RTL edit or a change to a shared stage would
+       match moved DEFs.
+     - The reference was the first commit of the speed grade's work, from a clean build of commit 719f027 at eight
+       threads, with the full SHA-256 of the four routed DEFs; it equals the digests of a clean build of da80700 and is
+       not rewritten. The flow's new settings default to the base's behaviour.
+     - make released-defs-check over four revisions and released-defs-check-bad (a moved cell in the base and in the
+       compact refused, the others taken), in make signoff; the release run.
+   * - G3
+     - medium
+     - At 6.666 ns the read path leaves about 0.45 ns for the DOUT wire and any lag of the bank's clock. A tree with
+       read registers at 1.70 ns and their bank at 2.25 ns meets the 3.0 ns and 0.6 ns limits and fails the read path.
+     - Section 12.3 lists every term with the register's own setup, and the clock plan holds each bank's clock back
+       against its earliest read register (section 12.4). The own clock-tree check reports each bank's lag.
+     - make speed-clock-tree-check and its bad case; sign-off slack, run r26 (banks -0.098 to +0.012 ns).
+   * - G4
+     - medium
+     - An added stage moves the FIFO-full decision from after E13 to after E14. With four commands queued and
+       ``m_cmd_tready`` low through E13 and high at E14, the released design drops the window and the changed one sends
+       it, and the released stall case never ends a stall at E14.
+     - No stage is added, so the drop is decided from the occupancy after E13 as released. The stall case gains three
+       windows whose stall ends at E13 and three at E14 of a window that finds the FIFO full, generated and confirmed by
+       the model, and every revision runs them.
+     - The stall run of the bench on the five revisions' RTL and gate netlists, in each sign-off run; make
+       stall-case-bad, in which a FIFO that reports full from its occupancy after E12, and one after E14, each fail
+       the stall run alone (the stall case of release 1.2 passed both).
+   * - G5
+     - medium
+     - The metal revision's patch anchors on the loop's E3 read registers and E14 decision, which a retimed speed grade
+       would change, so the patch would fail or apply with fuzz.
+     - rtl/, model/ulsc_model.py and model/test_model.py are unchanged, and the speed grade needs no RTL change
+       (section 12.1). The case generator gained the stall windows, so the patch's three hunk headers after the stall
+       case moved; its RTL hunks are unchanged. Every patch in eco/ applies with no fuzz and no offset.
+     - make patch-check and patch-check-bad in CI; make metal applies with --fuzz=0; the released-DEF check.
+   * - H1
+     - medium
+     - The SRAM input class has no budget, yet it is the layout's worst path: the write data of profile bank 0 from
+       ``u_profile.write_pending`` keep +0.137 ns, below the flow's 0.15 ns routed margin. The bank is clocked 0.258 ns
+       ahead of the register, and four hold buffers on a segment shared with a short path cost about 0.5 ns while the
+       pin's hold has +0.202 ns. The budget formula of section 12.2 did not hold for a macro with a negative setup.
+     - Section 12.3 budgets the input window (hold after the bank's clock, one period less uncertainty plus the
+       macro's -0.88 ns setup) with the bank's lead, and the class is measured on sign-off's extraction. A hold repair
+       that keeps 0.15 ns of setup was tried and gave the same layout to the byte, so the hold buffers came from an
+       earlier stage; the path stands at +0.137 ns.
+     - make speed-classes-signoff (SRAM setup +0.137 ns, run r26); sign-off slack.
+   * - H2
+     - medium
+     - The own check's lag bound of 0.15 ns did not follow from section 12.3: the check compares late with late
+       arrivals while setup takes the bank late and the register early (about 0.14 ns of derates), the register's setup
+       at the DOUT slew is 0.385 ns, the loads reach 50 fF, and the configuration bank's read passes an enable mux. At
+       0.15 ns of lag its read into ``u_loop.target[6]`` would fail by 0.067 ns while the check passed.
+     - Section 12.3 states each term from the layout for a profile bank and the configuration bank, and derives the
+       bound: 0.074 ns for the configuration bank and 0.187 ns for a profile bank. The check's bound is 0.05 ns for
+       every bank, to be derived again for a new layout.
+     - make speed-clock-tree-check (bound 0.05 ns, worst bank +0.012 ns) and its bad case, run r26.
+   * - H3
+     - low
+     - Section 12.4 promised each bank no later than its target, but whole delay buffers land a bank up to 0.039 ns
+       after it, and after routing two banks stood 0.007 and 0.012 ns after their earliest read registers.
+     - Section 12.4 states the rounding and that routing moves the arrivals; the check's bound is what holds.
+     - make speed-clock-tree-check, run r26.
+   * - H4
+     - low
+     - Section 12.5 counted the clock's insertion into the command outputs' share, which the constraints cancel by
+       timing from the mean register arrival, and treated the outputs as registered, while they pass the FIFO's read
+       mux (2.01 ns). Sign-off and the port timing give +0.745 and +0.575 ns on the same ports.
+     - Section 12.5 counts from the reference, gives the measured time to the pin, and says which figure the
+       neighbours get.
+     - make port-budgets PORT_REVISION=speed (doc/port_budget_150_east.rst) and sign-off's output_setup, run r26.
+   * - H5
+     - low
+     - Section 12.1 and run r25 said that every class missed by less than the base's 0.30 ns margin, but the SRAM read
+       class missed by 0.362 ns.
+     - Both are reworded: the logic classes miss by less, and the SRAM read class by about its bank's lag.
+     - Run r25's record.
+   * - H6
+     - low
+     - The flow's final report headed with -0.752 ns and listed only shift paths that sign-off does not time in the
+       functional mode; the real worst path appeared in no flow report.
+     - Where the scan controls are held for setup, each timing report also writes the setup paths with them held
+       (reports/STAGE_setup_held.txt).
+     - build/speed/reports/final_setup_held.txt, whose core_clk group starts with the write data path at +0.138 ns.
+   * - H7
+     - low
+     - The claim that a drop decided one edge off fails the new stall case rested on a run that no record or target
+       held.
+     - The two designs are patches in tests/cases/stall_bad, and a make target runs the bench on each.
+     - make stall-case-bad, in make signoff.

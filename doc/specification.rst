@@ -1186,12 +1186,13 @@ The port budgets stay as they are in nanoseconds (3.0 ns on the estimate stream,
 ------------------------
 
 The speed grade's RTL is the frozen RTL of the other revisions, file for file, with no patch and no module of its own.
-The frozen netlist, timed at 6.666 ns on the base's placed and globally routed layout, misses by at most 0.362 ns in
-any path class, and every class misses by less than the setup margin that the base's repair kept in hand at 133 MHz
-(run r25). Synthesis at the new period and the clock plan of section 12.4 close every class without a new stage, so
-the schedule of section 5 holds unchanged. The edge table, the bank schedule, the FIFO and its drop rule (the
-occupancy after E13 of the window), the OAM holds at E6 and E15, and the latency of 16 cycles with the burst builder
-ready are those of the production revision. The interface specification, section 7, gives the speed grade's edges.
+The frozen netlist, timed at 6.666 ns on the base's placed and globally routed layout, misses by at most 0.362 ns in any
+path class (run r25). The logic classes miss by less than the 0.30 ns of setup margin that the base's repair kept in
+hand at 133 MHz, and the SRAM read class misses by 0.362 ns, of which 0.364 ns is the lag of the bank's clock behind its
+read register. Synthesis at the new period and the clock plan of section 12.4 close every class without a new stage, so
+the schedule of section 5 holds unchanged. The edge table, the bank schedule, the FIFO and its drop rule (the occupancy
+after E13 of the window), the OAM holds at E6 and E15, and the latency of 16 cycles with the burst builder ready are
+those of the production revision. The interface specification, section 7, gives the speed grade's edges.
 
 Had a stage been needed, the changed modules would have been speed-grade copies in files of their own, which the
 speed grade's file list takes in place of the released ones. A patch would have had to touch the loop's E3 read
@@ -1209,55 +1210,74 @@ confirms them, and every revision passes them.
 Every register-to-register path at the slow corner has the period less 0.25 ns of uncertainty, 0.40 ns of clock to
 output and 0.31 ns of setup of the scan flop, and 0.10 ns for the launch and capture clocks' difference, which leaves
 5.61 ns for logic and wire. The table gives each path class with its budget, the figure of the frozen netlist on the
-base layout (run r25) and the speed grade's own figure at global routing (run r26), both as the worst slack of the class
-at 6.666 ns. A class whose endpoints all have over 1 ns of slack shows a dash.
+base layout (run r25), and the speed grade's own figures at global routing and on sign-off's extraction of the routed
+layout (run r26), all as the worst slack of the class at 6.666 ns. A class whose endpoints all have over 1 ns of slack
+shows a dash.
 
-================================= ============================================ ========== ==========
-Path class                        Budget at 6.666 ns                           r25, ns    r26, ns
-================================= ============================================ ========== ==========
-SRAM read                         section 12.3                                 -0.362     +0.160
-SRAM setup                        5.61 ns less the macro's setup over 0.31 ns  +0.336     -
-squarers and power sum            5.61 ns                                      -0.169     +0.447
-broadcast and lane update         5.61 ns                                      -0.253     +0.308
-peak compare tree                 5.61 ns, across a channel to the peak unit   -0.240     +0.341
-noise floor and threshold         5.61 ns                                      -0.080     +0.428
-above-threshold and earliest lane 5.61 ns                                      +0.014     +0.718
-interpolation and SIR products    5.61 ns                                      -0.079     +0.583
-loop decision and state write     5.61 ns                                      +0.543     +0.789
-command FIFO and ports            section 12.5                                 +0.328     +0.657
-AXI4-Lite and OAM                 13.332 ns, or 6.666 ns between the clocks    -          -
-clock-gate enables                5.61 ns less the gate's setup over 0.31 ns   +0.483     -
-reset and scan-enable trees       recovery in one core period                  -          -
-================================= ============================================ ========== ==========
+================================= ============================= ======== ======== ========
+Path class                        Budget at 6.666 ns            r25      r26, GR  r26, SO
+================================= ============================= ======== ======== ========
+SRAM read                         section 12.3                  -0.362   +0.160   +0.163
+SRAM setup                        section 12.3                  +0.336   -        +0.137
+squarers and power sum            5.61 ns                       -0.169   +0.447   +0.497
+broadcast and lane update         5.61 ns                       -0.253   +0.308   +0.347
+peak compare tree                 5.61 ns, channel to peak      -0.240   +0.341   +0.211
+noise floor and threshold         5.61 ns                       -0.080   +0.428   +0.634
+above-threshold and earliest lane 5.61 ns                       +0.014   +0.718   +0.677
+interpolation and SIR products    5.61 ns                       -0.079   +0.583   +0.548
+loop decision and state write     5.61 ns                       +0.543   +0.789   +0.649
+command FIFO and ports            section 12.5                  +0.328   +0.657   +0.546
+AXI4-Lite and OAM                 13.332 ns, or 6.666 ns across -        -        -
+clock-gate enables                5.61 ns, gate's own setup     +0.483   -        -
+reset and scan-enable trees       recovery in one core period   -        -        -
+================================= ============================= ======== ======== ========
 
 The setup figures of the flow and of this table hold ``scan_en`` and ``test_mode`` at 0, as sign-off's functional mode
 does. The flow's hold repair times them free, so that the shift paths get hold buffers.
 
-12.3 SRAM read path
--------------------
+12.3 SRAM paths
+---------------
 
-The read data of a bank go straight to their read registers with no logic, so the read path is the macro's access, the
-DOUT wire and the register's setup in one period. The table gives each term at the slow corner, with the access time
-at 0.19 ns of clock slew and 34 fF of load as the worst case of the Liberty for the loads that the layout gives.
+The read data of a profile bank go straight to their read registers, and those of the configuration bank through the
+enable mux of their register, so the read path is the macro's access, the DOUT wire and the register's setup in one
+period. The table gives each term of the worst read path of a profile bank and of the configuration bank, as sign-off's
+extraction of the layout of run r26 gives them at the slow corner. The bank's clock is taken late and the register's
+early, so the derates on the unshared clock paths stand in the clock term.
 
-=============================================== =========== ============================================
-Term                                            ns          Note
-=============================================== =========== ============================================
-period                                          6.666
-setup uncertainty                               -0.250
-access, 5.29 ns with the 5% late derate         -5.556
-read register setup (scan flop, sharp edge)     -0.310      0.45 ns at a DOUT slew of 0.41 ns
-derates on the unshared clock paths             -0.090      5% of about 0.9 ns each way
-left for the DOUT wire and the bank's lag       0.460
-DOUT wire, buffer and slew, planned             -0.250
-bank clock after its earliest read register     -0.150      at most, checked per bank
-margin                                          0.060
-=============================================== =========== ============================================
+=============================================== ================ ==================
+Term                                            profile bank 6   configuration
+=============================================== ================ ==================
+period                                          6.666            6.666
+setup uncertainty                               -0.250           -0.250
+bank clock, late, after read register, early    -0.148           -0.089
+access, derated, at 0.054 to 0.057 ns slew      -5.467           -5.492
+DOUT wire, inverters and mux                    -0.257           -0.382
+register setup at the data slew                 -0.385           -0.305
+clock reconvergence pessimism                   +0.016           +0.016
+slack                                           +0.175           +0.164
+=============================================== ================ ==================
 
-The base layout gave 0.506 ns to a long DOUT wire with a weak inverter, and clocked the bank 0.364 ns after its read
-register (run r25). The DOUT net must therefore be short and strong, which the repair at 6.666 ns gives it, and the
-bank's clock must not trail its read registers, which section 12.4 plans. Section 6.2's read budget of 1.76 ns at
-133 MHz assumed 0.1 ns of register setup; the scan flop's own Liberty setup is 0.31 ns at a sharp edge.
+The clock term holds the difference of the arrivals that the own clock-tree check reports (late against late, +0.012
+and -0.089 ns here) and about 0.14 ns of derates on the unshared clock paths, which cancel where the two arrivals are
+compared alike. The register's setup is 0.31 ns at a sharp edge and 0.385 ns at the 0.23 ns that a DOUT net gives,
+and the macro's access at the loads of this layout (up to 50 fF) is 5.47 to 5.52 ns derated. On these figures the
+configuration bank, with its mux, keeps its read path with a lag of at most 0.074 ns in the own check, and a profile
+bank with one of up to 0.187 ns. The own check's bound is therefore 0.05 ns for every bank, which leaves 0.024 ns on the
+configuration bank's read. A new layout must derive the bound again from its own read paths.
+
+The inputs of a bank (address, data, bit mask and enables) must arrive within a window that opens the macro's hold
+after its clock (about 0.40 ns at the fast corner, with 0.06 ns of uncertainty) and closes one period less 0.25 ns
+after it, plus the macro's setup of -0.88 ns, since the macro samples its inputs after its clock pin. A bank clocked
+ahead of its launching registers narrows the window from the setup side by its lead. The worst input path is the write
+data of profile bank 0, from ``u_profile.write_pending`` through the fan-out of the 512 write-data muxes of the eight
+banks: the bank is clocked 0.258 ns ahead of the register, the fan-out takes 5.6 ns of buffering, and four hold
+buffers on the segment that it shares with a short path from the lane registers take 0.5 ns. It keeps +0.137 ns, the
+worst slack of the layout, while that pin's hold has +0.202 ns at the fast corner. The class is measured on sign-off's
+extraction by ``make speed-classes-signoff``.
+
+Section 6.2's read budget of 1.76 ns at 133 MHz assumed 0.1 ns of register setup; the scan flop's own Liberty setup is
+0.31 ns at a sharp edge. In the base layout the read path gave 0.506 ns to a long DOUT wire with a weak inverter and
+clocked the bank 0.364 ns after its read register (run r25).
 
 12.4 Clock plan
 ---------------
@@ -1268,23 +1288,30 @@ registers, but a bank's read registers stand behind their slices' clock gates an
 6.666 ns each bank's clock pin is therefore held back to no later than its earliest read register less 0.05 ns, and
 to the register mean where that comes first. The read registers of a bank are those that its DOUT pins reach.
 
-A bank clocked early costs the SRAM setup paths (address, data, bit mask and enables) the same amount, and it takes its
-share of the 0.6 ns skew limit over registers and SRAM clock pins. The bank is never clocked more than a delay
-buffer's step (0.13 ns) early against the target, because the clock pin only takes whole buffers.
+A bank clocked early costs its input paths the same amount (section 12.3), and it takes its share of the 0.6 ns skew
+limit over registers and SRAM clock pins. The clock pin takes whole delay buffers of 0.13 ns, and a buffer is added
+where at least 0.7 of its step is wanting, so a bank can land up to 0.039 ns after its target at the tree stage, and
+routing and repair move the arrivals further.
 
 The own clock-tree check reports, for every bank, its clock arrival, its earliest read register and the lag between
-them on the signed-off layout, and fails a bank whose clock arrives more than 0.15 ns after its earliest read register.
+them on the signed-off layout, and fails a bank whose clock arrives more than 0.05 ns after its earliest read register
+(section 12.3).
 Insertion delay stays within 3.0 ns and skew within 0.6 ns over all registers and SRAM clock pins.
 
 12.5 Ports at 150 MHz
 ---------------------
 
-The port budgets are those of the other revisions, and the block's share shrinks with the period. The estimate inputs
-had 0.99 ns of slack at 133 MHz (run r14) and lose 0.852 ns of it. The command outputs keep 6.666 - 3.75 - 0.25 = 2.67 ns
-for the clock's insertion, the register's clock to output and the wire to the pin, against about 1.9, 0.4 and 0.2 ns.
-AXI4-Lite has 13.332 - 6.8 - 0.25 = 6.28 ns inside the block. Paths between the two clocks are timed as single-cycle
-paths of one core period with 0.35 ns of setup uncertainty (section 2.1). Run r26 gives the slack of each port group,
-and the integration notes give them to the neighbours.
+The port budgets are those of the other revisions, and the block's share shrinks with the period. The constraints time
+each port from the mean clock arrival of the registers, so the clock's insertion cancels and the share covers the
+block's own path from that reference. The estimate inputs had 0.99 ns of slack at 133 MHz (run r14) and lose 0.852 ns
+of it. The command outputs keep 6.666 - 3.75 - 0.25 = 2.67 ns for their path from the reference to the pin, which runs
+from the FIFO's registers through its read mux, 2.01 ns at the slow corner in run r26. AXI4-Lite has 13.332 - 6.8 -
+0.25 = 6.28 ns inside the block. Paths between the two clocks are timed as single-cycle paths of one core period with
+0.35 ns of setup uncertainty (section 2.1).
+
+Sign-off and the port timing of the integration notes take the reference from different register sets, so their slack
+on one port group can differ: +0.745 and +0.575 ns on the command outputs in run r26. The integration notes give the
+port timing's figures, the lower of the two there.
 
 12.6 Floorplan, pins and flow
 -----------------------------
@@ -1294,9 +1321,9 @@ since no class needs a different floorplan. The pin stage places no pins of its 
 position from the base's pin stage, because the base's pin placer orders the ports by the netlist's connections and
 would give the speed grade's netlist other positions. The pin-order check holds every port to the base's tables.
 
-``make speed`` builds the speed grade into build/speed/ with the base's make rules and scripts, from its own synthesis at
-6.666 ns. ``flow/speed/`` holds only what differs: the settings over the base's and the pin script. The table gives the
-settings.
+``make speed`` builds the speed grade into build/speed/ with the base's make rules and scripts, from its own synthesis
+at 6.666 ns. ``flow/speed/`` holds only what differs: the settings over the base's and the pin script. The table gives
+the settings.
 
 ========================= ========= ==================================================================
 Setting                   Value     Use
@@ -1313,7 +1340,8 @@ revisions built on this tree equal those of a clean build of release 1.2 by cont
 -----------
 
 The speed grade is signed off with its own limits at 6.666 ns. Its own checks are the outline, the floorplan check with
-the base's regions (macros, halos, pin sides, free sites and the spare count, mix, spread, reach and ties), the pin order
-against the base's tables, the clock tree's insertion and skew with the per-bank lag of section 12.4, the hold-buffer
-share, scan shift through all eight chains with the spares in them, and the equivalence of its routed netlist with the
-frozen RTL. The path-class table of section 12.2 is made by ``make speed-classes`` on any globally routed layout.
+the base's regions (macros, halos, pin sides, free sites and the spare count, mix, spread, reach and ties), the pin
+order against the base's tables, the clock tree's insertion and skew with the per-bank lag of section 12.4, the
+hold-buffer share, scan shift through all eight chains with the spares in them, and the equivalence of its routed
+netlist with the frozen RTL. The path-class table of section 12.2 is made by ``make speed-classes`` on any globally
+routed layout.

@@ -266,6 +266,8 @@ proc timing_report {stage {extra {}}} {
         }
         with_output_to_variable held_tns { report_tns -max -digits 3 }
         puts $out [format "%-34s %12s ns" "total negative setup, scan held" [lindex $held_tns end]]
+        report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+            > $::env(FLOW_DIR)/reports/${stage}_setup_held.txt
         hold_scan_controls 0
     }
     with_output_to_variable setup_tns { report_tns -max -digits 3 }

@@ -84,9 +84,10 @@ inverter, so its slew of 0.41 ns also adds 0.14 ns to the register's setup over 
 3. Reading
 ==========
 
-Every class is within 0.37 ns of 6.666 ns on a layout that was synthesized and repaired for 7.518 ns, and no class
-misses by more than the repair at 133 MHz left in hand (0.30 ns of setup margin). The logic classes need only the
-synthesis and repair at the new period. The SRAM read class needs the bank's clock no later than its read
+Every class is within 0.37 ns of 6.666 ns on a layout that was synthesized and repaired for 7.518 ns. The logic classes
+miss by less than the 0.30 ns of setup margin that the repair at 133 MHz kept in hand, and need only the synthesis and
+repair at the new period. The SRAM read class misses by 0.362 ns, about the lag of the bank's clock behind its read
+register. The SRAM read class needs the bank's clock no later than its read
 registers, and read registers close to the bank. No stage is added, so the schedule, the latency and the drop rule
 stay as released. The plan in the specification's section 12 follows from this run.
 

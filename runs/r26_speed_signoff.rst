@@ -81,14 +81,20 @@ die                      2,975,000 to 2,985,000 um2   2,979,319 um2
 power, workload          -                            24.6 mW at 150 MHz
 ======================== ============================ ==========================
 
+After the design review (rows H1 and H2), the SRAM input class was measured on sign-off's extraction (``make
+speed-classes-signoff``): SRAM setup +0.137 ns, SRAM read +0.163 ns, peak compare tree +0.211 ns, the rest over
++0.3 ns. A hold repair that keeps 0.15 ns of setup slack was tried on the same flow and gave a routed DEF equal to
+this one byte for byte, so the hold buffers on the write-data path were not the routed stage's, and the setting was
+withdrawn.
+
 4. Own checks
-=============
+==============
 
 All own checks passed on the routed layout: outline, floorplan with the base's regions, pin order against the base's
 tables, hold buffers 3.98% of cell area (2,941 cells), scan shift through the eight chains (3,977 flops, 4,112 bits
 compared), the equivalence tool's proof of the routed netlist against the frozen RTL, and the clock tree: insertion
 1.751 to 2.170 ns and skew 0.419 ns over registers and SRAM clock pins. Each bank's clock against its earliest read
-register, with the limit of 0.15 ns:
+register, with the limit of 0.05 ns that section 12.3 derives (the first check ran with 0.15 ns):
 
 .. code-block:: text
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Environment: FLOW_DIR (layout folder), CLASS_STAGE (odb stage name), CLASS_SDC (functional constraints),
-# CLASS_PARASITICS (global_routing or placement), CLASS_OUT (list written), CLASS_SLACK_MAX (ns, the bound). Times
+# CLASS_PARASITICS (global_routing, placement or a SPEF file), CLASS_OUT (list written), CLASS_SLACK_MAX (ns, the bound). Times
 # the slow corner as sign-off does, with its 5% derates and with the scan controls held at 0 by the SDC.
 
 source flow/lib.tcl
@@ -20,12 +20,19 @@ foreach {via ohms} $::env(VIA_RESISTANCE) {
     set_layer_rc -via $via -resistance [expr {$ohms / [sta::unit_scale resistance]}]
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {$::env(CLASS_PARASITICS) eq "global_routing"} {
-    routing_setup
-    global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS)
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
+switch $::env(CLASS_PARASITICS) {
+    global_routing {
+        routing_setup
+        global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS)
+        estimate_parasitics -global_routing
+    }
+    placement {
+        estimate_parasitics -placement
+    }
+    default {
+        # A SPEF file, such as sign-off's extraction at the slow corner
+        read_spef $::env(CLASS_PARASITICS)
+    }
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(CLASS_SLACK_MAX) \

@@ -98,7 +98,9 @@ step speed-floorplan     make --no-print-directory speed-routed-floorplan-check
 step speed-pin-order     make --no-print-directory speed-pin-order-check
 step speed-pin-order-bad make --no-print-directory speed-pin-order-check-bad
 step speed-classes       make --no-print-directory speed-classes
+step speed-classes-signoff make --no-print-directory speed-classes-signoff
 step speed-classes-bad   make --no-print-directory speed-classes-bad
+step stall-case-bad      make --no-print-directory stall-case-bad
 step patch-check         make --no-print-directory patch-check
 step patch-check-bad     make --no-print-directory patch-check-bad
 

@@ -56,8 +56,8 @@ SPEED_DEF       := $(SPEED_FINAL)/ulsc_150.def
 SPEED_NETLIST_V := $(SPEED_FINAL)/ulsc_150.v
 SPEED_SPEF      := build/signoff/ulsc_150/parasitics/slow_1p08V_125C.spef
 SPEED_CHECKS    := $(MAKE) --no-print-directory CHECK_DIR=$(SPEED_DIR)/checks
-# Section 12.4 of the specification: a bank's clock at most 0.15 ns after its earliest read register
-SPEED_BANK_LAG  := 0.15
+# Section 12.3 of the specification: a bank's clock at most 0.05 ns after its earliest read register
+SPEED_BANK_LAG  := 0.05
 
 .PHONY: speed-function speed-early speed-check-floorplan speed-outline-check speed-pin-order-check speed-pin-order-check-bad \
         signoff-run-speed equivalence-speed speed-scan-check speed-hold-area-check speed-clock-tree-check \
@@ -150,7 +150,7 @@ CLASS_LAYOUT ?= $(SPEED_DIR)
 CLASS_NAME   := $(notdir $(CLASS_LAYOUT))
 CLASS_DIR    := $(SPEED_DIR)/classes
 
-.PHONY: speed-classes speed-classes-bad
+.PHONY: speed-classes speed-classes-signoff speed-classes-bad
 
 speed-classes:
 	$(call need_file,$(CLASS_LAYOUT)/grouted.odb)
@@ -159,6 +159,16 @@ speed-classes:
 	    CLASS_SLACK_MAX=1.0 CLASS_OUT=$(CLASS_DIR)/$(CLASS_NAME)_grouted.txt \
 	    $(RUN) $(CLASS_DIR)/$(CLASS_NAME)_grouted.log $(LAYOUT) scripts/path_classes.tcl
 	python3 scripts/path_classes.py $(CLASS_DIR)/$(CLASS_NAME)_grouted.txt --rst $(CLASS_DIR)/$(CLASS_NAME)_classes.rst
+
+# The same classes on the routed layout with sign-off's slow-corner extraction
+speed-classes-signoff:
+	$(call need_file,$(SPEED_FINAL)/ulsc.odb)
+	$(call need_file,$(SPEED_SPEF))
+	@mkdir -p $(CLASS_DIR)
+	FLOW_DIR=$(SPEED_FINAL) CLASS_STAGE=ulsc CLASS_SDC=$(SPEED_SDC) CLASS_PARASITICS=$(SPEED_SPEF) \
+	    CLASS_SLACK_MAX=1.0 CLASS_OUT=$(CLASS_DIR)/signoff_routed.txt \
+	    $(RUN) $(CLASS_DIR)/signoff_routed.log $(LAYOUT) scripts/path_classes.tcl
+	python3 scripts/path_classes.py $(CLASS_DIR)/signoff_routed.txt --rst $(CLASS_DIR)/signoff_classes.rst
 
 # An endpoint that no class takes, and a line without a slack, must each be refused
 speed-classes-bad:
