@@ -5,10 +5,11 @@ six carrier-sectors of an eight-antenna array, 240 users in all. For every 32-be
 updates the user's power-delay profile, finds the first path to an eighth of a chip, and sends one command word with
 the SS step and the TPC bit to the downlink burst builder, at most 18 core cycles after the window's last beat. The
 block is one flat level, `ulsc`, with eleven SRAMs (eight profile banks, configuration, state and log) and an AXI4-Lite
-port for OAM. It is built in four revisions: the base `ulsc`, the production revision `ulsc_prod` (an ECO of the routed
+port for OAM. It is built in five revisions: the base `ulsc`, the production revision `ulsc_prod` (an ECO of the routed
 base for the production constraints), the metal revision `ulsc_prod_m1` (a metal-only change of the production
-layout, made on the spare cells of the base), and the compact revision `ulsc_compact` (the production function laid
-out anew on a die a fifth smaller, for a cost-down variant of the baseband chip).
+layout, made on the spare cells of the base), the compact revision `ulsc_compact` (the production function laid
+out anew on a die a fifth smaller, for a cost-down variant of the baseband chip), and the speed grade `ulsc_150` (the
+production function closed at 150 MHz on the base's die and pins, for a faster variant of the chip).
 
 ![Routed layout of ulsc](doc/img/routed.png)
 
@@ -17,41 +18,64 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/integration.rst](doc/integration.rst), and the review findings with their covers are in
 [doc/design_review.rst](doc/design_review.rst). The placed layout with its spare cells is in
 [doc/img/placed.png](doc/img/placed.png), the production layout in [doc/img/routed_prod.png](doc/img/routed_prod.png),
-and the compact layout in [doc/img/routed_compact.png](doc/img/routed_compact.png).
+the compact layout in [doc/img/routed_compact.png](doc/img/routed_compact.png), and the speed grade's in
+[doc/img/routed_150.png](doc/img/routed_150.png).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in each revision of release 1.2, with
+The table gives each target of the specification against the figure measured in each revision of release 1.3, with
 the run that measured it. Runs are listed in [runs/README.rst](runs/README.rst). Timing figures are sign-off's, at the
 slow corner with maximum RC and 5% derates for setup, and at the fast corner with minimum RC for hold. The base figures
-come from run r13, the production figures from run r14, the metal revision's from run r15 and the compact revision's
-from run r22, each a whole sign-off run that gave SIGNOFF PASS and wrote its rows of runs/signoff.csv. The compact's
-outline targets are its own (1.4:1 at 65% starting utilization, a die of 2,384,000 to 2,394,000 um2), with the
-production rules from its first layout.
+come from run r13, the production figures from run r14, the metal revision's from run r15, the compact revision's
+from run r22 and the speed grade's from run r26, each a whole sign-off run that gave SIGNOFF PASS and wrote its rows
+of runs/signoff.csv. The compact's outline targets are its own (1.4:1 at 65% starting utilization, a die of 2,384,000
+to 2,394,000 um2), and the speed grade's clock is 6.666 ns (150 MHz), both with the production rules from their first
+layouts.
 
-| Target | Specification | Base `ulsc` (r13) | Production `ulsc_prod` (r14) | Metal `ulsc_prod_m1` (r15) | Compact `ulsc_compact` (r22) |
-|---|---|---|---|---|---|
-| Core clock, setup | 7.518 ns, 0.25 ns uncertainty | slack +0.260 ns | slack +0.279 ns | slack +0.279 ns | slack +0.148 ns |
-| Hold | 40 ps base, 60 ps production, metal and compact | slack +0.050 ns | slack +0.030 ns | slack +0.030 ns | slack +0.022 ns |
-| Max transition | 1.2 ns base, 0.8 ns the other revisions, 0.5 ns clock | no pin over | no pin over (worst 0.743 ns) | no pin over (worst 0.743 ns) | no pin over (worst 0.718 ns) |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.245 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 1.973 ns, 0.277 ns (own check) |
-| ECO changes | production at most 4% of instances, metal none to cells | - | 144 of 38,897 (0.37%) | 0 cells, 18 nets rewired | - (new layout; its ECO stage repairs its own routed layout, run r21) |
-| Frozen layout | production: clock tree, macros, pins, flops; metal: every cell and fill | - | unchanged (sign-off frozen check, own check) | unchanged (sign-off frozen check, base layers) | - |
-| Equivalence | production and compact with the frozen RTL, metal with the patched RTL | sign-off equiv and rtl | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof |
-| Hold buffers | within 8% of cell area | 2.07% | 2.06% | 2.06% | 3.71% |
-| Command latency | at most 18 cycles | 16 cycles (FIGURE command_latency_cycles) | same RTL | 16 cycles | 16 cycles |
-| Throughput | 1 beat per cycle | 1.0 (FIGURE beats_per_cycle) | same RTL | 1.0 | 1.0 |
-| Outline | 1.4:1 at 52% starting utilization | core 2,016.48 x 1,440.18 um, die 2,979,319 um2 | unchanged | unchanged | 1.4:1 at 65%: core 1,804.32 x 1,288.98 um, die 2,393,097 um2 |
-| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares | 40,938 routed with 714 spare cells |
-| Spare cells | groups of 17 within 200 um of every logic cell | 58 groups, 2.1% of cell area, farthest 192.0 um | same | 7 cells taken from 2 groups | 42 groups, 1.4% of cell area, farthest 187.3 um |
-| Static IR drop | within 3% per rail | 0.091% | 0.091% | 0.091% | 0.078% |
-| Power, workload | - | 21.4 mW | 21.4 mW | 21.4 mW | 21.4 mW |
-| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
-| Pin sides, layers | estimates west, commands east, AXI and scan south; Metal1 to Metal5 | all 328 ports on their edge | unchanged | unchanged | all 328 ports on their edge, new positions |
+| Target | Specification | Base `ulsc` (r13) | Production `ulsc_prod` (r14) | Metal `ulsc_prod_m1` (r15) | Compact `ulsc_compact` (r22) | Speed grade `ulsc_150` (r26) |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 7.518 ns, 0.25 ns uncertainty | slack +0.260 ns | slack +0.279 ns | slack +0.279 ns | slack +0.148 ns | 6.666 ns: slack +0.137 ns |
+| Hold | 40 ps base, 60 ps the other revisions | slack +0.050 ns | slack +0.030 ns | slack +0.030 ns | slack +0.022 ns | slack +0.114 ns (60 ps) |
+| Max transition | 1.2 ns base, 0.8 ns the other revisions, 0.5 ns clock | no pin over | no pin over (worst 0.743 ns) | no pin over (worst 0.743 ns) | no pin over (worst 0.718 ns) | no pin over (worst 0.637 ns) |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | 2.245 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 2.246 ns, 0.490 ns (own check) | 1.973 ns, 0.277 ns (own check) | 2.170 ns, 0.419 ns (own check), banks at most 0.012 ns after their earliest read register |
+| ECO changes | production at most 4% of instances, metal none to cells | - | 144 of 38,897 (0.37%) | 0 cells, 18 nets rewired | - (new layout; its ECO stage repairs its own routed layout, run r21) | - (new layout) |
+| Frozen layout | production: clock tree, macros, pins, flops; metal: every cell and fill | - | unchanged (sign-off frozen check, own check) | unchanged (sign-off frozen check, base layers) | - | - (base pins, held by the pin-order check) |
+| Equivalence | production, compact and speed grade with the frozen RTL, metal with the patched RTL | sign-off equiv and rtl | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof | sign-off equiv and rtl, equivalence tool proof |
+| Hold buffers | within 8% of cell area | 2.07% | 2.06% | 2.06% | 3.71% | 3.98% |
+| Command latency | at most 18 cycles | 16 cycles (FIGURE command_latency_cycles) | same RTL | 16 cycles | 16 cycles | 16 cycles |
+| Throughput | 1 beat per cycle | 1.0 (FIGURE beats_per_cycle) | same RTL | 1.0 | 1.0 | 1.0 |
+| Outline | 1.4:1 at 52% starting utilization | core 2,016.48 x 1,440.18 um, die 2,979,319 um2 | unchanged | unchanged | 1.4:1 at 65%: core 1,804.32 x 1,288.98 um, die 2,393,097 um2 | the base's die and pins |
+| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares | 40,938 routed with 714 spare cells | 41,852 routed with 986 spare cells |
+| Spare cells | groups of 17 within 200 um of every logic cell | 58 groups, 2.1% of cell area, farthest 192.0 um | same | 7 cells taken from 2 groups | 42 groups, 1.4% of cell area, farthest 187.3 um | 58 groups, as the base, farthest 192.0 um |
+| Static IR drop | within 3% per rail | 0.091% | 0.091% | 0.091% | 0.078% | 0.108% |
+| Power, workload | - | 21.4 mW | 21.4 mW | 21.4 mW | 21.4 mW | 24.6 mW at 150 MHz |
+| DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| Pin sides, layers | estimates west, commands east, AXI and scan south; Metal1 to Metal5 | all 328 ports on their edge | unchanged | unchanged | all 328 ports on their edge, new positions | all 328 ports at the base's positions |
 
 The SRAMs' fast view is the kit's characterization at 1.32 V and -55 C, while the cells' is at -40 C. Read data
 therefore come out of the macros early, which makes the hold checks on them pessimistic, but the hold requirements at
 the macro inputs rest on the -55 C view with no -40 C figure to compare (specification, section 6.2).
+
+## Release 1.3
+
+Release 1.3 adds the 150 MHz speed grade `ulsc_150` and leaves the four released revisions as they were. What changed
+since release 1.2 (tag `v1.2`, commit 719f027):
+
+* `make speed` synthesizes the frozen RTL at 6.666 ns and lays it out on the base's die with the base's pin positions,
+  into build/speed/, with the base's make rules and scripts and the settings of flow/speed/settings.mk over the base's
+  (specification, section 12). No RTL changed, so the schedule, the latency of 16 cycles and the drop rule are those
+  of the production revision.
+* Measured first: the base's layout timed at 6.666 ns missed by at most 0.362 ns, on an SRAM read whose bank clock
+  trailed its read register (run r25). The speed grade clocks each bank no later than its earliest read register,
+  and its setup repair holds the scan controls at 0 as sign-off does. It passed sign-off on its first layout (run r26)
+  and is compared with the production revision in run r27.
+* The stall case has windows whose `m_cmd_tready` stall ends exactly at E13 and at E14 of a window that finds the FIFO
+  full, which every revision passes; the metal revision's patch was rebased onto it with its RTL hunks unchanged, and
+  every patch in eco/ must apply with no fuzz and no offset (`make patch-check`).
+* The routed DEFs of the four released revisions built on main equal those of a clean build of release 1.2 by content
+  hash (`make released-defs-check`, signoff/released_v1.2.sha256).
+* The own clock-tree check reports each SRAM's clock against its earliest read register, and the integration notes
+  give the speed grade's clocks, budgets and slack (doc/integration.rst, section 12).
 
 ## Release 1.2
 
@@ -93,16 +117,16 @@ Release 1.1 is the commit tagged `v1.1` (e6597a7). It adds spare cells to the ba
 
 The hand-off is built by make under build/, and none of it is committed.
 
-| View | Base | Production | Metal | Compact | Made by |
-|---|---|---|---|---|---|
-| Routed database | build/flow/final/ulsc.odb | build/prod/final/ulsc_prod.odb | build/metal/final/ulsc_prod_m1.odb | build/compact/final/ulsc_compact.odb | `make layout`, `make prod`, `make metal`, `make compact` |
-| Merged GDS | build/flow/final/ulsc.gds | build/prod/final/ulsc_prod.gds | build/metal/final/ulsc_prod_m1.gds | build/compact/final/ulsc_compact.gds | the same |
-| LEF, Liberty per corner, netlists, SPEF, chip SDC | build/views/ulsc/ | build/views/ulsc_prod/ | build/views/ulsc_prod_m1/ | build/views/ulsc_compact/ | `make views` |
-| Pin orders and budgets | [doc/integration.rst](doc/integration.rst), sections 5 to 7 | same | same pins; section 10 | section 11 | `make pin-orders`, `make port-budgets` |
-| Masks changed | - | - | build/metal/masks/masks.txt | - | `make metal-masks` |
+| View | Base | Production | Metal | Compact | Speed grade | Made by |
+|---|---|---|---|---|---|---|
+| Routed database | build/flow/final/ulsc.odb | build/prod/final/ulsc_prod.odb | build/metal/final/ulsc_prod_m1.odb | build/compact/final/ulsc_compact.odb | build/speed/final/ulsc_150.odb | `make layout`, `make prod`, `make metal`, `make compact`, `make speed` |
+| Merged GDS | build/flow/final/ulsc.gds | build/prod/final/ulsc_prod.gds | build/metal/final/ulsc_prod_m1.gds | build/compact/final/ulsc_compact.gds | build/speed/final/ulsc_150.gds | the same |
+| LEF, Liberty per corner, netlists, SPEF, chip SDC | build/views/ulsc/ | build/views/ulsc_prod/ | build/views/ulsc_prod_m1/ | build/views/ulsc_compact/ | build/views/ulsc_150/ | `make views` |
+| Pin orders and budgets | [doc/integration.rst](doc/integration.rst), sections 5 to 7 | same | same pins; section 10 | section 11 | the base's pins; section 12 | `make pin-orders`, `make port-budgets` |
+| Masks changed | - | - | build/metal/masks/masks.txt | - | - | `make metal-masks` |
 
 `make views-check` holds the LEF's pins to the routed ports, the Liberty pins to the netlist's ports, and each corner's
-model timing at the port groups to the block's own timing on its SPEF within 15 ps, for each of the four revisions.
+model timing at the port groups to the block's own timing on its SPEF within 15 ps, for each of the five revisions.
 
 Not checked: the views' GDS is a copy and is not compared, the chip SDC is written by the timer and not compared, and
 the models' clock-tree, pulse-width and period arcs are not compared. Typical corner and shift mode are not in the
@@ -110,35 +134,43 @@ neighbours' budgets. Crosstalk is judged by no check.
 
 ## Status
 
-Closed: the four revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15 and r22), and `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone passed all 53 steps in 34 min, with SIGNOFF PASS under the release bars for
-each of the four revisions (run r24, on commit 785ad20 and again on 719f027, the commit of release 1.2). The routed DEFs of `ulsc`, `ulsc_prod` and
-`ulsc_prod_m1` in that run equal those of release 1.1 by content hash. The compact revision's netlist is proved equal
-to the frozen RTL, its eight scan chains shift, its hold buffers, clock tree, outline and floorplan pass the own checks
-(run r22), and its views pass the views check. The base carries the spare cells, and its spare registers are clocked
-from the tree and stitched into the eight chains, which the own scan-shift check flushes in every revision. The
-production netlist is proved equal to the frozen RTL, and the metal netlist to the patched RTL, while the proof against
-the frozen RTL must fail. The metal revision changed no cell and no base layer. The RTL of `ulsc`, `ulsc_prod` and
-`ulsc_compact` is frozen at commit 0e76059. The bench has ten runs, and the metal revision's patched bench eleven.
+Closed: the five revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15, r22 and r26). The speed grade
+`ulsc_150` closed at 6.666 ns on its first layout with the production rules, on the base's die and pins: setup
++0.137 ns, hold +0.114 ns at 60 ps, worst transition 0.637 ns (run r26). Its routed netlist is proved equal to the
+frozen RTL, its eight scan chains shift, its hold buffers (3.98%), clock tree (insertion 2.170 ns, skew 0.419 ns, every
+bank within +0.012 ns of its earliest read register), outline, floorplan and pin order against the base's tables pass
+the own checks, and its views pass the views check. The routed DEFs of the four released revisions built on main equal
+those of a clean build of release 1.2 by content hash. The base carries the spare cells, and its spare registers are
+clocked from the tree and stitched into the eight chains, which the own scan-shift check flushes in every revision. The
+production, compact and speed-grade netlists are proved equal to the frozen RTL, and the metal netlist to the patched
+RTL, while the proof against the frozen RTL must fail. The metal revision changed no cell and no base layer. The RTL of
+`ulsc`, `ulsc_prod`, `ulsc_compact` and `ulsc_150` is frozen at commit 0e76059. The bench has ten runs, and the metal
+revision's patched bench eleven; the stall run now ends stalls at E13 and E14 of windows that find the FIFO full.
 
 Open: nothing stands in a pending list. Mutant 109 (rtl/ulsc_axil.sv, the abort condition of a core request) survives:
 it differs from the design only when test_mode changes during a core reset warning, which the specification rules out,
-so no legal input shows it. In the compact layout the corridor between the banks is full: 176 to 193 nets cross it on
-about 175 tracks, against the plan's rule of 85%, so a later metal-only change has no free track along it
-(specification, section 11.6; design review K1). Its setup slack, +0.148 ns, is the lowest of the four revisions, on
-the peak detector's compare tree from the far slice of channel S2, and its hold slack is +0.022 ns at 60 ps (run
-r22). The compact's ECO stage ends its three rounds with two hold endpoints under its 0.02 ns repair margin, both with
-positive slack (run r21). The base's clock tree is deeper than the plan's six levels and within its limits, with a
-register skew of 0.490 ns of the 0.6 ns limit (run r13). Part of slice 6 lies in channel S3 in both floorplans, which
-lengthens its wires but not its timing (specification, sections 7.2 and 11.4).
+so no legal input shows it. The speed grade's worst path is the write data of profile bank 0 at +0.137 ns, a fan-out of
+5.6 ns with four hold buffers on a shared segment, below the flow's own routed margin of 0.15 ns (design review H1), and
+its per-bank lag bound of 0.05 ns is derived from this layout's read paths and must be derived again for a new layout
+(section 12.3). The case generator model/gen_cases.py changed for the stall windows, while the model and its tests did
+not, so the metal patch's three hunk headers after the stall case moved. In the compact layout the corridor between
+the banks is full: 176 to 193 nets cross it on about 175 tracks, against the plan's rule of 85%, so a later metal-only
+change has no free track along it (specification, section 11.6; design review K1). The compact's setup slack is
++0.148 ns and its hold slack +0.022 ns at 60 ps (run r22), and its ECO stage ends its three rounds with two hold
+endpoints under its 0.02 ns repair margin, both with positive slack (run r21). The base's clock tree is deeper than the
+plan's six levels and within its limits, with a register skew of 0.490 ns of the 0.6 ns limit (run r13). Part of slice
+6 lies in channel S3 in both floorplans, which lengthens its wires but not its timing (specification, sections 7.2 and
+11.4).
 
 Unchecked: the released bench on the metal netlist compares nothing after its 20th error, so 30 differing commands
 and 33 reads of workload and random are compared only by the patched bench (run r16). The scan test patterns of the
 metal revision are not generated here (specification, section 10.3). The layouts and pictures of the compact's first
-floorplans (runs r18 and r19) were not kept, and their records give the figures read from the flow's logs.
+floorplans (runs r18 and r19) were not kept, and their records give the figures read from the flow's logs. The speed
+grade's power was taken at the typical corner on the workload at 150 MHz only, and at-speed capture with test_mode
+high is timed in no mode, as in the other revisions.
 
-The figures above come from the sign-off runs r13 to r15 and r22, whose rows runs/signoff.csv holds from commit
-f9159ab on, and the release run r24 reproduced them on commits 785ad20 and 719f027.
+The figures above come from the sign-off runs r13 to r15, r22 and r26, whose rows runs/signoff.csv holds, on the
+commits that the records name; the release run of release 1.3 is pending.
 
 ## Build and test
 
@@ -146,8 +178,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model tests, a
 fresh generation, the function checks of sign-off (lock, design, bench, coverage, mutants), the four-state X check, the
 bench at span 32, the metal revision's model tests and patched bench, the flow through placement, the equivalence of
 the placed netlist with the RTL, sign-off's early run on the placed layout, and the floorplan and spare checks with
-their bad cases, and then the compact revision's placement, its early run and its floorplan and outline checks with
-their bad cases. It ends with a line `ci: N passed, N failed`.
+their bad cases, the compact revision's placement, its early run and its floorplan and outline checks with their bad
+cases, and the speed grade's function checks at 6.666 ns, placement, early run, floorplan and outline checks and the
+path-class script's bad case. It also applies every patch in eco/ to a clean copy with no fuzz and no offset. It ends
+with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -156,8 +190,10 @@ their bad cases. It ends with a line `ci: N passed, N failed`.
 | `make prod` | the production ECO on a copy of the routed base, into build/prod/ |
 | `make metal` | the metal revision's sources, its synthesis and the metal-only ECO on a copy of the production layout, into build/metal/ |
 | `make compact` | the compact revision through routing, its ECO stage, GDS and pictures, into build/compact/ |
-| `make views` | the hand-off views of the four revisions, into build/views/ |
-| `make signoff` | the four revisions, their sign-off runs, the views and the own checks with their bad inputs |
+| `make speed` | the speed grade through routing, GDS and pictures, into build/speed/ |
+| `make speed-classes` | the failing endpoints of a globally routed layout at 6.666 ns by path class |
+| `make views` | the hand-off views of the five revisions, into build/views/ |
+| `make signoff` | the five revisions, their sign-off runs, the views and the own checks with their bad inputs |
 | `make ci` | the checks above |
 | `make cases` | regenerates tests/cases from the model |
 | `make span-sweep` | places spans 24, 28 and 32 side by side |
@@ -181,6 +217,7 @@ rebuilt by make.
 | eco/ | the production ECO, the metal revision's patch and ECO, and their settings |
 | tools/ | everything that names the team's tools |
 | scripts/ | CI and checks around the flow |
-| signoff/ | sign-off configuration of each revision and the locked limits |
+| signoff/ | sign-off configuration of each revision, the locked limits and the released DEFs' hashes |
+| designs/ | the speed grade's design description for sign-off (clocks at 6.666 ns) |
 | doc/ | specification, interface, integration with pin orders and budgets, design review |
 | runs/ | the table of runs and their records |
