@@ -36,6 +36,11 @@ for pin access, which the detailed-routing gate takes. The classes of section 12
    loop decision and state write     0         8        +0.789
    all                               0         1587     +0.160
 
+The routed layout uses 55.6% of the core's sites (the base, run r23: 54.8%), with density by region 50.3% in S1,
+57.8% in S2, 47.3% in S3, 34.3% in the west column and 8.9% in the south band, from the floorplan check's free shares.
+The congestion map of the global route (build/speed/reports/congestion_routed.txt) marks the overflow in five
+bins of 40 um on the vertical map, each under 20, where the base's map marked four on the horizontal one.
+
 The SRAM read path's worst case, the configuration bank into ``u_loop.target[6]``, now takes 5.492 ns of access, 0.356
 ns of DOUT wire through two strong inverters and an enable mux, and 0.308 ns of setup, with the bank's clock 0.116 ns
 after the register's at this stage.
