@@ -58,7 +58,7 @@ the macro inputs rest on the -55 C view with no -40 C figure to compare (specifi
 
 ## Release 1.3
 
-Release 1.3 adds the 150 MHz speed grade `ulsc_150` and leaves the four released revisions as they were. What changed
+Release 1.3 is the commit tagged `v1.3` (237b1f3). It adds the 150 MHz speed grade `ulsc_150` and leaves the four released revisions as they were. What changed
 since release 1.2 (tag `v1.2`, commit 719f027):
 
 * `make speed` synthesizes the frozen RTL at 6.666 ns and lays it out on the base's die with the base's pin positions,
@@ -134,7 +134,9 @@ neighbours' budgets. Crosstalk is judged by no check.
 
 ## Status
 
-Closed: the five revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15, r22 and r26). The speed grade
+Closed: the five revisions pass the whole sign-off with SIGNOFF PASS (runs r13, r14, r15, r22 and r26), and `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 237b1f3, the commit of release 1.3, passed all 69 steps in
+43 min, with SIGNOFF PASS under the release bars for each of the five revisions (run r28). The speed grade
 `ulsc_150` closed at 6.666 ns on its first layout with the production rules, on the base's die and pins: setup
 +0.137 ns, hold +0.114 ns at 60 ps, worst transition 0.637 ns (run r26). Its routed netlist is proved equal to the
 frozen RTL, its eight scan chains shift, its hold buffers (3.98%), clock tree (insertion 2.170 ns, skew 0.419 ns, every
@@ -170,7 +172,7 @@ grade's power was taken at the typical corner on the workload at 150 MHz only, a
 high is timed in no mode, as in the other revisions.
 
 The figures above come from the sign-off runs r13 to r15, r22 and r26, whose rows runs/signoff.csv holds, on the
-commits that the records name; the release run of release 1.3 is pending.
+commits that the records name, and the release run r28 reproduced them on commit 237b1f3.
 
 ## Build and test
 
