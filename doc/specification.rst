@@ -1188,8 +1188,8 @@ The port budgets stay as they are in nanoseconds (3.0 ns on the estimate stream,
 The speed grade's RTL is the frozen RTL of the other revisions, file for file, with no patch and no module of its own.
 The frozen netlist, timed at 6.666 ns on the base's placed and globally routed layout, misses by at most 0.362 ns in any
 path class (run r25). The logic classes miss by less than the 0.30 ns of setup margin that the base's repair kept in
-hand at 133 MHz, and the SRAM read class misses by 0.362 ns, of which 0.364 ns is the lag of the bank's clock behind its
-read register. Synthesis at the new period and the clock plan of section 12.4 close every class without a new stage, so
+hand at 133 MHz, and the SRAM read class misses by 0.362 ns with its bank's clock 0.364 ns behind its read
+register. Synthesis at the new period and the clock plan of section 12.4 close every class without a new stage, so
 the schedule of section 5 holds unchanged. The edge table, the bank schedule, the FIFO and its drop rule (the occupancy
 after E13 of the window), the OAM holds at E6 and E15, and the latency of 16 cycles with the burst builder ready are
 those of the production revision. The interface specification, section 7, gives the speed grade's edges.
@@ -1210,9 +1210,9 @@ confirms them, and every revision passes them.
 Every register-to-register path at the slow corner has the period less 0.25 ns of uncertainty, 0.40 ns of clock to
 output and 0.31 ns of setup of the scan flop, and 0.10 ns for the launch and capture clocks' difference, which leaves
 5.61 ns for logic and wire. The table gives each path class with its budget, the figure of the frozen netlist on the
-base layout (run r25), and the speed grade's own figures at global routing and on sign-off's extraction of the routed
-layout (run r26), all as the worst slack of the class at 6.666 ns. A class whose endpoints all have over 1 ns of slack
-shows a dash.
+base layout (run r25), and the speed grade's own figures at global routing (GR) and on sign-off's extraction (SO) of the
+routed layout (run r26), all as the worst slack of the class at 6.666 ns. A class whose endpoints all have over 1 ns of
+slack shows a dash.
 
 ================================= ============================= ======== ======== ========
 Path class                        Budget at 6.666 ns            r25      r26, GR  r26, SO
