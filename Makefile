@@ -433,6 +433,7 @@ include eco/eco.mk
 include eco/metal.mk
 include scripts/eco_checks.mk
 include flow/views.mk
+include scripts/power.mk
 include flow/compact/compact.mk
 include scripts/patch.mk
 include scripts/stall.mk
