@@ -1345,3 +1345,290 @@ order against the base's tables, the clock tree's insertion and skew with the pe
 hold-buffer share, scan shift through all eight chains with the spares in them, and the equivalence of its routed
 netlist with the frozen RTL. The path-class table of section 12.2 is made by ``make speed-classes`` on any globally
 routed layout.
+
+13. Low-power revision
+======================
+
+The low-power revision ``ulsc_lp`` is the production function for a variant of the baseband chip that allots the
+block 16.0 mW on its sustained workload and also budgets its idle power: estimates arrive in bursts of 256 beats per
+cell-slot, so the block waits between bursts for most of each subframe with both clocks running. Its ports, register
+map, resets, command word and IDENT (revision 0x01) are those of ``ulsc_prod``, and it takes the base's die and pin
+positions, so that it drops into the same slot. It runs at 133 MHz with the production rules from its first run (60 ps
+of hold uncertainty, 0.8 ns transition on core nets, 0.5 ns on clock nets). The clocks, modes and port budgets are
+those of sections 2 and 7.3.
+
+Its power on the bench's workload, taken by sign-off at the typical corner in the functional mode over the whole run,
+is at most 16.0 mW, where the production revision draws 21.434 mW (run r29). Its idle power is at most 3.0 mW. Idle
+means both clocks at their periods, resets released, the bank clear finished, an OAM write to a core bank as the last
+transfer (the worst case for pins that the last access holds), then ``s_est_tvalid`` low, no AXI4-Lite transfer,
+``m_cmd_tready`` high and ``scan_en`` and ``test_mode`` low. The idle power is averaged over at least 2,000 core
+cycles that start 300 cycles after the last activity, at the typical corner, with the activity of a gate-level
+simulation of the routed netlist and the parasitics of its sign-off run (section 13.9).
+
+13.1 Power measured
+-------------------
+
+The production revision's power on the workload is 21.434 mW: 8.821 mW sequential, 6.230 mW clock, 4.317 mW macro
+and 2.066 mW combinational, leakage (0.011 mW) inside each group (run r29). Most of it is spent on the clock, in the
+tree and at the registers' clock pins. The table gives the figures on which the plan rests.
+
+=============================================== ================ =========================================
+Part                                            Power on r29     What acts on it
+=============================================== ================ =========================================
+free-running registers with a load enable, 766  3.729 mW         each loads in under 1% of its cycles
+free-running registers without an enable, 457   2.833 mW         E4 terms and SIR products (177) load every
+                                                                 cycle for one value a window; the input
+                                                                 registers (173) for each beat; 58 spares
+registers behind the 76 gates, 2,754            2.257 mW         the gates open with their stage
+free-running clock tree, 418 cells              4.603 mW         every cell switches every cycle
+gated subtrees, 969 cells, and the 76 gates     1.627 mW         they switch when their gate opens
+profile banks, 8                                4.05 mW          A_WEN high in 24,592 deselected clocks each
+configuration, state and log banks              0.266 mW         write pin a term of the select
+combinational                                   2.066 mW         follows the registers' loads
+=============================================== ================ =========================================
+
+The workload runs 35,557 core cycles: 64.8% streaming, 25.9% final reads, 8.1% setup writes, 0.7% the bank clear
+after reset and the rest polling and drain. A saving that acts only outside streaming is weighted by 35.2%.
+
+13.2 Source
+-----------
+
+The RTL of ``ulsc_lp`` is the frozen RTL with one unified patch (``eco/ulsc_lp.patch``), which make applies with
+``--fuzz=0`` to a copy at build time, as for the metal revision (section 10.3). The patch changes eight files:
+``ulsc``, ``ulsc_est_rx``, ``ulsc_loop``, ``ulsc_cmd_tx``, ``ulsc_oam``, ``ulsc_axil``, ``ulsc_profile`` and
+``ulsc_profile_slice``. The model, the testbench and its cases are the released ones, and the revision must pass the
+testbench unchanged on its RTL and on its gate netlists.
+
+The patch takes three measures. It puts 22 clock gates in front of 1,049 registers that ran on the free clock, it
+narrows the load of 350 registers that loaded at every edge although only one value a window is read, and it qualifies
+the write pin of each profile bank with the bank's select. It adds one register (``u_loop.terms_load``) and no port of
+``ulsc``. The latency, the edge schedule of section 5, the bank schedule, the register map, IDENT (revision 0x01) and
+the reset behaviour are those of ``ulsc_prod``. Every output of ``ulsc`` and every selected bank access (select,
+write, address, data and bit mask) is the same as in the frozen RTL at every clock edge.
+
+The revision's RTL is therefore not provable against the frozen RTL register for register: the narrowed registers
+hold older values between their loads, which no output shows (section 13.4). Its routed netlist is proved equal to its
+own RTL, which is the frozen RTL with the patch applied.
+
+13.3 Clock gates
+----------------
+
+Each new gate is an instance of ``ulsc_clock_gate`` with ``scan_en`` as its test enable, exactly as the base's gates
+(section 8.3), so every register behind a new gate shifts with the scan chains and follows its functional enable
+during capture. Each register keeps its own load condition inside its block. It therefore holds its value in a cycle
+in which its gate is open for shift, or open on a wider enable, and the gate removes only the clock edges on which the
+register would have held.
+
+The gate's enable must be settled before the gate's own clock edge, which leads the registers behind it by the
+insertion of its subtree. Every enable is therefore taken from registers through at most two levels of logic, or from
+an input port. Where the load condition is a longer expression, the gate takes a wider condition from registers
+(``oam_issued``, ``access_active``, the two accept phases of ``u_axil``), and the condition inside the block keeps the
+load exact. Two enables start at ports: ``s_est_tvalid`` and the first-beat condition of ``u_est_rx``, within the
+3.0 ns input budget of the estimate stream. The enable of ``u_oam.u_gate_access`` holds ``request_toggle`` from the
+``axil_clk`` domain, timed as a synchronous path (section 2.1).
+
+Registers with an asynchronous reset sit behind a gate whose enable also holds the core reset, so the gate is open
+while the reset is asserted. The reset itself needs no clock. A simulation, however, sees no rising edge of a reset
+that is high from time zero, and it then resets such a register only at its clock edges, which a closed gate would
+withhold. This is the reason that the released dither registers stayed on the free clock. With the reset term they
+take a gate of their own in each channel, and no dither bit crosses the corridor.
+
+The table gives every new gate. Instance names are below ``ulsc``.
+
+=========================================== ================================== ================================================ =======
+Gate                                        Enable                             Registers                                        Bits
+=========================================== ================================== ================================================ =======
+u_est_rx.u_gate_input                       s_est_tvalid                       beat_data, beat_index, window_user               173
+u_est_rx.u_gate_first_user                  accept and beat_count = 0          first_user                                       9
+u_loop.u_gate_user                          window_end and window_good         user                                             8
+u_loop.u_gate_oam_read                      oam_issued                         config_oam_data, state_oam_data                  128
+u_loop.u_gate_read                          read_capture                       E3 read registers, target to window_count_word   72
+u_loop.u_gate_terms                         terms_load                         E4 terms, acc_base to window_count_next          97
+u_loop.u_gate_products                      threshold_valid                    target_low, target_high, floor_low, floor_high   80
+u_loop.u_gate_decision                      path_valid                         state_wdata, command_word                        80
+u_cmd_tx.u_gate_entries                     push or reset                      entries 0 to 3                                   64
+u_oam.u_gate_init                           init_active or reset               init_active, init_address                        9
+u_oam.u_gate_access                         start                              serving_toggle, access_write, access_target,     53
+                                                                               access_address, access_wdata, access_wstrb
+u_oam.u_gate_control                        control_write or reset             power_shift, alpha, peak_fraction,               16
+                                                                               noise_fraction
+u_oam.g_count_gate[0].u_gate_count          range_drop or reset                range_drops                                      16
+u_oam.g_count_gate[1].u_gate_count          frame_error or reset               frame_errors                                     16
+u_oam.g_count_gate[2].u_gate_count          command_drop or reset              command_drops                                    16
+u_oam.g_count_gate[3].u_gate_count          window_end and window_good,        windows                                          16
+                                            or reset
+u_oam.g_count_gate[4].u_gate_count          command_counted or reset           commands                                         16
+u_oam.u_gate_log_read                       log_issued                         log_oam_data                                     32
+u_oam.u_gate_response                       access_active                      response_rdata                                   32
+u_axil.u_gate_request                       phase is WRITE_ACCEPT or           request_write, request_target,                   52
+                                            READ_ACCEPT                        request_address, request_wdata, request_wstrb
+u_profile.g_dither[0].u_gate_dither         update_pending or reset            dither_state[0]                                  32
+u_profile.g_dither[1].u_gate_dither         update_pending or reset            dither_state[1]                                  32
+total                                                                                                                           1,049
+=========================================== ================================== ================================================ =======
+
+Of the free-running registers that have a load enable, 67 stay on the free clock. The response, valid and ready
+registers of ``u_axil`` (45 bits) are loaded in several branches of the transfer state machine with no one condition
+to gate on. The pointers and occupancy of the command FIFO (7 bits), the framing registers of ``u_est_rx`` (8 bits),
+the sequence number and OAM hold of ``u_loop`` (4 bits) and the toggles of ``u_oam`` (3 bits) come in groups of fewer
+than four bits of one enable, for which a gate draws about as much as it saves.
+
+Synthesis's own inference of clock gates (gatesyn's ``set_clock_gating`` with ``sg13g2_slgcp_1``) was tried on the
+frozen RTL first: it took 192 register bits as candidates and gated 36 of them, and with the register policy that the
+logic check needs it gated none (SEQ-011). The gates are therefore instantiated in the patch, where their enables,
+their test enable and their registers are the RTL's.
+
+13.4 Load enables
+-----------------
+
+Three groups loaded at every edge in the frozen RTL, although their readers take them only on a qualifier. Each now
+loads only when its reader can need a new value, and sits behind a gate of section 13.3. The table gives each group
+with the edge at which it loads and the reader that takes it.
+
+=============================== ===== =================================== =================================================
+Registers                       Bits  Loads                               Read
+=============================== ===== =================================== =================================================
+u_loop E4 terms                 97    at E4, on terms_load                at E14, in the cycle with path_valid high
+u_loop SIR products             80    at E9, on threshold_valid           by the SIR compares, which E14 reads
+u_est_rx input registers        173   with each beat, on s_est_tvalid     under beat_valid (u_combiner) and window_end
+                                                                          and window_good (u_profile, u_loop)
+=============================== ===== =================================== =================================================
+
+The E4 terms (``acc_base``, ``acc_kept``, ``count_kept``, ``count_next``, ``period_reached``, ``period_zero``,
+``step_span``, ``ss_total_kept``, ``ss_total_up``, ``ss_total_down``, ``tpc_total_kept``, ``tpc_total_up``,
+``tpc_total_down``, ``window_count_next``) are functions of the E3 read registers, which load only at E3 of a good
+window. In the frozen RTL the terms therefore change only at the edge after E3, and loading them at that edge gives
+the same value at every later edge. The new register ``terms_load`` is ``read_capture`` delayed by one edge, with a
+reset like the other valid bits. The only reader is the E14 decision (``state_wdata``, ``command_word`` and the SS
+and TPC terms), in the cycle in which ``path_valid`` is high. Consecutive good windows are at least 32 edges apart, so
+the next window's E4 comes after this window's E14, and a window whose checks fail loads nothing. After a core reset
+no window reaches E14 without its own E3 and E4.
+
+The SIR products (``target_low``, ``target_high``, ``floor_low``, ``floor_high``) multiply the noise floor, which
+``u_peak`` registers at E8, by SIR_TARGET and SIR_FLOOR from the E3 read. ``threshold_valid`` is high in the cycle
+after E8, so the products load at E9 from the window's own noise and SIR fields and hold until E9 of the next good
+window. Their only readers are the two SIR compares (``below_target``, ``below_floor``), which stay on the free clock.
+Their inputs, the peak from E7 and the products from E9, are held, so the compares are current from E10. The E14
+decision reads them in the cycle with ``path_valid`` high, for TPC, SIR_LOW and the trusted term. Neither the noise
+floor nor the SIR fields change between E9 and E14, because the next window's E3 and E8 come at least 32 edges later.
+
+The input registers of ``u_est_rx`` (``beat_data``, ``beat_index``, ``window_user``) load at each edge at which
+``s_est_tvalid`` is high. ``beat_data`` and ``beat_index`` are read only by the squarer registers of ``u_combiner``,
+whose gate opens on ``beat_valid``. ``window_user`` is read only by ``u_profile.user_address`` and ``u_loop.user``,
+whose loads need ``window_end`` and ``window_good``. ``beat_valid`` and ``window_end`` are registered at the same edge
+as the input registers, from an accepted beat, which needs ``s_est_tvalid``. So every cycle in which a reader takes
+these registers follows an edge at which they loaded.
+
+13.5 Profile bank write pins
+----------------------------
+
+``u_oam`` loads ``access_write`` when an access starts and keeps it, so the shared ``bank_write`` of ``ulsc_profile``
+(``init_active``, ``write_pending``, or ``oam_write`` outside a read edge) stays high after any OAM write while no
+bank is selected. All eight profile banks then sit at A_MEN = 0 with A_WEN = 1 between accesses, which the SRAM
+Liberty charges 0.5268 pJ per clock each. Each ``ulsc_profile_slice`` now drives its macro's write pin with
+``bank_enable and bank_write``. The pin equals the frozen expression at every clock on which the bank is selected,
+and A_REN, which the wrapper forms as select and not write, is unchanged.
+
+The other three banks need no change, because each one's write expression is a term of its own select, so each
+write pin is low whenever its bank is deselected. For the configuration bank ``config_write`` is ``init_active`` or an
+OAM write issue. For the state bank ``state_write_pin`` is ``init_active``, the E15 write or an OAM write issue. For
+the log bank ``log_write`` is ``init_active`` or ``path_valid``.
+
+13.6 Predicted savings
+----------------------
+
+Each saving is predicted from run r29's figures and weighted by the share of the run in which it acts. A register's
+clock costs 0.036 to 0.046 pJ a cycle at its pin (the Liberty's CLK energy and the pin's share of its net; the 319
+free-running registers that never toggle draw 0.022 to 0.049 pJ, median 0.042 pJ, in sign-off's figures), so a
+register that sits behind a closed gate saves about 5.6 uW. A gate draws 2.39 uW on the mean of the 76 gates.
+
+======================================= ========== ================================================================
+Measure                                 Predicted  Arithmetic
+======================================= ========== ================================================================
+gates on 699 registers with an enable   3.6 mW     the census's energy times cycles not loaded: 4.01 mW for all 766,
+                                                   of which 699 take a gate, less 22 gates at 2.39 uW
+E4 terms and SIR products, 177          0.89 mW    177 of u_loop's 187 unenabled registers (0.953 mW), loading
+                                                   once in 49 cycles (720 windows in 35,557 cycles)
+input registers by s_est_tvalid, 173    0.34 mW    173 x 5.6 uW of clock, in the 35.2% of cycles outside streaming
+profile bank write pins                 0.39 mW    24,592 deselected clocks a bank at 0.5268 pJ, eight banks, by
+                                        (2.5 mW)   cause; in sign-off's figures a profile bank draws 0.506 mW at a
+                                                   write-pin probability of 0.719 and the state bank, with the same
+                                                   stream accesses, 0.192 mW at 0.028, so the eight banks are
+                                                   predicted to fall by about 2.5 mW there
+free-running tree, leaf levels          1.7 mW     the 197 buf_2 and 122 buf_4 (2.425 mW) drive 1,310 sinks, which fall
+                                                   to 283 (174 registers, 98 gates, 11 banks): 1.90 mW, less the
+                                                   leaves that move below the input gate and switch 64.8% of cycles
+                                                   (0.21 mW)
+free-running tree, upper levels         0.3 mW     36 buf_16 (1.169 mW) and 63 buf_8 (1.009 mW) switch every cycle;
+                                                   with a fifth of the sinks the upper levels need fewer and smaller
+                                                   buffers (section 13.7); only their internal power is counted
+total                                   9.3 mW     21.434 mW predicted to fall to about 12.1 mW in sign-off's figure
+                                        (7.2 mW)   (14.2 mW with the banks' saving by cause alone)
+======================================= ========== ================================================================
+
+Idle, the patch leaves 174 registers on the free clock (58 of them spares), 98 gates and 11 bank clock pins as sinks
+of the free-running tree. The prediction is about 1.0 mW for the 174 registers, 0.23 mW for the gates' clock pins,
+nothing for the banks (every pin low while deselected, 0 pJ a clock) and the free-running tree's share. That tree drew
+4.60 mW for 1,310 sinks, and its upper levels (2.18 mW) reach every region where a sink stands, so the idle figure
+hangs on how far the plan of section 13.7 shrinks them: 1.2 mW plus the tree, which must stay under 1.8 mW.
+
+The costs: 22 gates (about 660 um2 with their subtrees' buffers, under 0.1% of cell area), enable paths that
+end at a gate rather than at a register (section 13.8), and hold paths from free-running into gated registers, whose
+capture clock comes later by the gate's delay. The narrowed registers keep their cell count: each kept its load
+condition, so no logic is added but ``terms_load``.
+
+13.7 Clock plan
+---------------
+
+The trunk, the eight taps and the tree builder's trees below each tap and each gate are the base's (section 8.2), with
+sizes chosen for the loads that remain. Below the taps the tree builder takes buffers of drive 2 to 8, since a leaf
+of at most eight sinks needs no buf_16, and the taps' balancing chains take a delay cell per step as the base's do,
+only as many as the 0.6 ns skew limit and the timing need. Each new gate gets a subtree of its own. Insertion delay
+stays within 3.0 ns and skew within 0.6 ns over all registers and bank clock pins, gated subtrees included, by the
+own clock-tree check. The flow's settings of section 13.10 give the sizes.
+
+13.8 Gate enables
+-----------------
+
+A gate's enable is timed to the gate's clock pin, which leads the registers behind it by the insertion of its
+subtree, so an enable path has the period less that insertion, the latch's setup and 0.25 ns of uncertainty. With
+subtrees of one to three levels (0.3 to 0.8 ns at the slow corner), 8 to 173 registers a gate and the enables of
+section 13.3 (from registers through at most two levels of logic, or from an input port with 3.0 ns of input delay),
+every enable has over 3 ns to spare. The two enables from ports are the tightest: 7.518 - 3.0 - 0.25 - 0.8 less the
+input's wire and the latch's setup. The flow reports the gate enables as a path class at the slow corner.
+
+13.9 Idle power
+---------------
+
+The own check ``make idle-power-lp`` drives the routed netlist through the idle sequence of this section's
+introduction with a bench of its own (``tb/ulsc_idle_tb.sv``), writes the activity of the measured window, and takes
+power at the typical corner with the SPEF of the revision's sign-off run. It fails where fewer than 95% of the pins
+get their activity from the simulation, on a missing netlist, SPEF or report section and on an unparsed line, and it
+fails ``ulsc_lp`` above 3.0 mW. ``make idle-power-prod`` runs it on the production revision, whose figure it reports
+only.
+
+13.10 Floorplan, pins and flow
+------------------------------
+
+The die, the macro rows, the channels, the corridor, the grid, the spare groups and the pins are the base's (sections
+7 and 8), and the pin stage takes every port's position from the base's pin stage, as the speed grade's does (section
+12.6). ``make lp`` synthesizes the patched RTL with the production constraints and lays it out into build/lp/ with the
+base's make rules and scripts and the settings of flow/lp/settings.mk over the base's.
+
+13.11 Checks
+------------
+
+``make lp-sources`` writes the patched sources and the design description under ``build/lp/src/``. The testbench's
+ten runs pass on the patched RTL through sign-off's design and bench checks (``make lp-function``). The model's tests
+(``make lp-model-tests``) and the four-state reset run (``make lp-xcheck``) pass on the patched copy.
+``make lp-mutants`` runs sign-off's coverage and mutant checks. The patch applies with no fuzz and no offset
+(``make patch-check``).
+
+The hold arms of the load conditions behind a gate that opens on that condition alone are reached only with
+``scan_en`` high, which the testbench never drives. Branch coverage therefore counts 18 such arms as missed (94%
+of branches against 90%), and line coverage is 100%.
+
+The revision is signed off with its own limits, the power goal among them. Its own checks are the outline, the
+floorplan check with the base's regions and spares, the pin order against the base's tables, the clock tree's
+insertion and skew, the hold-buffer share, scan shift through all eight chains with the spares and every new gate's
+registers in them, the equivalence of its routed netlist with its own RTL, and the idle power of section 13.9.
