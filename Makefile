@@ -434,6 +434,7 @@ include eco/metal.mk
 include scripts/eco_checks.mk
 include flow/views.mk
 include scripts/power.mk
+include scripts/idle.mk
 include flow/compact/compact.mk
 include scripts/patch.mk
 include scripts/stall.mk
