@@ -439,3 +439,4 @@ include flow/compact/compact.mk
 include scripts/patch.mk
 include scripts/stall.mk
 include flow/speed/speed.mk
+include eco/lp.mk
