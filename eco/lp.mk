@@ -38,12 +38,12 @@ $(LP_SOURCES)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv $(wildcard model/*
 # Function
 # ------------------------------------------------------------------------------
 
-# The released bench's ten runs on the patched RTL
+# The lock and the released bench's ten runs on the patched RTL, with coverage and mutants as the base's
 lp-function: $(LP_SOURCES)/design.json
-	signoff run $(LP_CONFIG) -j 4 --only design,bench --out build/signoff/lp_function
+	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/lp_function
 
 lp-mutants: $(LP_SOURCES)/design.json
-	signoff run $(LP_CONFIG) -j 4 --only coverage,mutants --out build/signoff/lp_mutants
+	signoff run $(LP_CONFIG) -j $(THREADS) --only coverage,mutants --out build/signoff/lp_mutants
 
 # The model is not patched, so its tests run on the copy as released
 lp-model-tests: $(LP_SOURCES)/design.json

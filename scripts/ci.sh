@@ -37,6 +37,12 @@ step bench-span32    make --no-print-directory bench-span32
 # Function of the metal revision from its patch
 step metal-function  make --no-print-directory metal-function
 
+# Function of the low-power revision from its patch, and the power census's bad case
+step lp-function     make --no-print-directory lp-function
+step lp-model-tests  make --no-print-directory lp-model-tests
+step lp-xcheck       make --no-print-directory lp-xcheck
+step power-census-bad make --no-print-directory power-census-bad
+
 # Flow through placement
 step flow-place      make --no-print-directory place
 step equivalence     make --no-print-directory equivalence
