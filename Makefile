@@ -440,3 +440,4 @@ include scripts/patch.mk
 include scripts/stall.mk
 include flow/speed/speed.mk
 include eco/lp.mk
+include scripts/lp_bind.mk
