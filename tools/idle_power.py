@@ -591,8 +591,7 @@ foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {netlist}
 link_design {top}
 read_sdc {sdc}
-set_propagated_clock [all_clocks]
-read_spef {spef}
+{clocks}read_spef {spef}
 puts "==== parasitics"
 report_parasitic_annotation -report_unannotated
 read_vcd -scope {scope} {vcd}
@@ -608,6 +607,55 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
 }}
 puts "==== end"
 """
+
+
+def power_script(libs, netlist, top, sdc, spef, scope, vcd, propagated=True):
+    return POWER_SCRIPT.format(libs=" ".join(str(lib) for lib in libs), netlist=netlist, top=top,
+                               sdc=Path(sdc).resolve(), spef=Path(spef).resolve(), scope=scope, vcd=Path(vcd).resolve(),
+                               clocks="set_propagated_clock [all_clocks]\n" if propagated else "")
+
+
+def idle_simulation(design, netlist, work, reuse, window_cycles, threads, out):
+    """Idle bench on a netlist, or the log and dump of an earlier run in reuse; returns the checked dump."""
+    source = Path(reuse) if reuse else work
+    vcd = source / "idle.vcd"
+    sim_log = source / "sim.log"
+    if reuse:
+        lines = need(sim_log, "bench log").read_text(errors="replace").splitlines()
+        status, seconds = 0, 0.0
+        out.append(f"  dump     reused from {source}")
+    else:
+        files = work / "files.f"
+        write_file_list(files, kit_models(design), [netlist, BENCH])
+        vcd.unlink(missing_ok=True)
+        status, seconds, lines = simulate(files, ["ulsc_idle_tb"], [f"+vcd={vcd.resolve()}",
+                                          f"+window_cycles={window_cycles}"], work, threads, sim_log)
+    (cycles, start, end), last = idle_bench(lines, status)
+    first, final = dump_span(vcd)
+    if (first, final) != (start, end):
+        raise Failure(f"the dump spans {first} to {final} ps, the bench's window {start} to {end} ps")
+    names, toggles, unknown = dump_states(vcd)
+    out.append(f"  window   {cycles} core cycles, {start} to {end} ps ({(end - start) / 1e6:.3f} us), from "
+               f"{(start - last[1]) * cycles / (end - start):.2f} core cycles after the response to the write to {last[0]}")
+    out.append(f"  dump     {len(names)} signals, {len(toggles)} toggle in the window, {unknown} are unknown "
+               f"throughout (X in a zero-delay four-state run, read as static)")
+    if not reuse:
+        out.append(f"  simulation {seconds:.1f} s, log {sim_log}")
+    return vcd
+
+
+def timer_power(work, instances, out, stem="power", **script):
+    """Power of a netlist in the timer with a SPEF and a dump; returns the parsed sections and the problems."""
+    tcl = work / f"{stem}.tcl"
+    tcl.write_text(power_script(**script))
+    power_log = work / f"{stem}.log"
+    status, seconds, lines = run(["sta", "-no_init", "-no_splash", "-exit", str(tcl)], power_log, POWER_LIMIT)
+    out.append(f"  power    {seconds:.1f} s in the timer, log {power_log}")
+    out.append("")
+    found, problems = timer_report(lines, instances, with_parasitics=True)
+    if status != 0:
+        problems.append(f"the timer ended with exit {status}")
+    return found, problems
 
 
 def idle_gates(args):
@@ -628,43 +676,11 @@ def idle_gates(args):
             f"  SDC      {args.sdc}", f"  Liberty  {' '.join(str(lib) for lib in args.libs)}"]
 
     # Simulation of the idle bench
-    source = Path(args.reuse) if args.reuse else work
-    vcd = source / "idle.vcd"
-    sim_log = source / "sim.log"
-    if args.reuse:
-        lines = need(sim_log, "bench log").read_text(errors="replace").splitlines()
-        status, seconds = 0, 0.0
-        out.append(f"  dump     reused from {source}")
-    else:
-        files = work / "files.f"
-        write_file_list(files, kit_models(design), [netlist, BENCH])
-        vcd.unlink(missing_ok=True)
-        status, seconds, lines = simulate(files, ["ulsc_idle_tb"], [f"+vcd={vcd.resolve()}",
-                                          f"+window_cycles={args.window_cycles}"], work, args.threads, sim_log)
-    (cycles, start, end), last = idle_bench(lines, status)
-    first, final = dump_span(vcd)
-    if (first, final) != (start, end):
-        raise Failure(f"the dump spans {first} to {final} ps, the bench's window {start} to {end} ps")
-    names, toggles, unknown = dump_states(vcd)
-    out.append(f"  window   {cycles} core cycles, {start} to {end} ps ({(end - start) / 1e6:.3f} us), from "
-               f"{(start - last[1]) * cycles / (end - start):.2f} core cycles after the response to the write to {last[0]}")
-    out.append(f"  dump     {len(names)} signals, {len(toggles)} toggle in the window, {unknown} are unknown "
-               f"throughout (X in a zero-delay four-state run, read as static)")
-    if not args.reuse:
-        out.append(f"  simulation {seconds:.1f} s, log {sim_log}")
+    vcd = idle_simulation(design, netlist, work, args.reuse, args.window_cycles, args.threads, out)
 
     # Power in the timer
-    script = work / "power.tcl"
-    script.write_text(POWER_SCRIPT.format(libs=" ".join(str(lib) for lib in args.libs), netlist=netlist,
-                                          top=design["top"], sdc=Path(args.sdc).resolve(),
-                                          spef=Path(args.spef).resolve(), scope=IDLE_SCOPE, vcd=vcd.resolve()))
-    power_log = work / "power.log"
-    status, seconds, lines = run(["sta", "-no_init", "-no_splash", "-exit", str(script)], power_log, POWER_LIMIT)
-    out.append(f"  power    {seconds:.1f} s in the timer, log {power_log}")
-    out.append("")
-    found, problems = timer_report(lines, instances, with_parasitics=True)
-    if status != 0:
-        problems.append(f"the timer ended with exit {status}")
+    found, problems = timer_power(work, instances, out, libs=args.libs, netlist=netlist, top=design["top"],
+                                  sdc=args.sdc, spef=args.spef, scope=IDLE_SCOPE, vcd=vcd)
     found["rails"] = rails
     total = None
     if all(name in found for name in ("annotation", "groups", "instances", "activity")):

@@ -1,24 +1,32 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# stage_power.py  Workload power of a placed or clock-tree database
+# stage_power.py  Workload and idle power of a stage database
 # ==============================================================================
 """Usage: stage_power.py --db X.odb --sdc SDC --libs LIB... --out DIR --layout CMD --rc-script TCL
-                        --via-resistance LIST --fill-cells LIST [--tree 0|1] [--test NAME] [--compare-mw X]
-                        [--reuse FROM] [--scope PATH] [--design JSON] [--threads N]
+                        --via-resistance LIST --fill-cells LIST [--bench workload|idle] [--tree 0|1] [--test NAME]
+                        [--limit-mw X] [--max-mw X] [--compare-mw X] [--reuse FROM] [--scope PATH] [--design JSON]
+                        [--window-cycles N] [--threads N]
 
-Writes a gate netlist from the database, runs the locked bench on it with a second top that dumps the DUT, and
-reads the dump into the layout tool with wires estimated from the placement. The layout command is the make file's
-LAYOUT. DIR/power.txt holds the result. --reuse FROM takes the netlist, bench log and dump of an earlier run in FROM."""
+The layout tool (the make file's LAYOUT) writes a gate netlist of the database and its wires estimated from the
+placement as SPEF. The bench runs on the netlist and the timer reads the dump with that SPEF at the typical corner.
+The workload bench is the locked bench under a second top that dumps the DUT (DIR/power.txt); the idle bench is
+tb/ulsc_idle_tb.sv with its window (DIR/idle/, DIR/idle.txt). --limit-mw is reported against, --max-mw fails the
+run. --reuse FROM takes the netlist, SPEF, bench log and dump of an earlier run in FROM."""
 
 import argparse
 import json
+import os
+import re
 import shlex
 import sys
+from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from idle_power import (CORNER, POWER_LIMIT, ROOT, Failure, kit_models, need, output_pins,  # noqa: E402
-                        power_tables, read_netlist, run, simulate, timer_report, verdict, write_file_list)
+from idle_power import (CLOCK_GATE, CORNER, IDLE_SCOPE, POWER_LIMIT, ROOT, TREE_CELL, Failure,  # noqa: E402
+                        assign_units, connectivity, idle_simulation, kit_models, mw, need, output_pins, power_tables,
+                        read_netlist, run, section, simulate, split_sections, table, timer_power, verdict,
+                        write_file_list)
 
 SCRIPT    = ROOT / "scripts/stage_power.tcl"
 SCOPE     = "ulsc_tb/dut"
@@ -35,43 +43,60 @@ module {DUMP_TOP};
 endmodule
 """
 
+FLIP_FLOP = re.compile(r"^sg13g2_s?df")
+ENDPOINTS = [("flip-flops", FLIP_FLOP), ("latches", re.compile(r"^sg13g2_dl")),
+             ("SRAM clock pins", re.compile(r"^RM_")), ("other loads", re.compile(""))]
+PARTS     = ["free-running", "gate", "gated"]
+TIE_CELL  = re.compile(r"^sg13g2_tie(hi|lo)$")
 
-def layout_step(args, settings, log):
-    command = shlex.split(args.layout) + [str(SCRIPT)]
-    common = {"TYPICAL_LIBS": " ".join(str(Path(lib).resolve()) for lib in args.libs),
-              "STAGE_DB": str(Path(args.db).resolve())}
-    return run(command, log, POWER_LIMIT, dict(common, **settings))
+
+# ------------------------------------------------------------------------------
+# Netlist and wire estimate
+# ------------------------------------------------------------------------------
+
+def layout_step(args, work):
+    """Netlist and SPEF of the database; each is written beside its final name and moved there when complete."""
+    netlist, spef = work / "stage.v", work / "stage.spef"
+    partial = {path: path.with_name(f"{path.name}.{os.getpid()}") for path in (netlist, spef)}
+    settings = {"TYPICAL_LIBS": " ".join(str(Path(lib).resolve()) for lib in args.libs),
+                "STAGE_DB": str(Path(args.db).resolve()), "STAGE_NETLIST": str(partial[netlist]),
+                "STAGE_SPEF": str(partial[spef]), "FILL_CELLS": args.fill_cells, "RC_SCRIPT": args.rc_script,
+                "VIA_RESISTANCE": args.via_resistance}
+    log = work / "netlist.log"
+    status, seconds, lines = run(shlex.split(args.layout) + [str(SCRIPT)], log, POWER_LIMIT, settings)
+    problems = []
+    sections = split_sections(lines, problems)
+    if status != 0 or "end" not in sections or not all(path.is_file() for path in partial.values()):
+        problems.insert(0, f"exit {status}, {'an end' if 'end' in sections else 'no end'} line, "
+                           f"{sum(path.is_file() for path in partial.values())} of 2 files")
+    if problems:
+        for path in partial.values():
+            path.unlink(missing_ok=True)
+        raise Failure(f"no netlist and SPEF from {args.db}: {problems[0]} (log {log})")
+    for path, temporary in partial.items():
+        os.replace(temporary, path)
+    return netlist, spef, seconds
 
 
-def stage_power(args):
-    key = args.key
-    work = Path(args.out).resolve()
-    work.mkdir(parents=True, exist_ok=True)
-    out = [f"{key}: workload power of {args.db} at {CORNER}"]
-    failures = []
-    design = json.loads(need(args.design, "design description").read_text())
-    need(args.db, "database")
-    need(args.sdc, "SDC")
-    outputs, voltage = output_pins(args.libs)
+def read_rails(log):
+    problems = []
+    sections = split_sections(need(log, "netlist log").read_text(errors="replace").splitlines(), problems)
+    if problems:
+        raise Failure(f"{log}: {problems[0]}")
+    rails = []
+    for line in section(sections, "rails"):
+        match = re.match(r"^(\S+)\s+(POWER|GROUND)$", line.strip())
+        if not match:
+            raise Failure(f"unparsed line in the rails section of {log}: {line.strip()[:120]}")
+        rails.append(match.groups())
+    return rails
 
-    # Gate netlist
-    source = Path(args.reuse).resolve() if args.reuse else work
-    netlist = source / "stage.v"
-    seconds = 0.0
-    if not args.reuse:
-        netlist.unlink(missing_ok=True)
-        status, seconds, lines = layout_step(args, {"STAGE_STEP": "netlist", "STAGE_NETLIST": str(netlist),
-                                                    "FILL_CELLS": args.fill_cells}, work / "netlist.log")
-        if status != 0 or "==== end" not in lines or not netlist.is_file():
-            raise Failure(f"no gate netlist from {args.db} (exit {status}, log {work / 'netlist.log'})")
-    instances, ports = read_netlist(netlist)
-    out += [f"  database {args.db} ({len(instances)} cells without fill), netlist "
-            f"{'reused from ' + str(source) if args.reuse else f'in {seconds:.1f} s'}",
-            f"  SDC      {args.sdc}, clocks {'propagated' if args.tree else 'ideal'}",
-            f"  wires    estimated from the placement",
-            f"  Liberty  {' '.join(str(lib) for lib in args.libs)}"]
 
-    # Locked bench with a dumping top
+# ------------------------------------------------------------------------------
+# Workload bench
+# ------------------------------------------------------------------------------
+
+def workload_simulation(args, design, netlist, work, source, out):
     dump_source = work / "stage_dump.sv"
     dump_source.write_text(DUMP_TEXT)
     bench = [ROOT / name for name in design["bench"]["files"]]
@@ -95,28 +120,167 @@ def stage_power(args):
     took = f"reused from {source}" if args.reuse else f"{seconds:.1f} s"
     out.append(f"  workload +test={args.test} at {period} ns, {took}, dump of {vcd.stat().st_size / 1e9:.2f} GB, "
                f"log {sim_log}")
+    return vcd
 
-    # Power
-    power_log = work / "power.log"
-    status, seconds, lines = layout_step(args, {"STAGE_STEP": "power", "STAGE_SDC": str(Path(args.sdc).resolve()),
-                                                "STAGE_TREE": str(int(args.tree)), "STAGE_VCD": str(vcd),
-                                                "STAGE_SCOPE": args.scope, "RC_SCRIPT": args.rc_script,
-                                                "FILL_CELLS": args.fill_cells,
-                                                "VIA_RESISTANCE": args.via_resistance}, power_log)
-    out.append(f"  power    {seconds:.1f} s in the layout tool, log {power_log}")
+
+# ------------------------------------------------------------------------------
+# Clock tree by part
+# ------------------------------------------------------------------------------
+
+def clock_parts(instances, outputs, loads, clock_ports):
+    """Tree cells and gates by part, and the clock endpoints below them, from the clock ports down."""
+    parts, endpoints = {}, {}
+    seen = set()
+    queue = deque((port, False) for port in clock_ports)
+    while queue:
+        net, gated = queue.popleft()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in loads[net]:
+            master, pins = instances[name]
+            if TREE_CELL.match(master):
+                parts[name] = "gated" if gated else "free-running"
+                below = gated
+            elif CLOCK_GATE.match(master) and pin == "CLK":
+                parts[name] = "gate"
+                below = True
+            else:
+                endpoints[name] = "gated" if gated else "free-running"
+                continue
+            for out_pin in outputs.get(master, ()):
+                queue.extend((next_net, below) for next_net in pins.get(out_pin, []))
+    return parts, endpoints
+
+
+def part_tables(found, instances, outputs, ports, clock_ports, out):
+    power = found["instances"]
+    activity = found["activity"]
+    _, loads = connectivity(instances, outputs)
+    parts, endpoints = clock_parts(instances, outputs, loads, [port for port in clock_ports if port in ports])
+
+    cells = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, part in parts.items():
+        master, pins = instances[name]
+        out_pin = next((pin for pin in sorted(outputs.get(master, ())) if pin in pins), None)
+        density, duty, _ = activity.get(f"{name}/{out_pin}", (0.0, 0.0, ""))
+        for key in ((part, master), (part, "all")):
+            entry = cells[key]
+            entry[0] += 1
+            entry[1] += power.get(name, [0.0] * 4)[3]
+            entry[2] += density
+            entry[3] += duty
+    out.append("Clock tree by part (free-running above every gate, gated below one; rate and duty are means)")
+    rows = []
+    for part in PARTS:
+        masters = sorted((key[1] for key in cells if key[0] == part and key[1] != "all"),
+                         key=lambda master: -cells[(part, master)][1])
+        for master in masters + (["all"] if masters else []):
+            entry = cells[(part, master)]
+            rows.append([part, master, entry[0], mw(entry[1]), f"{entry[2] / entry[0] / 1e6:.1f}",
+                         f"{entry[3] / entry[0]:.3f}"])
+    table(["part", "master", "cells", "total mW", "toggles per us", "duty"], rows, out)
     out.append("")
-    found, problems = timer_report(lines, instances, with_parasitics=False)
-    if status != 0:
-        problems.append(f"the layout tool ended with exit {status}")
+
+    counts = defaultdict(lambda: [0, 0.0])
+    for name, part in endpoints.items():
+        kind = next(kind for kind, pattern in ENDPOINTS if pattern.match(instances[name][0]))
+        counts[(kind, part)][0] += 1
+        counts[(kind, part)][1] += power.get(name, [0.0] * 4)[3]
+    unclocked = [name for name, (master, _) in instances.items()
+                 if FLIP_FLOP.match(master) and name not in endpoints]
+    out.append("Clock endpoints by part (cell power of the endpoints)")
+    rows = [[kind, counts[(kind, "free-running")][0], mw(counts[(kind, "free-running")][1]),
+             counts[(kind, "gated")][0], mw(counts[(kind, "gated")][1])]
+            for kind, _ in ENDPOINTS if counts[(kind, "free-running")][0] or counts[(kind, "gated")][0]]
+    table(["endpoint", "free-running", "mW", "gated", "mW"], rows, out)
+    out.append(f"  flip-flops that no clock port reaches: {len(unclocked)}"
+               + (f" ({', '.join(sorted(unclocked)[:3])}{' and more' if len(unclocked) > 3 else ''})"
+                  if unclocked else ""))
+    out.append("")
+
+    tree = {name for name, part in parts.items() if part != "gate"}
+    unit = assign_units(instances, outputs, loads, tree)
+    free = defaultdict(lambda: [0, 0.0])
+    for name, part in endpoints.items():
+        if part == "free-running" and FLIP_FLOP.match(instances[name][0]):
+            free[unit[name]][0] += 1
+            free[unit[name]][1] += power.get(name, [0.0] * 4)[3]
+    out.append("Free-running flip-flops by unit")
+    table(["unit", "flip-flops", "mW"], [[name, entry[0], mw(entry[1])]
+                                         for name, entry in sorted(free.items(), key=lambda item: -item[1][1])], out)
+    out.append("")
+
+
+# ------------------------------------------------------------------------------
+# Stage power
+# ------------------------------------------------------------------------------
+
+def stage_power(args):
+    key = args.key
+    idle = args.bench == "idle"
+    base = Path(args.out).resolve()
+    work = base / "idle" if idle else base
+    work.mkdir(parents=True, exist_ok=True)
+    out = [f"{key}: {args.bench} power of {args.db} at {CORNER}"]
+    failures = []
+    design = json.loads(need(args.design, "design description").read_text())
+    need(args.db, "database")
+    need(args.sdc, "SDC")
+    outputs, voltage = output_pins(args.libs)
+
+    # Netlist and wire estimate
+    source = Path(args.reuse).resolve() if args.reuse else base
+    if args.reuse:
+        netlist, spef, seconds = need(source / "stage.v", "netlist"), need(source / "stage.spef", "SPEF"), 0.0
+    else:
+        netlist, spef, seconds = layout_step(args, base)
+    rails = read_rails(source / "netlist.log")
+    instances, ports = read_netlist(netlist)
+    took = f"reused from {source}" if args.reuse else f"in {seconds:.1f} s, log {base / 'netlist.log'}"
+    out += [f"  database {args.db} ({len(instances)} cells without fill), netlist and SPEF {took}",
+            f"  SPEF     {spef}, wires estimated from the placement",
+            f"  SDC      {args.sdc}, clocks {'propagated' if args.tree else 'ideal'}",
+            f"  Liberty  {' '.join(str(lib) for lib in args.libs)}"]
+
+    # Bench
+    if idle:
+        vcd = idle_simulation(design, netlist, work, source / "idle" if args.reuse else None, args.window_cycles,
+                              args.threads, out)
+    else:
+        vcd = workload_simulation(args, design, netlist, work, source, out)
+
+    # Power in the timer
+    found, problems = timer_power(work, instances, out, libs=args.libs, netlist=netlist, top=design["top"],
+                                  sdc=args.sdc, spef=spef, scope=args.scope or (IDLE_SCOPE if idle else SCOPE),
+                                  vcd=vcd, propagated=bool(args.tree))
+    found["rails"] = rails
+
+    # Tie-cell outputs are left out of the parasitics check, since the estimate writes no wire for them and they
+    # never switch
+    if "parasitics" in found:
+        counts, missed = found["parasitics"]
+        ties = {pin for pin in missed if TIE_CELL.match(instances.get(pin.rpartition("/")[0], ("",))[0])}
+        found["parasitics"] = (dict(counts, unannotated=counts["unannotated"] - len(ties)),
+                               [pin for pin in missed if pin not in ties])
+        out.insert(len(out) - 1, f"  ties     {len(ties)} tie-cell outputs have no estimated wire and are left out "
+                                 f"of the parasitics check")
     total = None
+    clock_ports = [clock["port"] for clock in design["clocks"]]
     if all(name in found for name in ("annotation", "groups", "instances", "activity")):
-        total = power_tables(found, instances, outputs, ports, [clock["port"] for clock in design["clocks"]],
-                             voltage, out, failures)
-        if args.compare_mw and total:
-            out.append(f"Against {args.compare_mw} mW: {total * 1e3 - args.compare_mw:+.3f} mW "
-                       f"({100 * (total * 1e3 - args.compare_mw) / args.compare_mw:+.1f}%)")
-            out.append("")
-    return verdict(key, total, None, failures + problems, out, work / "power.txt")
+        total = power_tables(found, instances, outputs, ports, clock_ports, voltage, out, failures)
+        part_tables(found, instances, outputs, ports, clock_ports, out)
+    if total is not None and args.compare_mw:
+        out.append(f"Against {args.compare_mw} mW: {total * 1e3 - args.compare_mw:+.3f} mW "
+                   f"({100 * (total * 1e3 - args.compare_mw) / args.compare_mw:+.1f}%)")
+        out.append("")
+    if total is not None and args.limit_mw:
+        outcome = "PASS" if total * 1e3 <= args.limit_mw else "MISS"
+        out.append(f"Against the specification's {args.bench} limit of {args.limit_mw} mW: {outcome} "
+                   f"({total * 1e3 - args.limit_mw:+.3f} mW)")
+        out.append("")
+    report = base / ("idle.txt" if idle else "power.txt")
+    return verdict(key, total, args.max_mw, failures + problems, out, report)
 
 
 def main():
@@ -129,13 +293,17 @@ def main():
     parser.add_argument("--rc-script", required=True)
     parser.add_argument("--via-resistance", required=True)
     parser.add_argument("--fill-cells", required=True)
+    parser.add_argument("--bench", choices=["workload", "idle"], default="workload")
     parser.add_argument("--tree", type=int, choices=[0, 1], default=1)
     parser.add_argument("--test", default="workload")
     parser.add_argument("--key", default="stage_power")
+    parser.add_argument("--limit-mw", type=float)
+    parser.add_argument("--max-mw", type=float)
     parser.add_argument("--compare-mw", type=float)
     parser.add_argument("--reuse")
-    parser.add_argument("--scope", default=SCOPE)
+    parser.add_argument("--scope")
     parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--window-cycles", type=int, default=2000)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     try:
