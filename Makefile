@@ -441,3 +441,5 @@ include scripts/stall.mk
 include flow/speed/speed.mk
 include eco/lp.mk
 include scripts/lp_bind.mk
+include flow/lp/lp.mk
+include scripts/lp_checks.mk

@@ -11,6 +11,30 @@ set wide   RM_IHPSG13_1P_256x64_c2_bm_bist
 set narrow RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # ------------------------------------------------------------------------------
+# Clock plan
+# ------------------------------------------------------------------------------
+
+# A revision may name the clock cells and the balance in its settings; where it names none, the base's hold
+proc clock_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set trunk_root_cell [clock_setting CLOCK_ROOT_CELL sg13g2_buf_16]
+set tap_cell        [clock_setting CLOCK_TAP_CELL sg13g2_buf_16]
+set tree_root_cell  [clock_setting CTS_ROOT_BUF sg13g2_buf_16]
+set tree_cells      [clock_setting CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set delay_cell      [clock_setting CLOCK_DELAY_CELL sg13g2_buf_4]
+set delay_step      [clock_setting CLOCK_DELAY_STEP 0.13]
+# Long delay cells take the bulk of a chain where named, each counted at its own step
+set coarse_cell     [clock_setting CLOCK_COARSE_CELL ""]
+set coarse_step     [clock_setting CLOCK_COARSE_STEP 0.0]
+# Chains hold trees and SRAM clock pins back to this many ns short of their targets
+set balance_window  [clock_setting CLOCK_BALANCE_WINDOW 0.0]
+
+# ------------------------------------------------------------------------------
 # Landmarks
 # ------------------------------------------------------------------------------
 
@@ -28,6 +52,7 @@ set bank_r6      [[find_instance $narrow u_oam.u_log_bank.u_macro] getBBox]
 set core         [$block getCoreArea]
 
 set corridor_x [to_microns [expr {([$bank_r1_west xMax] + [$bank_r1_east xMin]) / 2}]]
+set tap_offset 12.0
 
 # Channel middles, where the trunk branches east and west
 set level_y(south) [to_microns [expr {([$core yMin] + [$bank_r6 yMin]) / 2}]]
@@ -50,6 +75,42 @@ proc level_of {y} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The placer leaves a gate beside its enable's logic, which can stand a channel away from its registers, and the
+# subtree then detours round the macro rows: one such gate led its registers by 1.46 ns, and the free-running tree
+# carried the delay that balanced it. CTS_GATE_PLACE sinks moves each gate to the centroid of its registers; taps
+# moves it beside the tap that its registers hang on, so that the free-running tree reaches the gates there and the
+# gated subtrees, which switch only while open, carry the wire. The enables take the longer wires instead, and are
+# repaired for slew and load before the trunk sorts the sinks.
+set gate_place [clock_setting CTS_GATE_PLACE ""]
+if {$gate_place ni {"" sinks taps}} {
+    error "CTS_GATE_PLACE is $gate_place, not sinks or taps"
+}
+if {$gate_place ne ""} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set gate_loads [loads_of [[$inst findITerm GCLK] getNet]]
+        if {![llength $gate_loads]} continue
+        lassign [centroid $gate_loads] x y
+        if {$gate_place eq "taps"} {
+            set y $level_y([level_of $y])
+            set x [expr {$x < $corridor_x ? $corridor_x - 2 * $tap_offset : $corridor_x + 2 * $tap_offset}]
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {[microns $x] - [$master getWidth] / 2}] [expr {[microns $y] - [$master getHeight] / 2}]
+        incr moved_gates
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    puts "cts: $moved_gates clock gates moved to their [expr {$gate_place eq "taps" ? "taps" : "registers"}]"
+}
+
+# ------------------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------------------
 
@@ -59,18 +120,17 @@ proc level_of {y} {
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [loads_of $clock_net]
 
-set root [new_cell sg13g2_buf_16 clock_trunk_root [list $corridor_x [expr {[to_microns [$core yMin]] + 5.0}]]]
+set root [new_cell $trunk_root_cell clock_trunk_root [list $corridor_x [expr {[to_microns [$core yMin]] + 5.0}]]]
 [$root findITerm A] connect $clock_net
 set spine [odb::dbNet_create $block clock_trunk]
 $spine setSigType CLOCK
 [$root findITerm X] connect $spine
 
-set tap_offset 12.0
 set tap_nets {}
 foreach level {south s3 s2 s1} {
     foreach side {west east} {
         set x [expr {$side eq "west" ? $corridor_x - $tap_offset : $corridor_x + $tap_offset}]
-        set tap [new_cell sg13g2_buf_16 clock_tap_${level}_$side [list $x $level_y($level)]]
+        set tap [new_cell $tap_cell clock_tap_${level}_$side [list $x $level_y($level)]]
         [$tap findITerm A] connect $spine
         set net [odb::dbNet_create $block clock_${level}_$side]
         $net setSigType CLOCK
@@ -108,13 +168,37 @@ foreach inst [$block getInsts] {
 }
 set axil_net [[[$block findBTerm axil_clk] getNet] getName]
 
-set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -root_buf $tree_root_cell -buf_list $tree_cells
 
-# The gated trees go first: the taps' trees then see the delay behind each gate and start it early
-clock_tree_synthesis -clk_nets $gated_nets -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+# The gated trees go first: the taps' trees then see the delay behind each gate and start it early. Skew spent
+# inside a gated tree shows at the registers whatever the taps do, so a revision may bound it apart.
+clock_tree_synthesis -clk_nets $gated_nets -max_slew $::env(CTS_MAX_SLEW) \
+    -max_skew [clock_setting CTS_GATED_MAX_SKEW $::env(CTS_MAX_SKEW)]
+
+# The taps' trees resize the gated trees' buffers to the largest cell they may use, which in the base made 558
+# of them buf_16. Where CTS_KEEP_GATED_TREES is 1 the gated trees are held as built, sized by their own loads.
+set kept_cells {}
+if {[clock_setting CTS_KEEP_GATED_TREES 0]} {
+    set waiting [lmap name $gated_nets { $block findNet $name }]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 1
+            lappend kept_cells $inst
+            lappend waiting [[$inst findITerm X] getNet]
+        }
+    }
+    puts "cts: [llength $kept_cells] cells of the gated trees held as built"
+}
+# The taps' trees switch on every edge, so a revision may give them a list of their own
+set tap_tree_cells [clock_setting CTS_TAP_BUF_LIST $tree_cells]
 clock_tree_synthesis -clk_nets [concat $tap_nets $axil_net] -max_slew $::env(CTS_MAX_SLEW) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -buf_list $tap_tree_cells
+foreach inst $kept_cells {
+    $inst setDoNotTouch 0
+}
 
 # The tree builder may leave a clock of a few registers without a tree: one buffer is its tree then
 set axil_loads [llength [loads_of [[$block findBTerm axil_clk] getNet]]]
@@ -142,7 +226,8 @@ proc tree_sinks {net} {
         foreach iterm [loads_of $current] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_slgcp_* $master] ||
+                $master eq $::delay_cell || $master eq $::coarse_cell} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend waiting [$out getNet]
@@ -166,14 +251,29 @@ proc mean_arrival {pins} {
 
 # The taps' trees differ in depth, and the AXI4-Lite tree is shallow, so each is held back by a chain of
 # buffers ahead of it to the mean arrival of the latest tap. The macros' clock pins are sinks of the taps.
-set delay_cell  sg13g2_buf_4
-set delay_step  0.13
 set held_inputs [list axil [[[$block findBTerm axil_clk] getNet] getName]]
 foreach level {south s3 s2 s1} {
     foreach side {west east} {
         lappend held_inputs $level,$side [$tap_net($level,$side) getName]
     }
 }
+
+# Cells of a chain for a gap in ns: long delay cells first where the plan names them, then whole steps of the
+# delay cell where at least 0.7 of a step is wanting. Delay cells that synthesis may not use serve here all the same.
+proc chain_cells {gap} {
+    set cells {}
+    if {$::coarse_cell ne ""} {
+        set coarse [expr {max(0, int(floor($gap / $::coarse_step)))}]
+        set gap [expr {$gap - $coarse * $::coarse_step}]
+        set cells [lrepeat $coarse $::coarse_cell]
+    }
+    set count [expr {int(floor($gap / $::delay_step + 0.3))}]
+    if {$count > 0} {
+        lappend cells {*}[lrepeat $count $::delay_cell]
+    }
+    return $cells
+}
+unset_dont_use [get_lib_cells [concat $delay_cell $coarse_cell]]
 
 set chains 0
 for {set round 0} {$round < 3} {incr round} {
@@ -184,16 +284,16 @@ for {set round 0} {$round < 3} {incr round} {
     set target [tcl::mathfunc::max {*}[dict values $means]]
     set added 0
     dict for {key mean} $means {
-        set count [expr {int(floor(($target - $mean) / $delay_step + 0.3))}]
-        puts [format "cts: round %d, tree %-10s mean %.3f ns, %d delay buffers" $round $key $mean $count]
-        for {set index 0} {$index < $count} {incr index} {
+        set cells [chain_cells [expr {$target - $balance_window - $mean}]]
+        puts [format "cts: round %d, tree %-10s mean %.3f ns, %d delay buffers" $round $key $mean [llength $cells]]
+        foreach cell $cells {
             if {$key eq "axil"} {
                 set net [[$block findBTerm axil_clk] getNet]
-                insert_buffer -net [$net getName] -buffer_cell $delay_cell \
+                insert_buffer -net [$net getName] -buffer_cell $cell \
                     -buffer_name clock_delay_$chains -net_name clock_delay_net_$chains
             } else {
                 set tap [$block findInst "clock_tap_[string map {, _} $key]"]
-                insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $delay_cell \
+                insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
                     -location [center $tap] -buffer_name clock_delay_$chains -net_name clock_delay_net_$chains
             }
             incr chains
@@ -254,12 +354,12 @@ foreach pin $macro_pins {
         puts [format "cts: bank %s, %d read registers, earliest %.3f ns, pin %.3f ns, target %.3f ns" $macro \
                   [llength $read_pins] $earliest [mean_arrival [list $pin]] $pin_target]
     }
-    set count [expr {int(floor(($pin_target - [mean_arrival [list $pin]]) / $delay_step + 0.3))}]
+    set cells [chain_cells [expr {$pin_target - $balance_window - [mean_arrival [list $pin]]}]]
     set inst [$block findInst [get_full_name [[get_pins $pin] instance]]]
     set pin_box [[$inst findITerm A_CLK] getBBox]
     set location [list [to_microns [$pin_box xMin]] [to_microns [$pin_box yMin]]]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell -location $location \
+    foreach cell $cells {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location $location \
             -buffer_name clock_delay_$chains -net_name clock_delay_net_$chains
         incr chains
     }

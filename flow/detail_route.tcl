@@ -30,13 +30,17 @@ route_in_detail $report_dir/route_drc_first.rpt
 # until no limit or slack is missed there.
 unset_dont_use [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 
+# Hold slack below ROUTED_HOLD_MIN ns counts as a miss; sign-off's extraction can read a few ps less than the
+# flow's, which left one SRAM input at -0.3 ps where the flow read +3 ps
+set hold_floor [expr {[info exists ::env(ROUTED_HOLD_MIN)] ? $::env(ROUTED_HOLD_MIN) : 0.0}]
+
 proc routed_misses {} {
     set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
                       [sta::max_fanout_violation_count]}]
     if {[worst_setup_slack] < 0.0} {
         incr misses
     }
-    if {[sta::worst_slack -min] < 0.0} {
+    if {[sta::worst_slack -min] < $::hold_floor} {
         incr misses
     }
     return $misses

@@ -155,11 +155,21 @@ set core_clock [[$block findBTerm core_clk] getNet]
 set axil_clock [[$block findBTerm axil_clk] getNet]
 set scan_enable [$block findNet scan_en]
 
+# A register's clock net traced back through the clock gates ahead of it to the net of a clock port
+proc clock_source {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    return $net
+}
+
 # A group takes axil_clk where AXI4-Lite registers make up a third or more of the registers within reach of it
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    lappend registers [list {*}[center $inst] [expr {[[$inst findITerm CLK] getNet] eq $axil_clock}]]
+    lappend registers [list {*}[center $inst] [expr {[clock_source [[$inst findITerm CLK] getNet]] eq $axil_clock}]]
 }
 
 proc axil_share {x y} {

@@ -6,7 +6,7 @@
 # Revisions and corners
 # ------------------------------------------------------------------------------
 
-VIEW_REVISIONS  := ulsc ulsc_prod ulsc_prod_m1 ulsc_compact ulsc_150
+VIEW_REVISIONS  := ulsc ulsc_prod ulsc_prod_m1 ulsc_compact ulsc_150 ulsc_lp
 VIEW_CORNERS    := slow typical fast
 VIEW_THREADS    := 4
 VIEW_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -27,6 +27,8 @@ ulsc_compact_LAYOUT := build/compact/final
 ulsc_compact_SDC    := constraints/ulsc_prod_func.sdc
 ulsc_150_LAYOUT     := build/speed/final
 ulsc_150_SDC        := constraints/ulsc_150_func.sdc
+ulsc_lp_LAYOUT      := build/lp/final
+ulsc_lp_SDC         := constraints/ulsc_lp_func.sdc
 
 VIEW_ODB     ?= $($(REVISION)_LAYOUT)/$(REVISION).odb
 VIEW_DEF     ?= $($(REVISION)_LAYOUT)/$(REVISION).def

@@ -2,12 +2,16 @@
 # ==============================================================================
 # path_classes.py  Setup endpoints sorted by path class, with count and worst slack per class
 # ==============================================================================
-"""Usage: path_classes.py LIST [--title TEXT] [--rst FILE]
+"""Usage: path_classes.py LIST [--title TEXT] [--rst FILE] [--gates GATES]
 
 LIST is the output of scripts/path_classes.tcl: one line per endpoint, 'slack startpoint endpoint group', slack in ns.
 Each endpoint is put into the first class whose rule matches its startpoint or endpoint. An endpoint that no rule
 takes, or a line that does not parse, fails the script. The table gives, per class, the endpoints that fail
 (slack below 0), the endpoints listed, and the worst slack.
+
+GATES is the gate list of scripts/path_classes.tcl: one line per clock gate, 'gate slack clock registers mean'.
+A second table gives every gate's enable slack and its lead, the mean clock of its registers less the gate's own
+clock, tightest first. A list without gates, or a line that does not parse, fails the script.
 """
 
 import argparse
@@ -41,11 +45,47 @@ CLASSES = [
 ]
 
 
+def gate_table(path):
+    """Every clock gate's enable slack and lead, tightest enable first."""
+    gates = []
+    header = ""
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#"):
+                header = header or line[1:].split(";")[0].strip()
+                continue
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                name, slack, clock, registers, mean = fields[0], float(fields[1]), float(fields[2]), int(fields[3]), \
+                    float(fields[4])
+            except (ValueError, IndexError):
+                sys.exit(f"path_classes: unparsed gate line {number}: {line.rstrip()}")
+            if len(fields) != 5:
+                sys.exit(f"path_classes: unparsed gate line {number}: {line.rstrip()}")
+            gates.append((slack, name, clock, registers, mean - clock))
+    if not gates:
+        sys.exit(f"path_classes: {path} lists no clock gate")
+    gates.sort()
+    width = max(len(name) for _, name, _, _, _ in gates)
+    rule = "=" * width + " ========== ========== ========= ========="
+    table = [f"Clock-gate enables from: {header}", "", rule,
+             f"{'Gate':<{width}} Slack (ns) Clock (ns) Registers Lead (ns)", rule]
+    for slack, name, clock, registers, lead in gates:
+        table.append(f"{name:<{width}} {slack:<+10.3f} {clock:<10.3f} {registers:<9d} {lead:<+9.3f}")
+    table.append(rule)
+    table.append(f"{len(gates)} gates, worst enable slack {gates[0][0]:+.3f} ns, largest lead "
+                 f"{max(lead for *_, lead in gates):+.3f} ns")
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("list")
     parser.add_argument("--title", default="")
     parser.add_argument("--rst", default="")
+    parser.add_argument("--gates", default="")
     args = parser.parse_args()
 
     rows = {name: [0, 0, None] for name, _ in CLASSES}
@@ -91,6 +131,8 @@ def main():
     table.append(f"{'all':<{width}} {total_fail:<9} {sum(r[1] for r in rows.values()):<8} "
                  f"{min((r[2] for r in rows.values() if r[2] is not None), default=0):+.3f}")
     table.append(table[0])
+    if args.gates:
+        table += ["", ""] + gate_table(args.gates)
     text = "\n".join(([args.title, ""] if args.title else []) + [f"From: {header}", ""] + table)
     print(text)
     if args.rst:

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Environment: FLOW_DIR (layout folder), CLASS_STAGE (odb stage name), CLASS_SDC (functional constraints),
-# CLASS_PARASITICS (global_routing, placement or a SPEF file), CLASS_OUT (list written), CLASS_SLACK_MAX (ns, the bound). Times
-# the slow corner as sign-off does, with its 5% derates and with the scan controls held at 0 by the SDC.
+# CLASS_PARASITICS (global_routing, placement or a SPEF file), CLASS_OUT (list written), CLASS_SLACK_MAX (ns, the
+# bound), and CLASS_GATES (optional: a list of every clock gate's enable, whatever its slack). Times the slow corner
+# as sign-off does, with its 5% derates and with the scan controls held at 0 by the SDC.
 
 source flow/lib.tcl
 
@@ -49,6 +50,53 @@ foreach path $paths {
                    [string map {" " _} $group]]
 }
 close $out
+# ------------------------------------------------------------------------------
+# Clock-gate enables
+# ------------------------------------------------------------------------------
+
+# A gate's enable is timed to the gate's own clock pin, which leads its registers by the insertion of its subtree,
+# so each gate is listed with its enable's slack and that lead
+proc registers_behind {net} {
+    set pins {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting current]
+        foreach iterm [loads_of $current] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend waiting [[$inst findITerm X] getNet]
+            } else {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+if {[info exists ::env(CLASS_GATES)] && $::env(CLASS_GATES) ne ""} {
+    set out [open $::env(CLASS_GATES) w]
+    puts $out "# $::env(FLOW_DIR)/$::env(CLASS_STAGE).odb at $::env(CLASS_SDC), $::env(CLASS_PARASITICS) parasitics;\
+        gate enable_slack_ns clock_ns registers register_mean_ns"
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+        set name  [$inst getName]
+        set path  [find_timing_paths -to [get_pins $name/GATE] -path_delay max]
+        set clock [get_property [get_pins $name/CLK] arrival_max_rise]
+        set loads [registers_behind [[$inst findITerm GCLK] getNet]]
+        if {![llength $path] || ![llength $loads]} {
+            error "clock gate $name has no timed enable or no register behind it"
+        }
+        set arrivals [lmap pin $loads { get_property $pin arrival_max_rise }]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $out [format "%s %.3f %.3f %d %.3f" [string map {\\ {}} $name] [expr {[[lindex $path 0] slack] * 1e9}] \
+                       $clock [llength $loads] $mean]
+        incr gates
+    }
+    close $out
+    puts "path_classes: $gates clock gates written to $::env(CLASS_GATES)"
+}
+
 # The worst path of each group in full, with its clock paths
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > [file rootname $::env(CLASS_OUT)]_paths.txt

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off of the five revisions and own checks
+# signoff.sh  Whole sign-off of the six revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -23,12 +23,13 @@ step() {
     fi
 }
 
-# The five revisions to GDS; nothing below can run without them
+# The six revisions to GDS; nothing below can run without them
 make --no-print-directory layout || { echo "signoff: the base layout did not build"; exit 1; }
 make --no-print-directory prod || { echo "signoff: the production ECO did not build"; exit 1; }
 make --no-print-directory metal || { echo "signoff: the metal ECO did not build"; exit 1; }
 make --no-print-directory compact || { echo "signoff: the compact layout did not build"; exit 1; }
 make --no-print-directory speed || { echo "signoff: the speed grade's layout did not build"; exit 1; }
+make --no-print-directory lp-sources lp || { echo "signoff: the low-power layout did not build"; exit 1; }
 
 # Sign-off command, every check in both modes, one revision at a time
 step signoff-base        make --no-print-directory signoff-run
@@ -36,6 +37,7 @@ step signoff-prod        make --no-print-directory signoff-run-prod
 step signoff-metal       make --no-print-directory signoff-run-metal
 step signoff-compact     make --no-print-directory signoff-run-compact
 step signoff-speed       make --no-print-directory signoff-run-speed
+step signoff-lp          make --no-print-directory signoff-run-lp
 
 # Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
@@ -104,11 +106,30 @@ step stall-case-bad      make --no-print-directory stall-case-bad
 step patch-check         make --no-print-directory patch-check
 step patch-check-bad     make --no-print-directory patch-check-bad
 
-# The released layouts against release 1.2
+# Own checks of the low-power revision
+step lp-equivalence      make --no-print-directory equivalence-lp
+step lp-scan-shift       make --no-print-directory lp-scan-check
+step lp-hold-area        make --no-print-directory lp-hold-area-check
+step lp-hold-area-bad    make --no-print-directory lp-hold-area-check-bad
+step lp-clock-tree       make --no-print-directory lp-clock-tree-check
+step lp-clock-tree-bad   make --no-print-directory lp-clock-tree-check-bad
+step lp-outline          make --no-print-directory lp-routed-outline-check
+step lp-floorplan        make --no-print-directory lp-routed-floorplan-check
+step lp-pin-order        make --no-print-directory lp-pin-order-check
+step lp-pin-order-bad    make --no-print-directory lp-pin-order-check-bad
+step lp-bind-bad         make --no-print-directory lp-bind-bad
+step lp-idle-power       make --no-print-directory idle-power-lp
+step prod-idle-power     make --no-print-directory idle-power-prod
+step idle-power-bad      make --no-print-directory idle-power-bad
+step power-census-prod   make --no-print-directory power-census POWER_RUN=build/signoff/ulsc_prod
+step power-census-lp     make --no-print-directory power-census POWER_RUN=build/signoff/ulsc_lp POWER_NETLIST=build/lp/final/ulsc_lp.v POWER_RTL=build/lp/src/rtl
+step power-census-bad    make --no-print-directory power-census-bad
+
+# The released layouts against release 1.3
 step released-defs       make --no-print-directory released-defs-check
 step released-defs-bad   make --no-print-directory released-defs-check-bad
 
-# Hand-off views of the five revisions and the neighbours' pin orders
+# Hand-off views of the six revisions and the neighbours' pin orders
 step views               make --no-print-directory views
 step views-check         make --no-print-directory views-check
 step views-check-bad     make --no-print-directory views-check-bad
