@@ -385,6 +385,10 @@ else ifeq ($(PORT_REVISION),speed)
 SPEF_FROM     ?= build/signoff/ulsc_150/parasitics
 PORT_DEF      ?= build/speed/final/ulsc_150.def
 PORT_SDC      ?= constraints/ulsc_150_func.sdc
+else ifeq ($(PORT_REVISION),lp)
+SPEF_FROM     ?= build/signoff/ulsc_lp/parasitics
+PORT_DEF      ?= build/lp/final/ulsc_lp.def
+PORT_SDC      ?= constraints/ulsc_lp_func.sdc
 else ifeq ($(PORT_REVISION),compact)
 SPEF_FROM     ?= build/signoff/ulsc_compact/parasitics
 PORT_DEF      ?= build/compact/final/ulsc_compact.def
@@ -413,12 +417,14 @@ port-timing:
 	@grep -h "^\(setup\|hold\) design" $(TIMING_DIR)/port_timing_*.txt
 
 # Budget tables from the base reports, and from the production reports once port-timing has made them. The
-# compact revision and the speed grade write tables of their own from their own reports.
+# compact revision, the speed grade and the low-power revision write tables of their own from their own reports.
 port-budgets: port-timing
 ifeq ($(PORT_REVISION),compact)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --compact $(TIMING_DIR) --out doc
 else ifeq ($(PORT_REVISION),speed)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --speed $(TIMING_DIR) --out doc
+else ifeq ($(PORT_REVISION),lp)
+	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --lp $(TIMING_DIR) --out doc
 else
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --base $(PORTS_DIR)/base \
 	    $$(test -f $(PORTS_DIR)/prod/runs.txt && echo --production $(PORTS_DIR)/prod) --out doc

@@ -2,7 +2,7 @@
 # ==============================================================================
 # port_budget.py  Port budget tables from the port timing reports
 # ==============================================================================
-"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR | --speed DIR)
+"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR | --speed DIR | --lp DIR)
                       --out DIR"""
 
 import argparse
@@ -220,15 +220,17 @@ def main():
     sources.add_argument("--base", help="folder of the base revision's reports")
     sources.add_argument("--compact", help="folder of the compact revision's reports, for tables of its own")
     sources.add_argument("--speed", help="folder of the speed grade's reports, for tables of its own")
+    sources.add_argument("--lp", help="folder of the low-power revision's reports, for tables of its own")
     parser.add_argument("--production", help="folder of the production revision's reports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
 
-    # The compact and the speed grade have their own clock trees and periods, so their rows stand apart from the
-    # released ones
+    # The compact, the speed grade and the low-power revision have their own clock trees, so their rows stand apart
+    # from the released ones
     own = [(folder, prefix, name) for folder, prefix, name in ((args.compact, "compact_", "compact"),
-                                                               (args.speed, "150_", "150 MHz"))
+                                                               (args.speed, "150_", "150 MHz"),
+                                                               (args.lp, "lp_", "low-power"))
            if folder]
     if own:
         if args.production:
