@@ -569,17 +569,21 @@
        end else if (update_pending) begin
 --- a/rtl/ulsc_profile_slice.sv
 +++ b/rtl/ulsc_profile_slice.sv
-@@ -171,10 +171,12 @@
+@@ -171,10 +171,16 @@
      assign write_mask[8*i +: 8] = {8{bank_byte_mask[i]}};
    end
  
 +  // The shared write pin stays high after an OAM write, which a deselected macro is charged for at every clock, so
 +  // each bank takes it only while selected
++  logic bank_write_pin;
++
++  assign bank_write_pin = bank_enable & bank_write;
++
    ulsc_sram_256x64 u_bank (
      .clk     (clk),
      .enable  (bank_enable),
 -    .write   (bank_write),
-+    .write   (bank_enable & bank_write),
++    .write   (bank_write_pin),
      .address (bank_address),
      .wdata   (write_data),
      .wmask   (write_mask),

@@ -229,44 +229,27 @@ module ulsc_lp_bind_loop (
 endmodule
 
 // ============================================================================
-// Profile bank write pins of u_profile
+// Write pin of each profile bank, in its slice
 // ============================================================================
 
-module ulsc_lp_bind_profile #(
-  parameter int BANKS = 8
-) (
-  input logic             clk,
-  input logic             reset,
-  input logic             init_active,
-  input logic             read_pending,
-  input logic             write_pending,
-  input logic             oam_write,
-  input logic [BANKS-1:0] enable_pins,
-  input logic [BANKS-1:0] write_pins
+// The frozen RTL drives the macro's write pin with the slice's bank_write, the shared line of u_profile
+// (init_active | write_pending | (~read_pending & oam_write)), which the patch leaves as it is. At every edge at
+// which the bank is enabled the pin must equal that line. The pin is taken at the net that the wrapper's write port
+// reads, since the wrapper and the macro are kept apart as modules.
+module ulsc_lp_bind_slice (
+  input logic clk,
+  input logic bank_enable,
+  input logic bank_write,
+  input logic bank_write_pin
 );
 
-  logic write_frozen;
-  logic armed = 1'b0;
+  int unsigned write_checks = 0;
 
-  assign write_frozen = init_active | write_pending | (~read_pending & oam_write);
-
-  // Armed by the first reset
   always_ff @(posedge clk) begin
-    if (reset === 1'b1) begin
-      armed <= 1'b1;
-    end
-  end
-
-  // Write pin of each profile bank at every edge at which the bank is enabled
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    int unsigned write_checks = 0;
-
-    always_ff @(posedge clk) begin
-      if (armed && reset === 1'b0 && enable_pins[b] === 1'b1) begin
-        write_checks <= write_checks + 1;
-        write_pin_matches: assert (write_pins[b] == write_frozen)
-          else $error("profile bank %0d write pin %b, frozen RTL %b", b, write_pins[b], write_frozen);
-      end
+    if (bank_enable === 1'b1) begin
+      write_checks <= write_checks + 1;
+      write_pin_matches: assert (bank_write_pin === bank_write)
+        else $error("profile bank write pin %b, frozen RTL %b", bank_write_pin, bank_write);
     end
   end
 
@@ -280,21 +263,4 @@ bind ulsc_est_rx ulsc_lp_bind_est_rx u_lp_bind (.*);
 
 bind ulsc_loop ulsc_lp_bind_loop u_lp_bind (.*);
 
-// The pins are taken at the wrapper's ports, which drive A_MEN and A_WEN with no
-// logic between, because a reference into the macro fails where it is a black box
-bind ulsc_profile ulsc_lp_bind_profile u_lp_bind (
-  .clk           (clk),
-  .reset         (reset),
-  .init_active   (init_active),
-  .read_pending  (read_pending),
-  .write_pending (write_pending),
-  .oam_write     (oam_write),
-  .enable_pins   ({g_slice[7].u_slice.u_bank.enable, g_slice[6].u_slice.u_bank.enable,
-                   g_slice[5].u_slice.u_bank.enable, g_slice[4].u_slice.u_bank.enable,
-                   g_slice[3].u_slice.u_bank.enable, g_slice[2].u_slice.u_bank.enable,
-                   g_slice[1].u_slice.u_bank.enable, g_slice[0].u_slice.u_bank.enable}),
-  .write_pins    ({g_slice[7].u_slice.u_bank.write, g_slice[6].u_slice.u_bank.write,
-                   g_slice[5].u_slice.u_bank.write, g_slice[4].u_slice.u_bank.write,
-                   g_slice[3].u_slice.u_bank.write, g_slice[2].u_slice.u_bank.write,
-                   g_slice[1].u_slice.u_bank.write, g_slice[0].u_slice.u_bank.write})
-);
+bind ulsc_profile_slice ulsc_lp_bind_slice u_lp_bind (.*);

@@ -52,10 +52,10 @@ module ulsc_lp_bind_report;
     $$display("LP_BIND edges checked: beat_valid %0d, good window_end %0d, path_valid %0d, banks enabled %0d %0d %0d %0d %0d %0d %0d %0d",
              ulsc_tb.dut.u_est_rx.u_lp_bind.beat_checks, ulsc_tb.dut.u_est_rx.u_lp_bind.user_checks,
              ulsc_tb.dut.u_loop.u_lp_bind.decision_checks,
-             ulsc_tb.dut.u_profile.u_lp_bind.g_bank[0].write_checks, ulsc_tb.dut.u_profile.u_lp_bind.g_bank[1].write_checks,
-             ulsc_tb.dut.u_profile.u_lp_bind.g_bank[2].write_checks, ulsc_tb.dut.u_profile.u_lp_bind.g_bank[3].write_checks,
-             ulsc_tb.dut.u_profile.u_lp_bind.g_bank[4].write_checks, ulsc_tb.dut.u_profile.u_lp_bind.g_bank[5].write_checks,
-             ulsc_tb.dut.u_profile.u_lp_bind.g_bank[6].write_checks, ulsc_tb.dut.u_profile.u_lp_bind.g_bank[7].write_checks);
+             ulsc_tb.dut.u_profile.g_slice[0].u_slice.u_lp_bind.write_checks, ulsc_tb.dut.u_profile.g_slice[1].u_slice.u_lp_bind.write_checks,
+             ulsc_tb.dut.u_profile.g_slice[2].u_slice.u_lp_bind.write_checks, ulsc_tb.dut.u_profile.g_slice[3].u_slice.u_lp_bind.write_checks,
+             ulsc_tb.dut.u_profile.g_slice[4].u_slice.u_lp_bind.write_checks, ulsc_tb.dut.u_profile.g_slice[5].u_slice.u_lp_bind.write_checks,
+             ulsc_tb.dut.u_profile.g_slice[6].u_slice.u_lp_bind.write_checks, ulsc_tb.dut.u_profile.g_slice[7].u_slice.u_lp_bind.write_checks);
   end
 endmodule
 
@@ -121,7 +121,7 @@ LP_BIND_EXPECT_products_at_decision := u_loop\.u_lp_bind\.(target_low|target_hig
 
 # Profile write pin from the pipeline's write alone, low for initialization and OAM writes
 LP_BIND_RUN_bank_write_lanes        := random
-LP_BIND_EXPECT_bank_write_lanes     := u_profile\.u_lp_bind\.g_bank\[[0-7]\]\.write_pin_matches
+LP_BIND_EXPECT_bank_write_lanes     := u_profile\.g_slice\[[0-7]\]\.u_slice\.u_lp_bind\.write_pin_matches
 
 lp-bind-bad: $(addprefix lp-bind-bad-,$(LP_BIND_CASES))
 	@test -n "$(LP_BIND_CASES)" || { echo "lp-bind-bad: no case in $(LP_BIND_BAD)"; exit 1; }
