@@ -41,6 +41,7 @@ step metal-function  make --no-print-directory metal-function
 step lp-function     make --no-print-directory lp-function
 step lp-model-tests  make --no-print-directory lp-model-tests
 step lp-xcheck       make --no-print-directory lp-xcheck
+step lp-bind-bad     make --no-print-directory lp-bind-bad
 step power-census-bad make --no-print-directory power-census-bad
 
 # Flow through placement
@@ -69,6 +70,12 @@ step speed-early          make --no-print-directory speed-early
 step speed-floorplan      make --no-print-directory speed-check-floorplan
 step speed-outline        make --no-print-directory speed-outline-check
 step speed-classes-bad    make --no-print-directory speed-classes-bad
+
+# Low-power revision: placement with its early run, floorplan and outline checks
+step lp-place             make --no-print-directory lp-place
+step lp-early             make --no-print-directory lp-early
+step lp-floorplan         make --no-print-directory lp-check-floorplan
+step lp-outline           make --no-print-directory lp-outline-check
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
