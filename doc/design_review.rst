@@ -541,3 +541,152 @@ gives the failing case, its severity, the fix or the reason for none, and the te
        held.
      - The two designs are patches in tests/cases/stall_bad, and a make target runs the bench on each.
      - make stall-case-bad, in make signoff.
+
+6. Low-power revision
+=====================
+
+The plan of the low-power revision ``ulsc_lp`` was reviewed once by reading, against the requirements, the locked
+limits, the bench and the released design, before its design (findings L1 to L5). Specification section 13, as first
+written with the patch and a first trial layout, was then read by a reviewer with no part in it, against the
+requirements, the specification and the released runs, with runs of its own on the trial layout (idle power, gate
+enable timing, netlist traces, and a lockstep of the patched RTL beside the frozen RTL under the bench): findings M1
+onwards. Each finding gives the failing case, its severity, the fix or the reason for none, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - ``u_oam`` loads ``access_write`` only when an access starts and keeps it, so after any OAM write the profile
+       banks' shared write line stays high while no bank is selected, and all eight sit at A_MEN = 0, A_WEN = 1:
+       8 x 0.5268 pJ a clock, 0.56 mW with the clock running and about 0.38 mW over the workload. The idle figure
+       then depends on the last transfer. The plan had also given the banks' 4.3 mW as the scheduled accesses alone,
+       while about 0.6 mW is the bank clear after reset.
+     - The patch qualifies each profile bank's write pin with its select, counted as a measure (section 13.5). The
+       budget splits the banks' energy by cause and carries the clear as a fixed term (0.647 mW). Idle is measured
+       after an OAM write to profile bank 0 as the last transfer.
+     - Run r29 (banks by cause); make idle-power-lp and idle-power-prod; the bind file's write-pin assertions and
+       make lp-bind-bad; sign-off power of the revision.
+   * - L2
+     - medium
+     - Most of the registers "with no enable" are already behind gates that open with every streamed beat, so an RTL
+       enable on them saves nothing while streaming; by the RTL 2,759 registers were gated, not about 2,000.
+     - Registers are classified by netlist clock and measured load rate (2,754 gated, 1,223 free-running, 457 of
+       those with no enable). The RTL enables are u_loop's E4 terms and SIR products and the input registers, each
+       saving weighted by the share of the run in which it acts (64.8% streaming).
+     - Run r29's register classification; the comparison record of the two revisions.
+   * - L3
+     - medium
+     - The fallback named the three parts of the one design as its three attempts, so a design ending at 3.5 mW
+       idle would have been released unsigned with no measure outside the plan tried.
+     - An attempt is a complete layout judged at clock-tree synthesis and recorded. The first design, then two
+       further attempts each adding a different measure beyond it, before a miss may stand.
+     - The run record of the revision's layouts, which lists every layout with its workload and idle figures.
+   * - L4
+     - low
+     - The idle check runs on ``ulsc_prod`` too, whose free-running registers alone draw several mW idle; with the
+       bar there, make signoff would fail, and the lock refuses a pending row of a released revision.
+     - ``make idle-power-prod`` reports its figure only (11.959 mW); the 3.0 mW bar and the key
+       ``ulsc_lp_idle_power`` apply to ``ulsc_lp`` alone.
+     - make signoff from a clean clone.
+   * - L5
+     - low
+     - A tree is already grown under each gate in the base, and by their activity only 36 of the 714 buf_16 switch
+       every cycle, so "buf_16 throughout" overstated the tree's saving.
+     - The tree's saving is predicted only from the cells that switch every cycle, by size and activity, on the
+       free-running tree (418 cells, 4.603 mW).
+     - Run r29's tree census; the comparison record.
+   * - M1
+     - high
+     - The plan's own figures left the free-running tree at about 2.4 mW, which with 1.0 mW of registers and
+       0.23 mW of gate clock pins predicts about 3.6 mW idle; the first trial layout of the patch read 4.414 mW,
+       with 351 free-running clock cells drawing 3.235 mW.
+     - The clock plan of section 13.7: the gated trees keep sizes of their own loads, each gate stands beside its
+       tap, the trunk and taps take smaller cells, and the balancing chains take delay cells of 0.25 ns. The free
+       running clock fell from 3.41 to 1.79 mW at clock-tree synthesis over six layouts, and section 13.6 now
+       gives the idle figure of the laid-out revision.
+     - make idle-power-lp on the revision's sign-off run; the layout record lists each layout's idle figure.
+   * - M2
+     - high
+     - The trial layout lost both ``axil_clk`` spare groups (56 groups, none on ``axil_clk``), because the spare
+       step counted a register as an AXI4-Lite one only where its clock pin sits on the port's net, and the request
+       registers now hang behind ``u_gate_request``.
+     - The spare step traces each register's clock back through the gates ahead of it to its port. The base has no
+       gate on ``axil_clk`` registers, so its groups are unchanged; the revision has 58 groups, two on ``axil_clk``.
+     - The revision's floorplan check with the base's regions and spares; make released-defs-check over the five
+       released DEFs.
+   * - M3
+     - medium
+     - ``make lp`` laid out the frozen RTL where the patched sources were missing, and a first layout did so.
+     - ``make lp`` and its stage targets make the patched sources first, and refuse to run without them.
+     - make lp from a clean clone (make signoff, CI).
+   * - M4
+     - medium
+     - In the trial layout the gated subtrees were deeper than the base's, the free-running registers sat 15
+       buffers deep, and 189 of the 377 free-running cells were one-buffer chain steps that balance them against
+       the gates: insertion 2.409 to 2.794 ns, 0.21 ns under the limit.
+     - The gates stand beside their taps and the gated trees are built with a skew bound of their own, so the
+       chains shrink; section 13.7 gives the revision's insertion and skew from its layout.
+     - The own clock-tree check on the revision's layout.
+   * - M5
+     - medium
+     - The bank saving in sign-off's figure (about 2.5 mW) follows the write pin's static probability, while the
+       energy of the profile banks' actual accesses is unchanged; the physical prediction is the one by cause.
+     - Section 13.6 gives both, and judges the 16.0 mW margin on the prediction by cause. The census of the
+       revision's sign-off run gives its banks by cause beside sign-off's figure.
+     - make power-census on the revision's sign-off run (in make signoff); the comparison record.
+   * - M6
+     - low
+     - The census's register energy includes each clock pin's share of its net, which the tree line removes again:
+       about 0.3 mW counted twice.
+     - Section 13.6 takes the register savings from the registers' own power and leaves the net to the tree; the
+       laid-out figures replace the prediction.
+     - The comparison record.
+   * - M7
+     - low
+     - The gate-enable budget assumed 0.3 to 0.8 ns of lead; the gates lead their registers by up to 1.1 to 1.3 ns,
+       and the port enable of ``u_gate_input`` carries hold cells, so its slack is about 1.1 to 1.5 ns, not over
+       3 ns.
+     - Section 13.8 gives the slack and lead of the layout. The gate enables are a path class of their own in the
+       flow's class report.
+     - make lp-classes on the globally routed layout, and sign-off slack.
+   * - M8
+     - low
+     - A gate left closed in shift: none found. All 98 gates take ``scan_en`` as test enable and all registers are
+       scan flops.
+     - None needed.
+     - make lp-scan-check through all eight chains.
+   * - M9
+     - medium
+     - No narrowed register was found read when it does not load, but nothing in the project checked it; the mutant
+       check sets aside mutants that change only a RAM's idle pins, so it cannot see the write-pin change.
+     - The bind file (section 13.4) holds a shadow of each narrowed register, loaded as the frozen RTL loads it, and
+       asserts equality whenever a reader takes the register, and the write pin's equality whenever its bank is
+       selected, in all ten runs.
+     - make lp-function (the bench with the bind file); make lp-bind-bad, four patched copies that each stop on
+       their own assertion, two of which the locked bench alone does not catch.
+   * - M10
+     - low
+     - OAM requests that meet with the changed pins: every outcome of the interface specification holds, since the
+       write pin equals the frozen one whenever its bank is selected.
+     - None needed.
+     - The bind file's write-pin assertions in all ten runs; make idle-power-lp (macro group).
+   * - M11
+     - low
+     - The plan's costs omitted the hold cells and the area of the trial layout.
+     - Section 13.6 gives area and hold share from the revision's layout.
+     - make lp-hold-area-check.
+   * - M12
+     - low
+     - Mutant 109 survives as on the frozen RTL; draws with other seeds leave three more control survivors, one of
+       them in a patched block and equivalent.
+     - Listed as open in the README; the bench is locked, and the seed of the project's mutant check finds no
+       survivor in the new logic.
+     - make lp-function (mutants, seed 1).

@@ -413,3 +413,100 @@ both within the neighbours' 3.0 and 3.75 ns of the 6.666 ns period. The command 
 0.301 ns after the reference, and ``s_est_tready`` no earlier than 0.493 ns, which the neighbours' hold checks use.
 The OAM master sees the same AXI4-Lite figures as before at half the period of the core clock, and the paths between
 the two clocks inside the block are timed at one core period of 6.666 ns.
+
+13. Low-power revision
+======================
+
+The low-power revision ``ulsc_lp`` carries the production function at 133 MHz for a variant of the baseband chip that
+allots the block 16.0 mW on its sustained workload and budgets its idle power. Its function, IDENT (revision 0x01),
+ports, port names, sides and pin positions are those of ``ulsc_prod``, and it takes the same slot. Its clock gates,
+narrowed loads and clock plan are given in the specification, section 13. The layout is that of run r31, which sign-off
+passed in the same run, and its LEF abstract and Liberty views are written from that layout by ``make views``.
+
+13.1 Clocks and pins
+--------------------
+
+The clocks, periods and scan mode are those of section 2: ``core_clk`` at 7.518 ns, ``axil_clk`` at exactly two core
+periods with rising edges aligned, both at 20 ns from the tester clock in scan shift. Every pin stands where the
+base's tables of sections 5.1, 6.1 and 7.1 put it, with the same layer and shape, and the die is the base's 2,036.64 x
+1,462.86 um. The pin-order check holds the routed layout of run r31 to those tables.
+
+13.2 Port budgets
+-----------------
+
+The budgets are those of section 4. The figures come from the analysis of section 4 on the layout of run r31 with the
+SPEF of its sign-off run, whose worst setup and hold slack of the whole block, +0.294 and +0.124 ns, equal sign-off's.
+
+.. include:: port_budget_lp_west.rst
+
+.. include:: port_budget_lp_east.rst
+
+.. include:: port_budget_lp_south.rst
+
+13.3 Clock arrival
+------------------
+
+The revision's tree is its own (specification, section 13.7): 95.6% of the registers sit behind 98 gates, and the
+reference arrivals that the budgets count from move later than the production revision's, by 0.200 ns at the slow
+corner and 0.017 ns at the fast one. The chip's tree must balance the neighbours' clocks to these arrivals.
+
+======== =============== ========================== ================ =========
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_lp (r31)    Change
+======== =============== ========================== ================ =========
+core_clk slow_1p08V_125C 1.854 ns                   2.054 ns         +0.200 ns
+core_clk fast_1p32V_m40C 0.818 ns                   0.835 ns         +0.017 ns
+axil_clk slow_1p08V_125C 1.909 ns                   1.972 ns         +0.063 ns
+axil_clk fast_1p32V_m40C 0.810 ns                   0.800 ns         -0.010 ns
+======== =============== ========================== ================ =========
+
+The block's own clock-tree check on the layout of run r31 measured a ``core_clk`` insertion delay of 1.952 to 2.402 ns
+over registers and SRAM clock pins at the slow corner, within the 3.0 ns of section 2, with a skew of 0.450 ns.
+
+13.4 Power for the chip's budget
+--------------------------------
+
+The block has one supply pair, VDD and VSS at 1.2 V, on its TopMetal1 pins. The table gives its power at the typical
+corner (typ_1p20V_25C) on the bench's workload (sign-off's power, run r31, over the whole run of 35,559 core cycles)
+and idle (the own check of the specification's section 13.9: both clocks running, the bank clear done, the last
+transfer an OAM write to a profile bank, then no traffic, 2,000 core cycles from 300 after the write), beside the
+production revision's. The static IR drop on the workload is 0.091% on VDD and 0.084% on VSS.
+
+===================== ================== ================== ================== ==================
+Group                 ulsc_prod workload ulsc_lp workload   ulsc_prod idle     ulsc_lp idle
+===================== ================== ================== ================== ==================
+sequential            8.821 mW           4.325 mW           6.637 mW           0.853 mW
+clock                 6.230 mW           3.494 mW           4.756 mW           1.992 mW
+macro                 4.317 mW           1.712 mW           0.563 mW           0.002 mW
+combinational         2.066 mW           2.556 mW           0.004 mW           0.005 mW
+total                 21.434 mW          12.087 mW          11.959 mW          2.852 mW
+VDD current           17.9 mA            10.1 mA            9.97 mA            2.38 mA
+===================== ================== ================== ================== ==================
+
+Leakage, 0.010 mW, is inside the groups. The idle figure holds while the clocks run; the block has no clock stop of its
+own. Glitch power is not counted: the activity comes from runs without cell delays.
+
+13.5 Changes for the neighbours
+-------------------------------
+
+Pin positions, budgets, min delays, port names, sides and the driver and load of section 4 are unchanged. The
+reference arrivals of section 13.3 are new. The table lists the slack and clock-to-output figures beside the
+production revision's (run r14).
+
+================ =============== ================= =================
+Ports            Figure          ulsc_prod (r14)   ulsc_lp (r31)
+================ =============== ================= =================
+s_est_* inputs   setup slack     +0.990 ns         +1.182 ns
+s_est_* inputs   hold slack      +0.071 ns         +0.195 ns
+s_est_tready     setup slack     +3.003 ns         +2.688 ns
+m_cmd_* outputs  setup slack     +1.176 ns         +1.024 ns
+m_cmd_* outputs  hold slack      +0.194 ns         +0.270 ns
+m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.365 to 2.412 ns
+m_cmd_tready     setup slack     +1.610 ns         +1.506 ns
+m_cmd_tready     hold slack      +0.216 ns         +0.238 ns
+s_axil_* inputs  setup slack     +4.389 ns         +4.362 ns
+s_axil_* inputs  hold slack      +0.073 ns         +0.131 ns
+s_axil_* outputs setup slack     +7.185 ns         +7.112 ns
+================ =============== ================= =================
+
+The ``s_est_tvalid`` input now also drives the enable of two clock gates (specification, section 13.8), within the
+same 3.0 ns budget; its setup slack of +1.182 ns is to ``u_est_rx.u_gate_first_user``.

@@ -1572,30 +1572,63 @@ nothing for the banks (every pin low while deselected, 0 pJ a clock) and the fre
 4.60 mW for 1,310 sinks, and its upper levels (2.18 mW) reach every region where a sink stands, so the idle figure
 hangs on how far the plan of section 13.7 shrinks them: 1.2 mW plus the tree, which must stay under 1.8 mW.
 
-The costs: 22 gates (about 660 um2 with their subtrees' buffers, under 0.1% of cell area), enable paths that
+The register lines take each register's clock at 5.6 uW, which includes its pin's share of the clock net, and the
+leaf line removes that share again, so about 0.3 mW is counted twice (design review M6). In sign-off's figure the
+profile banks fall with their write pin's static probability, while the energy of their accesses is unchanged, so the
+16.0 mW margin is judged on the prediction with the banks by cause, 14.2 mW (design review M5).
+
+The laid-out revision (runs r30 and r31) draws 12.087 mW on the workload by sign-off's power: sequential 4.325,
+clock 3.494, macro 1.712 and combinational 2.556 mW, 9.35 mW under the production revision. Its idle power by the own
+check is 2.852 mW, of which the clock tree is 1.799 mW (the gates' clock pins 0.193 mW of it), the 175 free-running
+registers 0.85 mW (the 58 spare registers 0.324 mW) and the banks 0.002 mW; the production revision reads 11.959 mW.
+The free-running clock cells drew 1.85 mW at clock-tree synthesis, against 4.60 mW in the production revision: the
+plan's idle figure of 1.2 mW plus the tree held, and the tree came to the 1.8 mW that it needed only with the clock
+plan of section 13.7. The first clock plan left it at 3.41 mW and the idle figure at 4.41 mW (run r30).
+
+The costs: 22 gates and their subtrees, enable paths that
 end at a gate rather than at a register (section 13.8), and hold paths from free-running into gated registers, whose
-capture clock comes later by the gate's delay. The narrowed registers keep their cell count: each kept its load
-condition, so no logic is added but ``terms_load``.
+capture clock comes later by the gate's delay. The narrowed registers keep their load condition, so little logic is
+added but ``terms_load``; synthesis gave 30,623 cells against the frozen RTL's 29,406, mostly hold muxes of the 350
+narrowed registers. The routed revision has 617,286 um2 of cells (the production revision 609,758 um2) and hold
+buffers of 3.77% of cell area (2.06%), within the 8% limit.
 
 13.7 Clock plan
 ---------------
 
-The trunk, the eight taps and the tree builder's trees below each tap and each gate are the base's (section 8.2), with
-sizes chosen for the loads that remain. Below the taps the tree builder takes buffers of drive 2 to 8, since a leaf
-of at most eight sinks needs no buf_16, and the taps' balancing chains take a delay cell per step as the base's do,
-only as many as the 0.6 ns skew limit and the timing need. Each new gate gets a subtree of its own. Insertion delay
-stays within 3.0 ns and skew within 0.6 ns over all registers and bank clock pins, gated subtrees included, by the
-own clock-tree check. The flow's settings of section 13.10 give the sizes.
+The trunk, the eight taps and a tree below each tap and each gate are the base's (section 8.2); the cells and the
+places of the gates change. In the base the taps' tree call resizes the gated trees, built first, to the largest
+cell it may use, which made 558 of them buf_16, and the free-running tree then balances sinks against gated subtrees
+that the placer had left beside their enable logic. Each change below was judged at clock-tree synthesis on the
+patched netlist by the power of the free-running clock cells, which switch at every edge and set the idle figure
+(run r30).
+
+* Each gate stands beside the tap that its registers hang on, so that its subtree starts where the free-running trees
+  start. Placed by its enable logic, one subtree detoured through the west column and led its registers by 1.46 ns.
+* The gated trees are held as built while the taps' trees grow, so they keep sizes of their own loads, and are built
+  with a skew bound of their own (0.20 ns).
+* No buf_16 below the trunk: the gated trees take buf_2 to buf_8, the taps' trees buf_2 and buf_4, with a buf_4 at
+  each tree's root. The trunk's root is a buf_8 and the taps are buf_4, for a fifth of the base's free-running sinks.
+* The balancing chains take delay cells of 0.25 ns (sg13g2_dlygate4sd1_1) for the bulk of a gap, at about the energy
+  of a buf_2 step of 0.12 ns, and buf_2 steps for the rest.
+
+At clock-tree synthesis the free-running clock cells drew 1.85 mW, against 4.60 mW in the production revision (run
+r29) and 3.41 mW for the first plan on the patched netlist. The own clock-tree check on the routed layout (run r31)
+measured an insertion delay of 1.952 to 2.402 ns and a skew of 0.450 ns over all registers and bank clock pins, within
+3.0 and 0.6 ns. The free-running trees hold 84 buf_4 and 115 buf_2, the gated trees 575 buf_8, 229 buf_4 and 403
+buf_2, the chains 24 delay cells and 17 buf_2, and the trunk a buf_8 and eight buf_4.
 
 13.8 Gate enables
 -----------------
 
 A gate's enable is timed to the gate's clock pin, which leads the registers behind it by the insertion of its
-subtree, so an enable path has the period less that insertion, the latch's setup and 0.25 ns of uncertainty. With
-subtrees of one to three levels (0.3 to 0.8 ns at the slow corner), 8 to 173 registers a gate and the enables of
-section 13.3 (from registers through at most two levels of logic, or from an input port with 3.0 ns of input delay),
-every enable has over 3 ns to spare. The two enables from ports are the tightest: 7.518 - 3.0 - 0.25 - 0.8 less the
-input's wire and the latch's setup. The flow reports the gate enables as a path class at the slow corner.
+subtree, so an enable path has the period less that lead, the latch's setup and 0.25 ns of uncertainty. The enables of
+section 13.3 come from registers through at most two levels of logic, ``start`` of ``u_gate_access`` through a toggle
+compare and a five-input AND, and two from the ``s_est_tvalid`` port with 3.0 ns of input delay. With the gates
+beside their taps the leads are up to 1.38 ns (``u_combiner.u_gate_square``, 296 registers). On the globally routed
+layout (``make lp-classes``) the worst of the 98 enables has +1.280 ns, ``u_est_rx.u_gate_first_user`` from the port,
+then ``u_gate_input``; the port path to ``u_gate_input`` also carries hold cells that protect the input registers'
+hold. The first plan's figure of over 3 ns assumed leads of 0.3 to 0.8 ns (design review M7). The flow reports the
+gate enables as a path class with each gate's lead, and sign-off times them with every other setup path.
 
 13.9 Idle power
 ---------------
@@ -1612,8 +1645,30 @@ only.
 
 The die, the macro rows, the channels, the corridor, the grid, the spare groups and the pins are the base's (sections
 7 and 8), and the pin stage takes every port's position from the base's pin stage, as the speed grade's does (section
-12.6). ``make lp`` synthesizes the patched RTL with the production constraints and lays it out into build/lp/ with the
-base's make rules and scripts and the settings of flow/lp/settings.mk over the base's.
+12.6). The spare step counts a register as an AXI4-Lite one by the clock that its gate, if any, takes, so the two
+spare groups on ``axil_clk`` stand where the base's do. ``make lp`` makes the patched sources first, synthesizes them
+with the production constraints and lays them out into build/lp/ with the base's make rules and scripts and the
+settings of flow/lp/settings.mk over the base's; it refuses to run without the patched sources.
+
+============================ ====================== ===============================================================
+Setting                      Value                  Use
+============================ ====================== ===============================================================
+``SCAN_HELD_FOR_SETUP``      1                      setup repair and figures with the scan controls held, as sign-off
+``CTS_GATE_PLACE``           taps                   each gate beside the tap of its registers
+``CTS_KEEP_GATED_TREES``     1                      gated trees held at the sizes of their loads
+``CTS_GATED_MAX_SKEW``       0.20 ns                the gated trees' own skew bound
+``CTS_BUF_LIST``             buf_2, buf_4, buf_8    cells of the gated trees
+``CTS_TAP_BUF_LIST``         buf_2, buf_4           cells of the taps' trees, which switch at every edge
+``CTS_ROOT_BUF``             buf_4                  root of each tree
+``CLOCK_ROOT_CELL``          buf_8                  trunk root
+``CLOCK_TAP_CELL``           buf_4                  the eight taps
+``CLOCK_COARSE_CELL``, step  dlygate4sd1_1, 0.25 ns bulk of a balancing chain
+``CLOCK_DELAY_CELL``, step   buf_2, 0.12 ns         rest of a balancing chain
+``ROUTED_HOLD_MIN``          0.02 ns                hold kept by the routed repair
+============================ ====================== ===============================================================
+
+Each setting defaults to the base's behaviour where it is not given, and the routed DEFs of the five released
+revisions built on this tree equal those of a clean build of release 1.3 by content hash.
 
 13.11 Checks
 ------------
@@ -1623,6 +1678,16 @@ ten runs pass on the patched RTL through sign-off's design and bench checks (``m
 (``make lp-model-tests``) and the four-state reset run (``make lp-xcheck``) pass on the patched copy.
 ``make lp-mutants`` runs sign-off's coverage and mutant checks. The patch applies with no fuzz and no offset
 (``make patch-check``).
+
+The bind file ``eco/ulsc_lp_bind.sv``, last in the revision's RTL list and read by the bench's runs only, holds for
+each narrowed register a shadow that loads as the frozen RTL loads it, and asserts that the register equals its
+shadow at every edge at which a reader takes it: the input registers under ``beat_valid`` and at a good
+``window_end``, the E4 terms at ``path_valid``, and the SIR products in the cycle before ``path_valid`` through the
+compares, which the decision reads there. It also asserts, in each profile slice, that the bank's write pin equals the
+shared write line of ``u_profile`` at every edge at which the bank is enabled. The checks are armed by the first reset
+and run in all ten runs (``make lp-bind-runs`` counts them). ``make lp-bind-bad`` applies four patches on top of the
+revision's sources, each dropping a needed load or leaving a write pin wrong, and requires each to stop on its own
+assertion; the locked bench alone misses two of them.
 
 The hold arms of the load conditions behind a gate that opens on that condition alone are reached only with
 ``scan_en`` high, which the testbench never drives. Branch coverage therefore counts 18 such arms as missed (94%

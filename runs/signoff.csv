@@ -44,6 +44,21 @@ ulsc_compact,setup_slack_ns,0.147931
 ulsc_compact,synth_cells,29395
 ulsc_compact,timed_endpoints,19596
 ulsc_compact,wire_length_um,3.08408e+06
+ulsc_lp,bench_beats_per_cycle,1
+ulsc_lp,bench_command_latency_cycles,16
+ulsc_lp,cell_area_um2,617286
+ulsc_lp,core_area_um2,2.90409e+06
+ulsc_lp,die_area_um2,2.97932e+06
+ulsc_lp,excepted_endpoints,842
+ulsc_lp,exceptions,12
+ulsc_lp,hold_slack_ns,0.123584
+ulsc_lp,max_delays_ns,32.554
+ulsc_lp,period_ns,7.518
+ulsc_lp,power_mw,12.0872
+ulsc_lp,setup_slack_ns,0.294604
+ulsc_lp,synth_cells,30623
+ulsc_lp,timed_endpoints,19677
+ulsc_lp,wire_length_um,3.10022e+06
 ulsc_prod,bench_beats_per_cycle,1
 ulsc_prod,bench_command_latency_cycles,16
 ulsc_prod,cell_area_um2,609758
