@@ -45,8 +45,9 @@ r27    r14 and r26 compared          comparison   -        -        -        -  
 r28    237b1f3 clean clone, speed    release      +0.137   0        +0.114   -          0       41,852       633,774
 r29    r14 layout, power census      power        -        -        -        -          -       38,976       -
 r30    low-power layouts A0 to A7    GDS          +0.234   0        +0.125   0          0       42,226       617,286
-r31    low-power, 09c2c08            sign-off     +0.295   0        +0.124   0          0       42,237       617,286
+r31    low-power, 09c2c08            sign-off     +0.295   0        +0.124   0          0       42,226       617,286
 r32    r14 and r31 compared          comparison   -        -        -        -          -       -            -
+r33    6be9881 clean clone, six      release      +0.295   0        +0.124   -          0       42,226       617,286
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
@@ -56,9 +57,9 @@ r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-of
 r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst, r17_release.rst, r18_compact_west_column.rst,
 r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst,
 r23_compact_comparison.rst, r24_release.rst, r25_speed_measure.rst, r26_speed_signoff.rst,
-r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst and r32_lp_comparison.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
+r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst, r32_lp_comparison.rst and r33_release.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
 with maximum RC (hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at
-global route. The hold slack of r11, r12, r14, r15, r17 and r20 to r22, r24, r26 and r28 is taken with the production revision's
+global route. The hold slack of r11, r12, r14, r15, r17 and r20 to r22, r24, r26, r28 and r30 to r33 is taken with the production revision's
 60 ps of hold uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their
 records were kept, and a dash stands for the rest. The r25 row times the base's globally routed layout at the speed grade's 6.666 ns, and the
 r26 row is the speed grade at 6.666 ns, its overflow being the flow's Metal2 figure at global route within the share

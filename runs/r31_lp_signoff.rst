@@ -40,7 +40,7 @@ latency, throughput      18 cycles, 1 beat per cycle  16 cycles, 1.0
 die                      2,975,000 to 2,985,000 um2   2,979,319 um2
 power, workload          at most 16.0 mW              12.087 mW
 power, idle (own check)  at most 3.0 mW               2.852 mW
-cells, cell area         -                            42,237 without fill, 617,286 um2
+cells, cell area         -                            42,226 cells and 11 SRAMs, 617,286 um2
 ======================== ============================ ==========================
 
 2. Own checks

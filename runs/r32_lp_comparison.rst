@@ -86,7 +86,7 @@ setup slack, slow                        +0.279 ns                +0.295 ns
 hold slack, fast, 60 ps                  +0.030 ns                +0.124 ns
 worst transition                         0.743 ns                 0.626 ns
 hold buffers, share of cell area         2.06%                    3.77%
-cells (without fill), cell area          38,976, 609,758 um2      42,237, 617,286 um2
+cells (no fill, no SRAM), cell area     38,976, 609,758 um2      42,226, 617,286 um2
 IR drop                                  0.091%                   0.091%
 ======================================== ======================== ========================
 

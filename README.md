@@ -49,7 +49,7 @@ figure is the own check of specification section 13.9.
 | Command latency | at most 18 cycles | 16 cycles (FIGURE command_latency_cycles) | same RTL | 16 cycles | 16 cycles | 16 cycles | 16 cycles |
 | Throughput | 1 beat per cycle | 1.0 (FIGURE beats_per_cycle) | same RTL | 1.0 | 1.0 | 1.0 | 1.0 |
 | Outline | 1.4:1 at 52% starting utilization | core 2,016.48 x 1,440.18 um, die 2,979,319 um2 | unchanged | unchanged | 1.4:1 at 65%: core 1,804.32 x 1,288.98 um, die 2,393,097 um2 | the base's die and pins | the base's die and pins |
-| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares | 40,938 routed with 714 spare cells | 41,852 routed with 986 spare cells | 42,237 routed with 986 spare cells |
+| Instances | about 32,000 planned, corrected to 34,500 of function | 34,467 placed, 37,911 routed, and 986 spare cells | 38,976 routed with spares | 38,976 routed with spares | 40,938 routed with 714 spare cells | 41,852 routed with 986 spare cells | 42,226 routed with 986 spare cells |
 | Spare cells | groups of 17 within 200 um of every logic cell | 58 groups, 2.1% of cell area, farthest 192.0 um | same | 7 cells taken from 2 groups | 42 groups, 1.4% of cell area, farthest 187.3 um | 58 groups, as the base, farthest 192.0 um | 58 groups, as the base, two on axil_clk |
 | Static IR drop | within 3% per rail | 0.091% | 0.091% | 0.091% | 0.078% | 0.108% | 0.091% |
 | Power, workload | low-power: at most 16.0 mW, idle at most 3.0 mW | 21.4 mW | 21.4 mW | 21.4 mW | 21.4 mW | 24.6 mW at 150 MHz | 12.087 mW (at most 16.0 mW); idle 2.852 mW (at most 3.0 mW, own check; `ulsc_prod` 11.959 mW) |
@@ -62,7 +62,8 @@ the macro inputs rest on the -55 C view with no -40 C figure to compare (specifi
 
 ## Release 1.4
 
-Release 1.4 adds the low-power revision `ulsc_lp` and leaves the five released revisions as they were. What changed
+Release 1.4 is commit 6be9881 (tag `v1.4`). It adds the low-power revision `ulsc_lp` and leaves the five released
+revisions as they were. What changed
 since release 1.3 (commit 237b1f3):
 
 * `ulsc_lp` is the production function on the base's die and pins at 133 MHz with the production rules, for a variant
@@ -171,9 +172,10 @@ low-power revision `ulsc_lp` passed on the locked limits with its record (run r3
 11.959 mW). Its routed netlist is proved equal to its patched RTL, its eight scan chains shift with every gate's
 registers, its hold buffers (3.77%), clock tree (insertion 1.952 to 2.402 ns, skew 0.450 ns), outline, floorplan with
 58 spare groups and pin order against the base's tables pass the own checks, and its views pass the views check. The
-bind file's assertions hold in all ten bench runs, and each of its four bad patches stops on its assertion. The routed
-DEFs of the five released revisions built on main equal those of a clean build of release 1.3 by content hash. Release
-1.3 was commit 237b1f3, whose clean-clone run of `make signoff SIGNOFF_FLAGS=--release` passed all 69 steps (run r28).
+bind file's assertions hold in all ten bench runs, and each of its four bad patches stops on its assertion. `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of commit 6be9881, the commit of release 1.4, passed all 87 steps in
+73 min, with SIGNOFF PASS under the release bars for each of the six revisions and the five released routed DEFs equal
+to those of a clean build of release 1.3 by content hash (run r33). Release 1.3 was commit 237b1f3, whose clean-clone run of `make signoff SIGNOFF_FLAGS=--release` passed all 69 steps (run r28).
 The RTL of `ulsc`, `ulsc_prod`, `ulsc_compact` and `ulsc_150` is frozen at commit 0e76059; the metal and low-power
 revisions are patches on it in eco/.
 
@@ -202,7 +204,7 @@ workload and, for the low-power and production revisions, on the idle bench; at-
 timed in no mode.
 
 The figures above come from the sign-off runs r13 to r15, r22, r26 and r31, whose rows runs/signoff.csv holds, on the
-commits that the records name.
+commits that the records name, and the release run r33 reproduced them on commit 6be9881.
 
 ## Build and test
 
