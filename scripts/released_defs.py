@@ -5,7 +5,7 @@
 """Usage: released_defs.py --expect LIST [--write --source TEXT] [--root DIR]
 
 Compares the SHA-256 of each routed DEF named in LIST, under DIR (the checkout by default), with the hash that LIST
-holds. LIST names the five released revisions, in order, and names the release in its header. With --write, LIST is
+holds. LIST names the six released revisions, in order, and names the release in its header. With --write, LIST is
 generated from the DEFs under DIR instead.
 """
 
@@ -20,6 +20,7 @@ LAYOUTS = [
     ("ulsc_prod_m1", "build/metal/final/ulsc_prod_m1.def"),
     ("ulsc_compact", "build/compact/final/ulsc_compact.def"),
     ("ulsc_150",     "build/speed/final/ulsc_150.def"),
+    ("ulsc_lp",      "build/lp/final/ulsc_lp.def"),
 ]
 
 

@@ -241,25 +241,29 @@ compact-routed-outline-check: $(COMPACT_MERGED)
 # Released layouts unchanged
 # ------------------------------------------------------------------------------
 
-RELEASED_DEFS := python3 scripts/released_defs.py --expect signoff/released_v1.3.sha256
+RELEASED_DEFS := python3 scripts/released_defs.py --expect signoff/released_v1.4.sha256
 
 released-defs-check:
 	$(RELEASED_DEFS)
 
-# A base, a compact and a speed-grade DEF, each with its first cell moved, must be refused, and the others taken
+# A base, a compact, a speed-grade and a low-power DEF, each with its first cell moved, must be refused, and the
+# others taken
 released-defs-check-bad:
 	$(call need_file,$(FINAL_DIR)/ulsc.def)
 	$(call need_file,$(COMPACT_FINAL)/ulsc_compact.def)
 	$(call need_file,build/speed/final/ulsc_150.def)
+	$(call need_file,build/lp/final/ulsc_lp.def)
 	@rm -rf build/released_bad
 	@mkdir -p build/released_bad/build/flow/final build/released_bad/build/prod/final build/released_bad/build/metal/final \
-	    build/released_bad/build/compact/final build/released_bad/build/speed/final
+	    build/released_bad/build/compact/final build/released_bad/build/speed/final build/released_bad/build/lp/final
 	sed '0,/+ PLACED ( [0-9]* /s//+ PLACED ( 480 /' $(FINAL_DIR)/ulsc.def \
 	    > build/released_bad/build/flow/final/ulsc.def
 	sed '0,/+ PLACED ( [0-9]* /s//+ PLACED ( 480 /' $(COMPACT_FINAL)/ulsc_compact.def \
 	    > build/released_bad/build/compact/final/ulsc_compact.def
 	sed '0,/+ PLACED ( [0-9]* /s//+ PLACED ( 480 /' build/speed/final/ulsc_150.def \
 	    > build/released_bad/build/speed/final/ulsc_150.def
+	sed '0,/+ PLACED ( [0-9]* /s//+ PLACED ( 480 /' build/lp/final/ulsc_lp.def \
+	    > build/released_bad/build/lp/final/ulsc_lp.def
 	cp build/prod/final/ulsc_prod.def build/released_bad/build/prod/final/
 	cp build/metal/final/ulsc_prod_m1.def build/released_bad/build/metal/final/
 	! $(RELEASED_DEFS) --root build/released_bad > build/released_bad/check.txt
@@ -268,6 +272,7 @@ released-defs-check-bad:
 	grep -q "^PASS ulsc_prod_m1 " build/released_bad/check.txt
 	grep -q "^FAIL ulsc_compact " build/released_bad/check.txt
 	grep -q "^FAIL ulsc_150 " build/released_bad/check.txt
+	grep -q "^FAIL ulsc_lp " build/released_bad/check.txt
 	@echo "released-defs-check-bad: the moved cells were refused, the unchanged DEFs taken"
 
 # A script of one's own on the compact's databases, with its settings: make compact-script SCRIPT=FILE
