@@ -4,9 +4,10 @@
 # ==============================================================================
 set -euo pipefail
 
-# Usage: tools/xcheck.sh [RTL_FOLDER] [OUT_FOLDER]
+# Usage: tools/xcheck.sh [RTL_FOLDER] [OUT_FOLDER] [DESIGN_JSON]
 rtl=${1:-rtl}
 out=${2:-build/xcheck}
+design=${3:-design.json}
 test_name=reset_core
 seed=1
 
@@ -22,13 +23,13 @@ models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
 # Design and bench sources in the order of design.json, RTL from the chosen folder
-python3 - "$rtl" "$out/files.f" "${models[@]}" <<'EOF'
+python3 - "$rtl" "$out/files.f" "$design" "${models[@]}" <<'EOF'
 import json
 import sys
 from pathlib import Path
 
-rtl, listing, models = sys.argv[1], sys.argv[2], sys.argv[3:]
-design = json.loads(Path("design.json").read_text())
+rtl, listing, design_file, models = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+design = json.loads(Path(design_file).read_text())
 kit    = Path(models[-1]).parent
 lines  = [f"-v {model}" for model in models]
 lines += [f"-v {kit / (macro + '.v')}" for macro in design["macros"]]
