@@ -690,3 +690,64 @@ covers it.
      - Listed as open in the README; the bench is locked, and the seed of the project's mutant check finds no
        survivor in the new logic.
      - make lp-function (mutants, seed 1).
+
+7. 480-user derivative
+======================
+
+The plan of the 480-user derivative ``ulsc_480`` was reviewed once by reading, against the requirements, the locked
+limits, the released specification, interface and RTL, and the kit's SRAM Liberty, LEF and model, before its design
+(findings D1 to D4). The reading also found sound the single-cycle read budget against the two-cycle one, the 512-deep
+macros' input setup and hold, the kit model's DOUT behaviour with the wrapper's A_REN, the widths, the address map and
+IDENT 0x554C1018, the outline and stack arithmetic, the west mouths' tracks, the pins per edge and the cell ceiling.
+Each finding gives the failing case, its severity, the fix now in the specification, and the test or run that covers
+it. None of these covers had been run when the rows were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The first plan moved the pipeline's reads to E1 and refused OAM ahead of an E0 predicted from the beat count.
+       Idle cycles may fall between beats, so once 31 beats are taken any edge may be E0. With beats 0 to 30 of user
+       300 at edges 1 to 31 and the stream then idle for 100 cycles, an OAM read of configuration entry 300 accepted
+       near edge 30 waits until about edge 135, far past the 32-cycle bound, and never completes if the stream stops
+       there.
+     - The reads stay at E2, decided from the check result registered at E0, and the read registers load at E4,
+       first used at E5, so the latency stays 16. OAM is refused at E1, E3, E5, E13 and E14 only, each known from
+       registers one cycle ahead, and no rule predicts E0 (section 14.5).
+     - Bench run pause (the stream paused for 100 cycles after 31 beats, with OAM reads and writes of that user's
+       configuration, state and profile entries during the pause, each answered within the bound); bench run edges
+       (OAM requests ready at every edge from E0 to E16).
+   * - D2
+     - medium
+     - Row R5 with three banks is 784.48 + 60 + 784.48 + 416.64 = 2,045.6 um wide, so in a core about 2,390 um wide
+       the west column narrows to about 344 um over R5's height, under half of the 760 um counted on. Every
+       north-south wire between the column, channel S3 and the south band passes that neck.
+     - The log bank's place is chosen from the wires that each place carries. R5 is the design intent, with a neck of
+       about 341 um and about 1,090 tracks for about 90 signals. The neck stands in the region table, and the
+       floorplan check must hold it (section 14.9).
+     - The floorplan check and its bad case (make ulsc_480-floorplan-check-bad); the trial layout's global route and
+       its congestion at the neck (run r35).
+   * - D3
+     - low
+     - The core reset asserts just after an edge and the clear starts at once. A reset at a read's edge sends the
+       first clear write at the next edge, so the assertion that no access follows a read would fire in one phase of
+       the mid-traffic reset test, although the reset discards the read.
+     - Both read-path assertions of the bind file are off while the core domain is in reset or clears its banks
+       (section 14.3).
+     - Bench run reset_core, with a reset at a read's edge and the first window after the 512-cycle clear checked;
+       the bind file's assertions in all twelve runs.
+   * - D4
+     - low
+     - The first plan put the insertion delay 0.3 ns over the base's 2.25 ns. The base and compact trees give about
+       0.8 ns per mm of clock path, and the spine to the S1 taps is about 206 um longer and the farthest west-column
+       sinks about 449 um farther from their tap, about 0.5 ns more.
+     - The insertion is estimated at about 2.8 ns against the 3.0 ns limit. The tree takes no detour, and the bank
+       clock pins stay at the register mean (section 14.10).
+     - The own clock-tree check on the trial layout's tree (run r35) and on the signed-off layout.

@@ -302,3 +302,166 @@ OAM write hold, state entry                  until E15
 
 The latency in nanoseconds is therefore 16 x 6.666 = 106.7 ns with the burst builder ready, against 120.3 ns at
 133 MHz, and the 18-cycle limit is 120 ns.
+
+8. 480-user derivative
+======================
+
+The 480-user derivative ``ulsc_480`` serves twelve cells of five slots and eight users, with every bank 512 entries
+deep. Its port names, clocks, resets, transfers and responses are those of the production revision, and only the
+widths, the address map, IDENT and the bank edges below differ.
+
+8.1 Ports
+---------
+
+The table gives the ports that change. Every other port is as section 1 gives.
+
+============ ===== ===== ========== ====== ====================================================================
+Port         Dir   Width Clock      Edge   Function
+============ ===== ===== ========== ====== ====================================================================
+s_est_tuser  in    10    core_clk   west   {cell[3:0], slot[2:0], user[2:0]}, constant over a window
+m_cmd_tdata  out   24    core_clk   east   command word (section 8.2)
+============ ===== ===== ========== ====== ====================================================================
+
+A good window has a cell of 0 to 11 and a slot of 0 to 4. A well-framed window with a cell of 12 to 15 or a slot of 5
+to 7 is dropped and counted in RANGE_DROPS. ``s_est_tready`` is low during core reset and the 512-cycle bank clear
+that follows it.
+
+8.2 Command word
+----------------
+
+The table gives the fields of ``m_cmd_tdata``.
+
+======= ========== =====================================================================
+Bits    Field      Meaning
+======= ========== =====================================================================
+23:17   zero
+16:8    USER       user address, (cell x 5 + slot) x 8 + user, 0 to 479
+7:6     SS         0 hold, 1 advance, 2 retard
+5       TPC        1 up, 0 down; 1 for a window without a path, as ``ulsc_prod``
+4       NO_PATH    no lane above the threshold; SS is hold
+3       SIR_LOW    a path was found but the SIR is below the floor; SS is hold
+2:0     SEQUENCE   number of commands put into the FIFO since core reset, modulo 8
+======= ========== =====================================================================
+
+8.3 Address map
+---------------
+
+The slave keeps its 16-bit byte address and 32-bit data. The table gives the derivative's map, and every address not
+listed answers DECERR.
+
+================ ================ ======= ======== ==========================================================
+Start            End              Domain  Access   Contents
+================ ================ ======= ======== ==========================================================
+0x0000           0x0007           axil    RO       STATUS, IDENT
+0x0010           0x0027           core    RW, RO   CONTROL and counters, as section 4.2
+0x1000           0x1FFF           core    RW       configuration bank, entry u at 0x1000 + 8u
+0x2000           0x2FFF           core    RW       state bank, entry u at 0x2000 + 8u
+0x3000           0x37FF           core    RO       log bank, entry u at 0x3000 + 4u
+0x8000 + 0x1000b 0x8FFF + 0x1000b core    RW       profile bank b (0 to 7), entry u at 0x8000 + 0x1000b + 8u
+================ ================ ======= ======== ==========================================================
+
+All 512 entries of each bank, u from 0 to 511, are accessible. Entries 480 to 511 are cleared after reset like the
+others and are never addressed by the pipeline. The words of a 64-bit entry, the strobes and the bit mask, the
+responses and the registers are as sections 3 and 4 give. The addresses 0x0008 to 0x000F, 0x0028 to 0x0FFF and 0x3800
+to 0x7FFF answer DECERR, and so does every address inside them that is not a multiple of 4.
+
+IDENT reads REVISION 0x10, so IDENT is 0x554C1018 at the built span L = 24. STATUS shows CORE_INIT during the 512-cycle
+clear.
+
+8.4 Bank edges
+--------------
+
+The pipeline's bank accesses are placed at the edges of the specification, section 14.5, counted from E0, the edge that
+registers a good window's last beat. An OAM access to a bank is granted at edge N only when edge N+1 brings no pipeline
+access to that bank and N is not the edge after a read of that bank. The table gives each bank's edges around one good
+window. Every later edge is free on every bank until the next good window.
+
+========== ========================= ============== ===================================== ================
+Edge       Profile banks 0 to 7      Configuration  State                                 Log
+========== ========================= ============== ===================================== ================
+E0         free                      free           free                                  free
+E1         refused                   refused        refused                               free
+E2         pipeline read             pipeline read  pipeline read                         free
+E3         refused                   refused        refused                               free
+E4         free, held                free           free, held                            free
+E5         refused                   free           free, held                            free
+E6         pipeline write            free           free, held                            free
+E7         free, held writes made    free           free, held                            free
+E8 to E12  free                      free           free, held                            free
+E13        free                      free           free, held                            refused
+E14        free                      free           refused for an enabled user, else     pipeline write
+                                                    free, held
+E15        free                      free           pipeline write for an enabled user,   free
+                                                    else free, held
+E16        free                      free           free, held writes made                free
+========== ========================= ============== ===================================== ================
+
+"Free" means open to OAM, and "held" means that an OAM write to the entry of the window's own user waits. The hold
+lasts on the profile banks to E6 and on the state bank to E15, for an enabled or a disabled user, and the held write
+is made at the edge marked. The OAM unit makes one access at a time and leaves the edge after its own read free.
+
+8.5 Requests that meet
+----------------------
+
+An OAM access is said below to be ready at edge N when the OAM unit would make it at N if no pipeline access stood in
+its way. The access is made at the first edge from N on that the table of section 8.4 leaves free for it. It is made at
+a core edge after the handshake that accepts the request and before the edge at which the response becomes valid. A
+bench that sees only the handshakes can therefore bracket the ready edge, and where the bracket spans a boundary of the
+table below, the order is free and both outcomes given are correct. The table gives the outcome wherever requests meet.
+"The window" is a good window of user u, and edges are counted from its E0.
+
+====================================================== ==============================================================
+Case                                                   Outcome
+====================================================== ==============================================================
+OAM read of profile entry u, ready at or before E4     made at once, or at E4 when ready at E1 to E3; returns the
+                                                       value before the window's update
+OAM read of profile entry u, ready at E5 or later      made at E7 when ready at E5 or E6; returns the window's update
+OAM write to profile entry u, ready at or before E0    made at once; the window reads the OAM value and writes its
+                                                       update of it at E6
+OAM write to profile entry u, ready at E1 to E6        held and made at E7; the bytes that its strobes select hold the
+                                                       OAM value, the others the window's update
+OAM read or write of another profile entry             made at once, at E4 when ready at E1 to E3, at E7 when ready at
+                                                       E5 or E6
+OAM read of a configuration entry                      made at once, at E4 when ready at E1 to E3; returns the stored
+                                                       value
+OAM write to configuration entry u                     ready at or before E0: the window uses the OAM value; ready at
+                                                       E1 or later: made at E4 or later, the window uses the old
+                                                       value and the next window of user u the new one
+OAM read of state entry u, enabled user                ready at or before E13: made at once (at E4 when ready at E1 to
+                                                       E3), returns the value before the write-back; ready at E14 or
+                                                       E15: made at E16, returns the written value
+OAM read of state entry u, disabled user               made at once, at E4 when ready at E1 to E3; the window does not
+                                                       write the entry, so the value is the stored one
+OAM write to state entry u, ready at or before E0      made at once; the window reads the OAM value, and for an
+                                                       enabled user its E15 write-back is built on it
+OAM write to state entry u, ready at E1 to E15         held and made at E16, for an enabled or a disabled user; the
+                                                       selected bytes hold the OAM value, the others the write-back
+OAM read or write of another state entry               made at once, at E4 when ready at E1 to E3, at E16 when ready at
+                                                       E14 or E15 of an enabled user's window
+OAM read of log entry u                                ready at or before E12: returns the previous window's result;
+                                                       ready at E13 or E14: made at E15; ready at E13 or later:
+                                                       returns this window's result
+OAM read of another log entry                          made at once, at E15 when ready at E13 or E14
+OAM access and pipeline access on one bank edge        the pipeline's goes first; the OAM access takes the next edge
+                                                       that section 8.4 leaves free
+stream paused inside a window, any number of idle      no access and no refused edge of that window until its E0; OAM
+cycles between beats, the 31st beat included           accesses to any entry of any bank, user u's included, are made
+                                                       at once, apart from the edges of an earlier window
+window cut short by an early tlast, or ended with a    frame error, FRAME_ERRORS counts it at its last beat; no bank
+changed tuser                                          access, no refused edge and no hold, so OAM proceeds at once
+well-framed window with a cell above 11 or a slot      RANGE_DROPS counts it; no bank access, no refused edge and no
+above 4                                                hold
+back-to-back good windows of one user                  the second window's E0 is at least 32 edges after the first's,
+                                                       so its E2 reads follow the first's writes at E6, E14 and E15,
+                                                       and a write held by the first is made before the second's E1
+core reset during the bank clear                       the clear restarts at entry 0 and takes 512 cycles from the
+                                                       reset's release; ``s_est_tready`` stays low and core requests
+                                                       wait with ready low, as in section 3.1
+core reset at the edge of a pipeline read              the read is discarded and the clear's first write follows at
+                                                       the next edge; an OAM request in flight ends with SLVERR
+OAM write to the log bank                              SLVERR, no effect
+====================================================== ==============================================================
+
+A held state write, ready at E2 and made at E16, is the slowest case, and a core request is answered within 32 core
+cycles of its acceptance, as section 3.1 gives. Every other outcome of section 6 holds for the derivative with these
+edges.

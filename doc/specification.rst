@@ -1473,7 +1473,7 @@ to gate on. The pointers and occupancy of the command FIFO (7 bits), the framing
 the sequence number and OAM hold of ``u_loop`` (4 bits) and the toggles of ``u_oam`` (3 bits) come in groups of fewer
 than four bits of one enable, for which a gate draws about as much as it saves.
 
-Synthesis's own inference of clock gates (gatesyn's ``set_clock_gating`` with ``sg13g2_slgcp_1``) was tried on the
+Synthesis's own inference of clock gates (with ``sg13g2_slgcp_1`` as the gate cell) was tried on the
 frozen RTL first: it took 192 register bits as candidates and gated 36 of them, and with the register policy that the
 logic check needs it gated none (SEQ-011). The gates are therefore instantiated in the patch, where their enables,
 their test enable and their registers are the RTL's.
@@ -1697,3 +1697,322 @@ The revision is signed off with its own limits, the power goal among them. Its o
 floorplan check with the base's regions and spares, the pin order against the base's tables, the clock tree's
 insertion and skew, the hold-buffer share, scan shift through all eight chains with the spares and every new gate's
 registers in them, the equivalence of its routed netlist with its own RTL, and the idle power of section 13.9.
+
+14. 480-user derivative
+=======================
+
+The derivative ``ulsc_480`` is the production function for a variant of the baseband chip that serves twelve
+carrier-sectors with one block, so 480 users (12 cells x 5 slots x 8 users). Every bank is 512 entries deep. It runs at
+133 MHz with the production rules from its first run (60 ps of hold uncertainty, 0.8 ns transition on core nets,
+0.5 ns on clock nets), on an outline of its own at 1.4:1 and 52% starting utilization. The clocks ``core_clk`` and
+``axil_clk``, the modes ``func`` and ``shift``, the port names and the port sides are those of the base. The latency
+stays 16 cycles with the burst builder ready, and the throughput one beat per cycle.
+
+The derivative's sources are the frozen sources with one patch, ``eco/ulsc_480.patch``, which make applies with
+``--fuzz=0`` to a copy in build/ulsc_480/src/, and files of its own in ``eco/ulsc_480/``: the 512-deep SRAM wrappers
+``ulsc_sram_512x64`` and ``ulsc_sram_512x32``, and the bind file ``ulsc_480_bind.sv`` that holds the read-path
+exception of section 14.3. The design description of the derivative is ``eco/ulsc_480/design.json``.
+
+14.1 Function and ports
+-----------------------
+
+The cell tag grows to four bits, for cells 0 to 11. The user address is ``(cell x 5 + slot) x 8 + user``, from 0 to
+479, and takes nine bits. A well-framed window whose cell is above 11 or whose slot is above 4 is dropped and counts
+in RANGE_DROPS, as section 4.1 gives for the base's ranges. The span stays 24, and the processing of section 4 is
+unchanged. The TPC bit of a window without a path is 1 (up), as in the production revision.
+
+Two ports change width. The table gives them, and every other port is the base's. The block then has 337 port bits,
+173 of them on the west edge and 26 on the east edge.
+
+=============== ===== ==================== ==================================================================
+Port            Width Released width       Contents
+=============== ===== ==================== ==================================================================
+s_est_tuser     10    9                    {cell[3:0], slot[2:0], user[2:0]}, constant over a window
+m_cmd_tdata     24    16                   USER in [16:8], bits [7:0] as the production revision, [23:17] zero
+=============== ===== ==================== ==================================================================
+
+The command word grows to three bytes because AXI4-Stream data are whole bytes. The register map keeps the registers
+at 0x0000 to 0x0027 and moves the banks, and IDENT reads REVISION 0x10, so that firmware can tell the map apart. The
+interface specification (ULSC interface specification, section 8) gives the command word, the address map and the
+outcome wherever requests meet.
+
+14.2 Memories
+-------------
+
+The derivative has the base's eleven single-port banks, each 512 entries deep. Entries 480 to 511 are never addressed
+by the pipeline, and they are cleared after reset and accessible over AXI4-Lite like the others. The table gives the
+macros.
+
+================ ================================= ===== ======================
+Bank             Macro                             Count Size (um)
+================ ================================= ===== ======================
+profile 0 to 7   RM_IHPSG13_1P_512x64_c2_bm_bist   8     784.48 x 191.34
+configuration    RM_IHPSG13_1P_512x64_c2_bm_bist   1     784.48 x 191.34
+state            RM_IHPSG13_1P_512x64_c2_bm_bist   1     784.48 x 191.34
+log              RM_IHPSG13_1P_512x32_c2_bm_bist   1     416.64 x 191.34
+================ ================================= ===== ======================
+
+The eleven macros hold 10 x 150,102 + 79,720 = 1,580,744 um2, against the base's 981,294 um2. The wrappers drive
+A_REN as the select and not the write, as the released ones do, and the bit-mask, BIST and A_DLY pins are tied as
+section 6.2 gives. The 512-deep macros have the same input setup and hold as the 256-deep ones at both corners, so the
+input hold plan of section 6.2 holds, with one delay cell planned on each driven input.
+
+14.3 Read path
+--------------
+
+The deeper arrays are slower. Read data appear 6.42 ns after the clock at the slow corner at a light load, against
+5.15 ns for the 256-deep banks, and about 6.85 ns with the 5% derate at the loads of the base layout. A read captured at
+edge N therefore loads its read register at N+2, and every bank read, by the pipeline or by the OAM unit, is a
+two-cycle path. The table gives the read budget at the slow corner, as the plan estimates it, for one cycle and for
+two. The figures measured on the first layout join it as rows of their own, one for each kind of bank.
+
+================================ ========= =========== ============= ========= ================================
+Read path                        Period    Uncertainty Access,       Register  Left for DOUT wire, mux and
+                                 allowed                derated      setup     clock difference
+================================ ========= =========== ============= ========= ================================
+single cycle, plan's estimate    7.518     0.25        6.85          0.31      0.11
+two cycles, plan's estimate      15.036    0.25        6.85          0.31      7.63
+================================ ========= =========== ============= ========= ================================
+
+A single-cycle read would leave about 0.11 ns for the DOUT wire, the configuration bank's enable mux and the difference
+of the bank's and the register's clocks, where the speed grade's layout spent 0.26 to 0.38 ns on wire and mux alone
+(section 12.3). Clocking the eleven banks early enough to recover that would spend the 0.6 ns skew limit, which the
+register tree already uses to about 0.49 ns in the base. No layout is therefore expected to hold a single-cycle read,
+and the schedule gives every read two cycles.
+
+Three rules make the two-cycle path safe.
+
+* A read captured at edge N is followed by no access of any kind to that bank at N+1. The wrapper holds A_REN low for a
+  write, which leaves DOUT alone, but the rule covers writes as well, so that it does not rest on the wrapper.
+* The read's register loads at N+2 on its own load enable and at no other edge. The kit's SRAM model keeps DOUT until
+  the next enabled read or write, so DOUT is stable from N plus the access time until the access at N+2 or later
+  changes it.
+* Each bank's read registers are the pipeline's and the OAM unit's registers that its DOUT pins reach. Each is loaded
+  only by its owner's reads.
+
+The constraints give each bank's read paths, from the bank's clock pin to the pipeline's and the OAM unit's read
+registers, a setup of two cycles and a hold of one in mode ``func``, with this section's reason written beside them.
+The hold check therefore stays at the launching edge, as for any single-cycle path. In mode ``shift`` the period is
+20 ns and the read paths are timed as single-cycle paths. Scan capture is timed in ``func`` and takes the same
+exception, although a bank may be read at the last shift edge, one edge before capture. A test pattern must therefore
+treat a read register's capture from a bank as unknown.
+
+The bind file holds the exception in every bench run with two assertions: no access reaches a bank at the edge after a
+read of that bank, and a read register loads only at the second edge after its bank's read. Both are off while the core
+domain is in reset or clears its banks. A core reset that asserts at a read's edge sends the first clear write at the
+next edge and discards the read, whose register is then never used. Each assertion is seen to fail on a bad patch.
+
+14.4 Schedule
+-------------
+
+E0 is the edge that registers a good window's last beat, as in section 5.1. The table gives the work registered at each
+later edge. Only E3 and E4 differ from the base, because the pipeline's read registers load at E4 in place of E3.
+
+====== ==================================================================================================
+Edge   Work registered at this edge
+====== ==================================================================================================
+E0     last beat in the input register; window checks complete
+E1     16 squares
+E2     power sum, shift and saturation; read of the eight profile banks, configuration and state
+E3     power sample broadcast to the lanes; each lane's dither
+E4     window register of the last lane; bank read data in the pipeline's read registers
+E5     L lane updates, the profile write data; dither register advances
+E6     profile write to all eight banks; partial maxima and sums in each slice
+E7     peak, earliest peak index and the scaled lane sum (sum x NOISE_SCALE) >> 10
+E8     noise floor (saturated) and threshold, the larger of the two scaled fractions
+E9     above-threshold vector from the L lane compares
+E10    earliest lane above the threshold, no-path flag
+E11    three neighbour values
+E12    interpolation numerator and denominator, SIR products
+E13    position in eighths, log write data
+E14    log bank write; timing error, SS and TPC decision, state write data
+E15    state bank write; command word into the FIFO, m_cmd_tvalid high
+E16    command accepted when m_cmd_tready is high
+====== ==================================================================================================
+
+The reads at E2 are decided from the check result registered at E0, as released, so a window that fails its checks
+reads and writes nothing. The loop's terms computed from the configuration and state read registers (the accumulator
+base, the kept and incremented counts and totals) follow their read registers by one edge and are current from E5.
+Their only reader is the E14 decision, and the SIR products take the SIR fields held since E4.
+
+14.5 Bank schedule and OAM grants
+---------------------------------
+
+Pipeline accesses have priority, and the banks are scheduled by edge so that no bypass is needed. The table gives the
+pipeline's accesses relative to E0 of a good window and the edges at which an OAM access to the bank is refused.
+
+================== ====== ================ =================== ========================
+Bank               Read   Read registers   Write               OAM refused
+================== ====== ================ =================== ========================
+profile 0 to 7     E2     E4               E6                  E1, E3, E5
+configuration      E2     E4               none                E1, E3
+state              E2     E4               E15 (enabled users) E1, E3, E14 (enabled users)
+log                none   none             E14                 E13
+================== ====== ================ =================== ========================
+
+An OAM access to a bank is granted at edge N only when edge N+1 brings no pipeline access to that bank and N is not the
+edge after a read of that bank. The refused edges of the table follow from that rule: E1 comes before the read, E3
+after it, E5 before the profile write, E13 before the log write and E14 before the state write. A window of a disabled
+user writes no state, so its E14 and E15 are free on the state bank. The edges that the pipeline takes (E2, E6, E14 and
+E15) are not open to OAM either.
+
+Each refusal is known from registers one cycle ahead, because the check result registered at E0 decides the read and
+every later access follows from the stage valid bits. No path from a port reaches a bank pin, and no rule predicts E0
+from the beat count. Idle cycles may fall between the beats of a window (section 4.1), so once 31 beats are taken any later
+edge may be E0, and a rule that refused OAM ahead of an expected E0 would stall it for as long as the stream pauses.
+
+The OAM unit makes one access at a time, and after its own read at edge N it makes no access to any bank at N+1. Its
+read register loads at N+2. Together with the grant rule this keeps the edge after every read free.
+
+An OAM write to a profile or state entry whose user has a good window between its E2 read and its write-back is held
+until that write-back, as released (section 5.3). With the refused edges a held profile write is made at E7 and a held
+state write at E16, whether or not the pipeline writes. The hold compares the entry's address with the window's user,
+so it covers all eight profile banks alike. An OAM write to the configuration bank is not held.
+
+Consecutive good windows are at least 32 edges apart, so a read at E2 always follows the writes of the previous window,
+even for the same user, and the refused edges of two windows never meet. The slowest OAM access is the held state
+write, made at E16 after waiting from E2, so a core request is still answered within 32 core cycles of its acceptance.
+
+14.6 Latency and throughput
+---------------------------
+
+The read registers that load at E4 are first used at E5, where the lane updates start from them and from the window
+register of the last lane, both registered at E4. In the base the loop registers its terms from the configuration and
+state read registers at E4 (the accumulator base and the incremented counts and totals), and in the derivative they
+follow at E5. Their only reader is the decision at E14, so the move costs no stage. The edges from E5 on, the FIFO's drop rule (the occupancy after E13 of the window)
+and the command at E15 are those of the production revision. The latency is 16 cycles with the burst builder ready,
+which leaves two cycles of the 18-cycle budget, and the throughput is one beat per cycle. The bench's workload run
+reports both.
+
+14.7 Initialization and resets
+------------------------------
+
+After every core reset the core writes zeros to all eleven banks in parallel, one address per cycle for 512 cycles,
+before it raises ``s_est_tready``. STATUS shows CORE_INIT for those 512 cycles, and OAM requests to core addresses wait
+with their ready signals low until the clear ends. A core reset during the clear restarts it at entry 0, and the clear
+then takes 512 cycles from the release of that reset.
+
+The resets behave as section 2.2 gives, and their minimum lengths are unchanged: 3 ``core_clk`` periods (22.6 ns) for
+``core_rst_n`` and 3 ``axil_clk`` periods (45.1 ns) for ``axil_rst_n``. Neither length depends on the clear. The core
+reset's length covers its capture and the synchronizer, and the warning that the AXI4-Lite side sees lasts through the
+clear however long the clear is. The AXI4-Lite reset's length covers its synchronizer and the core's register that
+sees it, and a request aborted by a core reset is answered within 8 ``axil_clk`` cycles of the warning, which does not
+wait for the clear either. Only the time until ``s_est_tready`` and CORE_READY rise grows, by 256 cycles.
+
+14.8 Outline
+------------
+
+The outline is a rectangle of 1.4:1 at 52% starting utilization of standard cells and macros over the core, derived as
+in section 7.1 and fixed at the derivative's RTL freeze from the cell area measured after placement. The plan's
+estimate of about 540,000 um2 of cells, taken before any synthesis of the derivative, gives a core area of
+(1,580,744 + 540,000) / 0.52 = about 4,078,000 um2. The table gives the outline that this estimate yields on the row
+grid of 3.78 um rows and 0.48 um sites, with the base's margins. It is an estimate, and the sizes of sections 14.9 to
+14.11 are derived on it.
+
+============ ======================== ========= =====================================================
+Outline      Size                     Ratio     Derivation
+============ ======================== ========= =====================================================
+core         2,386.56 x 1,704.78 um   1.3999:1  451 rows x 3.78 um, 4,972 sites x 0.48 um, 52.13%
+die          2,406.72 x 1,727.46 um   1.3932:1  core, 10.08 um east and west, 11.34 um north and south
+============ ======================== ========= =====================================================
+
+The estimated die is about 4,157,500 um2, 40% more than the base's 2,979,319 um2.
+
+14.9 Floorplan
+--------------
+
+The base's stack of six macro rows no longer fits, because 6 x 191.34 + 200 + 200 + 130 + 2 x 10 = 1,698 um leaves
+about 7 um of the core's height for the south band. The derivative keeps five macro rows. Rows R1 to R4 and channels
+S1 and S2 are the base's with the taller banks, and row R5 holds the configuration and state banks, pins down, over
+channel S3. The stack is 5 x 191.34 + 200 + 200 + 130 + 2 x 10 = 1,506.70 um, which leaves a south band of 198 um. The
+two banks of a row and the base's 60 um corridor take 1,628.96 um, so the west column is 757.60 um wide, about twice the
+base's. The pins stand on the base's sides, and the macros keep the base's orientations and the rule that every pin
+edge faces a logic channel. The table lists the regions from north to south as the design intent.
+
+=============================== ========================================================================
+Region                          Contents
+=============================== ========================================================================
+row R1, north edge              profile banks 0 and 1, pins down
+channel S1 (200 um)             slices 0 to 3
+row R2                          profile banks 2 and 3, pins up
+row R3                          profile banks 4 and 5, pins down
+channel S2 (200 um)             slices 4 to 7
+row R4                          profile banks 6 and 7, pins up
+row R5                          log bank (west), configuration and state banks, pins down
+channel S3 (130 um)             ``ulsc_loop``, the log bank's writes, ``ulsc_cmd_tx`` at its east mouth
+south band (198 um)             ``ulsc_axil``, ``ulsc_oam``, clock and reset entry
+west column (758 um wide,       ``ulsc_est_rx``, ``ulsc_combiner``, ``ulsc_peak``, ``ulsc_first_path``
+341 um beside R5)
+=============================== ========================================================================
+
+The log bank (416.64 um wide) has no free place in the base's arrangement. Three places were weighed by the wires that
+each one must carry.
+
+* Beside the configuration bank in R5, the log bank stands at about x 341 to 758 um, and the west column narrows to
+  about 341 um over R5's height. Every north-south wire between the column, channel S3 and the south band passes that
+  neck. The log bank's write data (position, no-path flag, peak and the upper byte of the noise floor) are nets that
+  run from the column to the loop in S3 in any case, its address and enable come from the loop, and its 32 read data
+  bits reach ``ulsc_oam`` across S3's 130 um. It adds no signal to any boundary.
+* Elsewhere in the west column, the bank must stay clear of the west edge and face cells, so it takes about 417 x 191 um
+  and its halos out of the column where the wires of the S1 and S2 mouths turn. Its 32 write data bits, 9 address bits
+  and 2 controls, and its 32 read data bits, then run 600 to 1,000 um to S3 and the south band.
+* In the south band, the bank fills the band's 198 um height over its width, so it must stand on the south edge, which
+  is a port region, and its write data from the column run along S3 for up to 1,600 um.
+
+The plan's arithmetic favours R5. The neck is 340.96 um wide and carries Metal2 at 1.35 tracks per um where cells stand
+and Metal4 at 2.08 per um, 1,173 tracks, less about 80 under the via stacks of the four or five TopMetal1 pairs over
+it, so about 1,090 tracks. About 90 signals must cross it: the loop's inputs from the column (58, section 11.6's 57 and
+the ninth user address bit), CONTROL fields and counter events between ``ulsc_oam`` and the column's units (about 21),
+and scan and reset nets (about 10). That is about 8% of the neck's tracks, provided ``ulsc_est_rx`` and the combiner
+stand above R5, where the column has over 1,100 um of height beside the estimate pins. The compact's worst column cut,
+536 nets with those units across it (run r20), would still take under half of the neck. The floorplan check must hold
+the log bank's place and the neck's width, and the trial layout's global route confirms or changes the choice.
+
+The channel heights follow from the wires that cross each mouth and from the cells that each channel holds, counted as
+in section 11.6. A channel's west mouth carries 407 signals in the worst case, with all four slices leaving through it:
+the base's 406 and the ninth bit of the bank address. At the 85% rule that needs 407 / (0.85 x 4.25) = 113 um of open
+height, so the mouths do not set S1 and S2. Their cells do. The base's channel cells (152,600 um2 in S1 and 171,300 um2
+in S2, section 11.5) fill a 200 um channel to 52.5% and 59.0% of its open rows beside the corridor's blockage, and the
+base's routed channels ran at 48.6% to 56.1%, so S1 and S2 keep 200 um. S3 keeps 130 um for the loop's 96,700 um2
+(52.7%), and in this arrangement it also runs under the log bank. The table gives the tracks and the planned signals at
+each boundary.
+
+================================= ======= =========== ======== ========
+Boundary                          Open um Tracks      Planned  Planned
+                                                      signals  use
+================================= ======= =========== ======== ========
+S1 west mouth                     190     807         407      50%
+S2 west mouth                     190     807         407      50%
+S3 west mouth, at the neck's foot 120     510         58       11%
+column beside R5 (the neck)       341     about 1,090 about 90 8%
+corridor beside R2 and R3         60      232         85       37%
+corridor beside R4 and R5         60      232         117      50%
+================================= ======= =========== ======== ========
+
+The corridor's planned signals leave out the bank controls that run to every slice and the loop's wires to the state
+bank, as section 11.6 gives. The compact's routed corridor carried 176 to 193 nets (run r21), and with the two further
+address bits about 195 nets would take 84% of the derivative's 232 tracks, at the edge of the 85% rule. The corridor is
+therefore judged on the trial layout's global route, and the column can give it width.
+
+14.10 Clock plan
+----------------
+
+The clock plan is the base's (section 8.2). ``core_clk`` enters on the south edge at the corridor's x, about
+1,572 um, and its trunk runs north in the corridor with a tap on each side in the south band and in channels S3, S2 and
+S1. The west column hangs on the west taps through the mouths, and each bank's clock pin is held to the register
+mean, since the two-cycle read of section 14.3 needs no lead of a bank on its read registers.
+
+The insertion delay is estimated from the base's and the compact's trees, which give about 0.8 ns per mm of clock path.
+The spine to the S1 taps is about 206 um longer than the base's, and the farthest sinks of the west column lie about
+449 um farther from their tap, which adds about 0.5 ns to the base's 2.25 ns. The estimate is therefore about 2.8 ns at
+the slow corner, 0.2 ns under the 3.0 ns limit, so the tree takes no detour. The skew limit stays 0.6 ns over all
+registers and bank clock pins. The own clock-tree check measures both on the trial layout's tree and on the signed-off
+layout.
+
+14.11 Size
+----------
+
+The plan counts about 35,500 instances of function, the base's 34,467 placed (run r13) with the wider user addresses,
+the delayed load enables of the read registers and the grant logic. The locked cell ceiling is 72,000 cells, twice the
+36,000 instances that the plan rounds to. The cell area estimate of section 14.8 is the plan's, and the outline follows
+the measured area at the derivative's RTL freeze.

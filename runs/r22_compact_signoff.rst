@@ -56,7 +56,7 @@ Each own check ran on the routed compact layout, and each bad case was refused:
 
 .. code-block:: text
 
-   make equivalence-compact             eqcheck: exit 0 (equivalent)
+   make equivalence-compact             equivalence: exit 0 (equivalent)
    make compact-scan-check              scan_shift: 4096 bits compared, 0 wrong; 8 chains of 495 to 496
    make compact-hold-area-check         hold share 3.71 %, limit 8 %
    make compact-clock-tree-check        core_clk 3869 sinks, 1.696 to 1.973 ns, skew 0.277; 0 faults
