@@ -449,3 +449,6 @@ include eco/lp.mk
 include scripts/lp_bind.mk
 include flow/lp/lp.mk
 include scripts/lp_checks.mk
+include eco/ulsc_480.mk
+include scripts/ulsc_480_bind.mk
+include flow/ulsc_480/ulsc_480.mk

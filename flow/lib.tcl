@@ -114,6 +114,15 @@ proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
 }
 
+# Bank masters: the kit's 256-deep macros unless a revision names its own in WIDE_MACRO and NARROW_MACRO
+proc bank_master {kind} {
+    set name [string toupper $kind]_MACRO
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    dict get {wide RM_IHPSG13_1P_256x64_c2_bm_bist narrow RM_IHPSG13_1P_256x32_c2_bm_bist} $kind
+}
+
 # The one instance of a master with this hierarchical name, escapes aside
 proc find_instance {master name} {
     set found {}

@@ -29,6 +29,11 @@ SPARE_INPUTS = {"sg13g2_mux2_1": 3, "sg13g2_inv_1": 1, "sg13g2_nand2_1": 2, "sg1
                 "sg13g2_o21ai_1": 3, "sg13g2_xor2_1": 2, "sg13g2_buf_2": 1}
 ROW_HEIGHT = 3.78
 SITE_WIDTH = 0.48
+# Tracks down the west column after the router's adjustments (Metal2 and Metal4, specification section 11.6), and the
+# Metal2 and Metal4 tracks that the via stacks under one TopMetal1 pair close, one pair every 20 rows
+COLUMN_TRACKS = 3.44
+VIA_STACK_PAIR = 18
+STRIPE_PITCH = 20 * ROW_HEIGHT
 
 
 def read_settings(path):
@@ -281,8 +286,39 @@ def length(spans):
     return sum(right - left for left, right in spans)
 
 
+def derivative_regions(macros, core):
+    """Regions of the 480-user derivative: five rows of two banks, and the log bank under S3 at the east edge, with the
+    south band west of it. The log bank is the narrowest macro; where it stands elsewhere, S3 reaches the core's foot."""
+    log = min((box for _, box, _ in macros.values()), key=lambda box: box[2] - box[0])
+    by_row = defaultdict(list)
+    for _, box, _ in macros.values():
+        if box != log:
+            by_row[round(box[1], 2)].append(box)
+    rows = [sorted(by_row[y]) for y in sorted(by_row, reverse=True)]
+    if [len(row) for row in rows] != [2, 2, 2, 2, 2]:
+        raise SystemExit(f"free sites: bank rows of {[len(row) for row in rows]} banks, not R1 to R5 of two each")
+    r1, r2, r3, r4, r5 = rows
+    left, bottom, right, top = core
+    west_x = min(box[0] for row in rows for box in row)
+    south_top = log[3] if log[3] <= r5[0][1] and log[1] <= bottom + 0.01 else bottom
+    corridor = (r1[0][2], r1[1][0])
+    regions = {
+        "S1":          [(west_x, r2[0][3], right, r1[0][1])],
+        "S2":          [(west_x, r4[0][3], right, r3[0][1])],
+        "S3":          [(west_x, south_top, right, r5[0][1])],
+        "west column": [(left, south_top, west_x, top)],
+        "south band":  [(left, bottom, log[0], south_top)],
+        "corridor":    [(corridor[0], r1[0][1], corridor[1], r1[0][3]),
+                        (corridor[0], r3[0][1], corridor[1], r2[0][3]),
+                        (corridor[0], r5[0][1], corridor[1], r4[0][3])],
+    }
+    return {name: boxes for name, boxes in regions.items() if all(box[3] > box[1] for box in boxes)}
+
+
 def eco_regions(macros, core, style="base"):
     """Regions of the floorplan as lists of boxes, found from the macro rows."""
+    if style == "u480":
+        return derivative_regions(macros, core)
     by_row = defaultdict(list)
     for _, box, _ in macros.values():
         by_row[round(box[1], 2)].append(box)
@@ -314,6 +350,49 @@ def eco_regions(macros, core, style="base"):
         "south band":  [(left, bottom, right, r6[0][1]), (r6[0][2], r6[0][1], right, r6[0][3])],
         "corridor":    corridors,
     }
+
+
+def check_derivative(check, layout, macros, core, settings):
+    """The 480-user derivative's column, channels and log bank place."""
+    left, bottom, right, top = core
+    halo = float(settings["MACRO_HALO"])
+
+    # The west column's narrowest width, at the macro that reaches farthest west, with its tracks
+    log = min((box for _, box, _ in macros.values()), key=lambda box: box[2] - box[0])
+    name, (_, box, _) = min(macros.items(), key=lambda item: item[1][1][0])
+    width = box[0] - left
+    tracks = COLUMN_TRACKS * (width - halo) - VIA_STACK_PAIR * math.floor(width / STRIPE_PITCH)
+    bank_west = min(other_box[0] for _, other_box, _ in macros.values() if other_box != log)
+    where = (f"neck beside {name} over y {box[1] - bottom:.1f} to {box[3] - bottom:.1f}" if box[0] < bank_west - 0.01
+             else "the same beside every bank row")
+    limit = float(settings["COLUMN_MIN"])
+    check.judge("column", width >= limit, f"west column {width:.1f} um wide at its narrowest ({where}), about "
+                f"{tracks:.0f} tracks of Metal2 and Metal4 down it, least width {limit:g} um")
+
+    # Channel heights between the bank rows, and S3 above the log bank
+    by_row = defaultdict(list)
+    for _, other_box, _ in macros.values():
+        if other_box != log:
+            by_row[round(other_box[1], 2)].append(other_box)
+    rows = [by_row[y][0] for y in sorted(by_row, reverse=True)]
+    if len(rows) != 5:
+        check.judge("channels", False, f"{len(rows)} bank rows, not five")
+    else:
+        heights = {"S1": rows[0][1] - rows[1][3], "S2": rows[2][1] - rows[3][3],
+                   "S3": rows[4][1] - (log[3] if log[3] <= rows[4][1] else bottom)}
+        gaps = [rows[1][1] - rows[2][3], rows[3][1] - rows[4][3]]
+        short = [f"{channel} {height:.1f}" for channel, height in heights.items()
+                 if height < float(settings[f"CHANNEL_{channel}"]) - 0.01]
+        short += [f"gap {gap:.1f}" for gap in gaps if gap < float(settings["ROW_GAP"]) - 0.01]
+        check.judge("channels", not short, ", ".join(f"{channel} {height:.2f}" for channel, height in heights.items()) +
+                    f" um, row gaps {gaps[0]:.2f} and {gaps[1]:.2f} um, short: {short}")
+
+    # The log bank in the south-east corner, facing S3
+    name = next(other for other, (_, other_box, _) in macros.items() if other_box == log)
+    orient = macros[name][2]
+    corner = abs(log[2] - right) <= SITE_WIDTH and abs(log[1] - bottom) <= 0.01
+    check.judge("log bank", corner and orient == "FS", f"{name} at x {log[0] - left:.2f}, y {log[1] - bottom:.2f}, "
+                f"{orient}, {'in' if corner else 'not in'} the south-east corner")
 
 
 def check_free_sites(check, layout, macros, cells, core, settings):
@@ -526,6 +605,8 @@ def main():
     check_pins(check, layout)
     check_layers(check, layout, settings, open(args.pdn).read())
     check_scan(check, layout, settings)
+    if settings.get("FLOORPLAN_STYLE") == "u480":
+        check_derivative(check, layout, macros, core, settings)
     check_free_sites(check, layout, macros, cells, core, settings)
     check_spares(check, layout, macros, cells, core, settings)
     print(f"check_floorplan: {check.failures} failed")

@@ -5,9 +5,11 @@
 """Usage: check_outline.py --settings flow/settings.mk --def LAYOUT.def --lef FILE... [--aspect 1.4] [--tolerance 1]"""
 
 import argparse
+import math
 import sys
 
-from check_floorplan import Checker, boxes, check_pins, check_utilization, read_def, read_settings, read_sizes
+from check_floorplan import (ROW_HEIGHT, SITE_WIDTH, Checker, boxes, check_pins, check_utilization, read_def,
+                             read_settings, read_sizes)
 from hold_area import NOT_LOGIC, read_masters
 
 ASPECT    = 1.4
@@ -55,6 +57,17 @@ def main():
         check.judge("start utilization", abs(share - target) <= 0.1,
                     f"({macro_area:.0f} + {start_cells:.0f}) um2 over {core_area:.0f} um2 of core, {share:.2f}%, "
                     f"target {target:g}% within 0.1 points")
+    # The derivative's core is the least on the row grid at the aspect ratio that holds the macros and the cell area
+    # at RTL freeze at the starting utilization
+    if settings.get("FLOORPLAN_STYLE") == "u480":
+        macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, box, _ in macros.values())
+        area = (macro_area + float(settings["START_CELL_AREA"])) / (float(settings["START_UTILIZATION"]) / 100.0)
+        rows = round(math.sqrt(area / args.aspect) / ROW_HEIGHT)
+        sites = round(args.aspect * rows * ROW_HEIGHT / SITE_WIDTH)
+        width, height = core[2] - core[0], core[3] - core[1]
+        ok = abs(width - sites * SITE_WIDTH) < 0.01 and abs(height - rows * ROW_HEIGHT) < 0.01
+        check.judge("derivation", ok, f"core {width:.2f} x {height:.2f} um, derived {sites} sites x {rows} rows = "
+                    f"{sites * SITE_WIDTH:.2f} x {rows * ROW_HEIGHT:.2f} um from {area:.0f} um2")
     print(f"check_outline: {len(cells) - len(logic)} fill and decap cells left out, {check.failures} failed")
     sys.exit(1 if check.failures else 0)
 

@@ -2,7 +2,7 @@
 # ==============================================================================
 # cut_usage.py  Nets that must cross each channel mouth and column cut
 # ==============================================================================
-"""Usage: cut_usage.py --def LAYOUT.def --lef FILE... --style base|compact [--pairs N] [--routed]
+"""Usage: cut_usage.py --def LAYOUT.def --lef FILE... --style base|compact|u480 [--pairs N] [--routed]
 
 A net crosses a west mouth when it joins a cell in the channel to a cell west of the channel, and crosses a cut of
 the west column when its pins lie on both sides of the cut's height. Cells count at their centres and ports at their
@@ -98,7 +98,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--style", choices=["base", "compact"], required=True)
+    parser.add_argument("--style", choices=["base", "compact", "u480"], required=True)
     parser.add_argument("--pairs", type=int, default=3, help="TopMetal1 pairs over the west column")
     parser.add_argument("--routed", action="store_true", help="count the routed wires across each boundary")
     args = parser.parse_args()
@@ -115,8 +115,8 @@ def main():
     west_x = regions["S1"][0][0]
 
     if args.routed:
-        if args.style != "compact":
-            raise SystemExit("cut_usage: --routed counts the compact floorplan's boundaries only")
+        if args.style not in ("compact", "u480"):
+            raise SystemExit("cut_usage: --routed counts the compact and derivative floorplans' boundaries only")
         corridor = regions["corridor"][0]
         report_routed(args.def_file, dbu, regions, west_x, core,
                       DOWN_COLUMN * (west_x - core[0]) - VIA_STACK_PAIR * args.pairs,
@@ -156,7 +156,7 @@ def main():
         print(f"{name + ' west mouth':<28} {height:8.1f} {tracks:7.0f} {count:6d} {100 * count / tracks:5.0f}%")
 
     # West column cuts at the macro rows' edges: nets with pins both above and below the cut
-    if args.style == "compact":
+    if args.style in ("compact", "u480"):
         heights = sorted({round(box[1], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0} |
                          {round(box[3], 2) for _, box, _ in macros.values() if box[0] <= west_x + 1.0})
         # A net across a cut may run in the column or in the corridor beside it, whose one TopMetal1 pair closes

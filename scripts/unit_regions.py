@@ -2,7 +2,7 @@
 # ==============================================================================
 # unit_regions.py  Registers of each unit by floorplan region
 # ==============================================================================
-"""Usage: unit_regions.py --def PLACED.def --lef FILE... --style base|compact
+"""Usage: unit_regions.py --def PLACED.def --lef FILE... --style base|compact|u480
 
 Counts the scan registers of each unit by the floorplan region that holds their centres, with the regions that the
 floorplan check uses. Spare registers are left out."""
@@ -41,7 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--style", choices=["base", "compact"], required=True)
+    parser.add_argument("--style", choices=["base", "compact", "u480"], required=True)
     args = parser.parse_args()
 
     layout = read_def(args.def_file)

@@ -7,8 +7,8 @@ source flow/lib.tcl
 read_stage placed {slow fast}
 
 set block  [ord::get_db_block]
-set wide   RM_IHPSG13_1P_256x64_c2_bm_bist
-set narrow RM_IHPSG13_1P_256x32_c2_bm_bist
+set wide   [bank_master wide]
+set narrow [bank_master narrow]
 
 # ------------------------------------------------------------------------------
 # Landmarks

@@ -36,8 +36,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Macro rows
 # ------------------------------------------------------------------------------
 
-set wide_master   RM_IHPSG13_1P_256x64_c2_bm_bist
-set narrow_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set wide_master   [bank_master wide]
+set narrow_master [bank_master narrow]
 
 set wide_width    [to_microns [[[ord::get_db] findMaster $wide_master] getWidth]]
 set narrow_width  [to_microns [[[ord::get_db] findMaster $narrow_master] getWidth]]
@@ -169,6 +169,21 @@ foreach box $merged {
     foreach blockage $blockages {
         odb::dbBlockage_create [ord::get_db_block] {*}$blockage
         puts "floorplan: corridor blockage [lmap value $blockage { to_microns $value }]"
+    }
+}
+
+# A revision may keep a lane of the west column free of cells along the banks' west ends, from mouth to mouth,
+# where the wires between the channels turn north and south. Metal2 then keeps its whole pitch there, as in the
+# corridor. COLUMN_LANE gives its width in um, and without it there is none.
+if {[info exists ::env(COLUMN_LANE)] && $::env(COLUMN_LANE) > 0} {
+    set lane_east [expr {[microns $west_x] - [microns $::env(MACRO_HALO)]}]
+    set lane_west [expr {$lane_east - [microns $::env(COLUMN_LANE)]}]
+    foreach box $merged {
+        lassign $box x0 y0 x1 y1
+        set blockage [list $lane_west [expr {max([$core_box yMin], $y0 - $mouth)}] \
+                          $lane_east [expr {min([$core_box yMax], $y1 + $mouth)}]]
+        odb::dbBlockage_create [ord::get_db_block] {*}$blockage
+        puts "floorplan: column lane blockage [lmap value $blockage { to_microns $value }]"
     }
 }
 

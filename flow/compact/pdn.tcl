@@ -57,8 +57,8 @@ set metal5_gap    [expr {$row_height - $metal5_width}]
 set metal5_offset [expr {$vdd_rail + 8.5 * $row_height - $core_bottom}]
 
 # TopMetal1 runs north to south: one pair down the middle of the corridor, so that its short rails reach a stripe
-set west_bank   [[find_instance RM_IHPSG13_1P_256x64_c2_bm_bist {u_profile.g_slice[0].u_slice.u_bank.u_macro}] getBBox]
-set east_bank   [[find_instance RM_IHPSG13_1P_256x64_c2_bm_bist {u_profile.g_slice[1].u_slice.u_bank.u_macro}] getBBox]
+set west_bank   [[find_instance [bank_master wide] {u_profile.g_slice[0].u_slice.u_bank.u_macro}] getBBox]
+set east_bank   [[find_instance [bank_master wide] {u_profile.g_slice[1].u_slice.u_bank.u_macro}] getBBox]
 set corridor_x  [to_microns [expr {([$west_bank xMax] + [$east_bank xMin]) / 2}]]
 
 set top_width   2.2
@@ -88,7 +88,7 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # Metal5 straps cross the upright Metal4 supply pins of every bank
 define_pdn_grid -name sram_grid -macro -voltage_domains CORE \
-    -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
+    -cells [list [bank_master wide] [bank_master narrow]] \
     -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
 
 add_pdn_stripe  -grid sram_grid -layer Metal5 -width 2.2 -pitch 12.6 -offset 3.0 -spacing 4.0

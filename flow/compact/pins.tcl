@@ -30,8 +30,8 @@ proc macro_box {master name} {
 # Landmarks
 # ------------------------------------------------------------------------------
 
-set wide   RM_IHPSG13_1P_256x64_c2_bm_bist
-set narrow RM_IHPSG13_1P_256x32_c2_bm_bist
+set wide   [bank_master wide]
+set narrow [bank_master narrow]
 
 set bank_r1_west [macro_box $wide {u_profile.g_slice[0].u_slice.u_bank.u_macro}]
 set bank_r4_west [macro_box $wide {u_profile.g_slice[6].u_slice.u_bank.u_macro}]

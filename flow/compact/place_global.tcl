@@ -15,7 +15,7 @@ set seed    $::env(PLACE_SEED)
 # ------------------------------------------------------------------------------
 
 proc bank_box {name} {
-    [find_instance RM_IHPSG13_1P_256x64_c2_bm_bist $name] getBBox
+    [find_instance [bank_master wide] $name] getBBox
 }
 
 set bank_r1 [bank_box {u_profile.g_slice[0].u_slice.u_bank.u_macro}]

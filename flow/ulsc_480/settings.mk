@@ -1,0 +1,76 @@
+# ==============================================================================
+# settings.mk  Settings of the 480-user derivative over the base's
+# ==============================================================================
+
+# Read after flow/settings.mk, so every value not set here is the base's
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+export WIDE_MACRO        := RM_IHPSG13_1P_512x64_c2_bm_bist
+export NARROW_MACRO      := RM_IHPSG13_1P_512x32_c2_bm_bist
+export MACRO_LEFS        := $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                            $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export SLOW_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(SLOW_CORNER).lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(SLOW_CORNER).lib
+export FAST_LIBS         := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                            $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export MACRO_GDS         := $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                            $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core at 52% of (1,580,744 um2 of macros + 566,044 um2 of cells placed in the trial layout of run r35) and 1.4:1,
+# on the row grid: 5,005 sites of 0.48 um by 454 rows of 3.78 um
+export CORE_WIDTH        := 2402.40
+export CORE_HEIGHT       := 1716.12
+export CORE_MARGIN       := 10.08
+
+# Rows R1 to R4 as the base's with taller banks. S3 takes what is left between R5 and the log bank.
+export CHANNEL_S1        := 200.0
+export CHANNEL_S2        := 200.0
+# Least height of S3, which the floorplan check holds
+export CHANNEL_S3        := 130.0
+export ROW_GAP           := 10.0
+export CORRIDOR_WIDTH    := 60.0
+export CORRIDOR_JOIN     := 20.0
+export CORRIDOR_MOUTH    := 20.0
+export MACRO_HALO        := 5.0
+# Lane of the west column along the banks' west ends kept free of cells for the wires between the channels, since
+# global routing overflowed on Metal2 at the west corners of the bank rows where cells stood
+export COLUMN_LANE       := 20.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The slices crowded the west ends of S1 and S2, where global routing overflowed on Metal2 at the corners of the bank
+# rows, while the channels' east halves stood empty. A lower density spreads them towards the east banks.
+export PLACE_DENSITY     := 0.50
+export ANCHOR_WIDTH      := 190.0
+export ANCHOR_LANE       := 30.0
+export CHANNEL_ANCHOR_WIDTH := 200.0
+export UTILIZATION_MIN   := 45
+export UTILIZATION_MAX   := 60
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Regions of the floorplan check, the narrowest west column it takes, and the outline check's starting utilization
+export FLOORPLAN_STYLE   := u480
+export COLUMN_MIN        := 700.0
+export START_UTILIZATION := 52
+export START_CELL_AREA   := 566044
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Setup repair and the flow's setup figures hold scan_en and test_mode at 0, as sign-off's functional mode does
+export SCAN_HELD_FOR_SETUP := 1
