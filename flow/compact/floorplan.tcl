@@ -187,4 +187,27 @@ if {[info exists ::env(COLUMN_LANE)] && $::env(COLUMN_LANE) > 0} {
     }
 }
 
+# COLUMN_LANE_MOUTH, in um, clears the rows under and over each west bank's west end as far as that past the
+# bank's edge, so that the lane's wires turn into the channel over free rows as the corridor's do. Cells at the
+# corner otherwise send their wires up the halo beside the bank, in a gcell column that the bank partly covers.
+if {[info exists ::env(COLUMN_LANE)] && $::env(COLUMN_LANE) > 0 &&
+    [info exists ::env(COLUMN_LANE_MOUTH)] && $::env(COLUMN_LANE_MOUTH) > 0} {
+    set lane_east  [expr {[microns $west_x] - [microns $::env(MACRO_HALO)]}]
+    set mouth_east [expr {[microns $west_x] + [microns $::env(COLUMN_LANE_MOUTH)]}]
+    foreach box $merged {
+        lassign $box x0 y0 x1 y1
+        set blockages {}
+        if {$y0 - $mouth >= [$core_box yMin]} {
+            lappend blockages [list $lane_east [expr {$y0 - $mouth}] $mouth_east $y0]
+        }
+        if {$y1 + $mouth <= [$core_box yMax]} {
+            lappend blockages [list $lane_east $y1 $mouth_east [expr {$y1 + $mouth}]]
+        }
+        foreach blockage $blockages {
+            odb::dbBlockage_create [ord::get_db_block] {*}$blockage
+            puts "floorplan: column lane mouth blockage [lmap value $blockage { to_microns $value }]"
+        }
+    }
+}
+
 write_stage floorplan

@@ -25,7 +25,7 @@ export MACRO_GDS         := $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds 
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core at 52% of (1,580,744 um2 of macros + 566,044 um2 of cells placed in the trial layout of run r35) and 1.4:1,
+# Core at 52% of (1,580,744 um2 of macros + 563,400 um2 of cells placed in trial layout T5 of run r35) and 1.4:1,
 # on the row grid: 5,005 sites of 0.48 um by 454 rows of 3.78 um
 export CORE_WIDTH        := 2402.40
 export CORE_HEIGHT       := 1716.12
@@ -44,6 +44,10 @@ export MACRO_HALO        := 5.0
 # Lane of the west column along the banks' west ends kept free of cells for the wires between the channels, since
 # global routing overflowed on Metal2 at the west corners of the bank rows where cells stood
 export COLUMN_LANE       := 20.0
+# Rows under and over each west bank's west end kept free of cells as far as 20 um past the bank's edge, as at the
+# corridor's mouths. With cells there, wires from S2's west end ran north up R3's halo, in a gcell column that the
+# bank partly covers, and Metal2 overflowed by 2 tracks at R3's south-west corner.
+export COLUMN_LANE_MOUTH := 20.0
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -66,7 +70,7 @@ export UTILIZATION_MAX   := 60
 export FLOORPLAN_STYLE   := u480
 export COLUMN_MIN        := 700.0
 export START_UTILIZATION := 52
-export START_CELL_AREA   := 566044
+export START_CELL_AREA   := 563400
 
 # ------------------------------------------------------------------------------
 # Repair

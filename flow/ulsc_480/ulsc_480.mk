@@ -102,10 +102,13 @@ $(1)/reports/placed.txt: $(1)/placed.odb $$(call hashed,flow/report.tcl)
 $(1)/cts.odb: $(1)/placed.odb $$(call hashed,flow/compact/cts.tcl)
 	env FLOW_DIR=$(1) FLOW_SDC=$(3) $$(U480_VARS) $$(RUN) $(1)/logs/cts.log $$(LAYOUT) flow/compact/cts.tcl
 
+# The router writes its congestion report only where some gcell edge is over capacity, so an old one goes first
 $(1)/grouted.odb $(1)/grouted.def: $(1)/cts.odb $$(call hashed,flow/global_route.tcl)
+	rm -f $(1)/reports/congestion_routed.rpt
 	env FLOW_DIR=$(1) FLOW_SDC=$(3) $$(U480_VARS) $$(RUN) $(1)/logs/global_route.log $$(LAYOUT) flow/global_route.tcl
 
 $(1)/reports/congestion_routed.txt: $(1)/grouted.odb flow/congestion_map.py
+	@test -f $(1)/reports/congestion_routed.rpt || : > $(1)/reports/congestion_routed.rpt
 	python3 flow/congestion_map.py --no-overflow $(1)/logs/global_route.log $(1)/reports/congestion_routed.rpt > $$@.new \
 	    || (head -8 $$@.new; exit 1)
 	@mv $$@.new $$@
