@@ -89,7 +89,7 @@ takes 0.31 to 0.33 ns of that, and the setup uncertainty 0.25 ns. The profile ba
 pins, so their wire term is nil, but the configuration and state banks' data pass two gates of the loop's multiplexer
 and the log bank's run to the OAM unit's register. Every bank clock arrives 0.12 to 0.36 ns after its read registers'
 clocks, since the clock plan holds each bank clock pin at the registers' mean arrival while the read registers hang on
-earlier branches. A single-cycle read therefore holds no margin at any bank and fails at three of the four kinds, and the
+earlier branches. A single-cycle read therefore holds no margin at any bank and fails at all four kinds, and the
 two-cycle read of the plan is needed. Pulling the bank clocks forward would spend the 0.6 ns skew limit, on a tree whose
 insertion already spreads over 0.652 ns (below).
 
