@@ -700,7 +700,8 @@ limits, the released specification, interface and RTL, and the kit's SRAM Libert
 macros' input setup and hold, the kit model's DOUT behaviour with the wrapper's A_REN, the widths, the address map and
 IDENT 0x554C1018, the outline and stack arithmetic, the west mouths' tracks, the pins per edge and the cell ceiling.
 Each finding gives the failing case, its severity, the fix now in the specification, and the test or run that covers
-it. None of these covers had been run when the rows were written.
+it. Every cover named below has been run unless its row says otherwise, and the runs that measured a figure are
+named.
 
 .. list-table::
    :header-rows: 1
@@ -729,11 +730,13 @@ it. None of these covers had been run when the rows were written.
      - Row R5 with three banks is 784.48 + 60 + 784.48 + 416.64 = 2,045.6 um wide, so in a core about 2,390 um wide
        the west column narrows to about 344 um over R5's height, under half of the 760 um counted on. Every
        north-south wire between the column, channel S3 and the south band passes that neck.
-     - The log bank's place is chosen from the wires that each place carries. R5 is the design intent, with a neck of
-       about 341 um and about 1,090 tracks for about 90 signals. The neck stands in the region table, and the
-       floorplan check must hold it (section 14.9).
-     - The floorplan check and its bad case (make ulsc_480-floorplan-check-bad); the trial layout's global route and
-       its congestion at the neck (run r35).
+     - The log bank's place is chosen from the wires that each place carries. Beside the configuration bank it leaves
+       a neck of 346 um with about 1,101 tracks for about 570 nets, and in the west column it sends 77 nets across
+       channel S3's west mouth, so it stands in the south-east corner under S3, where its nets cross no boundary and
+       the column keeps 772.8 um beside every row (section 14.9).
+     - The floorplan check, which holds the column's least width, the channel heights and the log bank's corner, and
+       its bad case with the log bank beside the configuration bank (make ulsc_480-floorplan-check-bad); the wire
+       counts of each place on the placed trial layout (run r35).
    * - D3
      - low
      - The core reset asserts just after an edge and the clear starts at once. A reset at a read's edge sends the
@@ -749,5 +752,84 @@ it. None of these covers had been run when the rows were written.
        0.8 ns per mm of clock path, and the spine to the S1 taps is about 206 um longer and the farthest west-column
        sinks about 449 um farther from their tap, about 0.5 ns more.
      - The insertion is estimated at about 2.8 ns against the 3.0 ns limit. The tree takes no detour, and the bank
-       clock pins stay at the register mean (section 14.10).
-     - The own clock-tree check on the trial layout's tree (run r35) and on the signed-off layout.
+       clock pins stay at the register mean. The trial layout's tree measured 1.846 to 2.165 ns on sign-off's
+       extraction, so the estimate was high (section 14.10).
+     - The own clock-tree check on the trial layout's tree (run r35: skew 0.319 ns). The check on the signed-off
+       layout comes with the derivative's sign-off and has not been run.
+
+A second reading of specification section 14, by a reviewer who had no part in it, worked the edges E0 to E16 against
+OAM requests to every bank kind, the read and input path budgets with the kit's Liberty, the outline, stack, column
+and channel arithmetic, and the clock tree on the larger die through the section and the first measurement (run
+r34). It found the grant rule, the holds, the bound of 32 core cycles, the latency, the reset lengths, the address map,
+IDENT and the command word sound, and five faults, N1 to N5. The section was then brought to the measured layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The clock plan estimated only the insertion delay. On the first floorplan the tree's sinks arrived at 1.770 to
+       2.422 ns (run r34), a spread of 0.652 ns against the 0.6 ns limit, with the west column twice the base's width.
+     - Section 14.10 gives the measured tree and how its skew is held. r34's spread and the 0.715 ns read on a
+       globally routed DEF are on the placement estimate, which prices clock wire at about 2.5 ohm per um; on
+       sign-off's extraction of the routed trial the sinks arrive at 1.846 to 2.165 ns, 0.319 ns of skew.
+     - The own clock-tree check on the routed trial layout and sign-off's clocks check on it (run r35, 0.319 and
+       0.322 ns). The check on the signed-off layout has not been run.
+   * - N2
+     - medium
+     - The macro input paths stay single-cycle and had no budget. The write data fan out from one register to eight
+       banks over a stack about 1,100 um tall, and run r34 measured profile bank 1's A_DIN[43] at -0.036 ns.
+     - Section 14.3 gives the input-path budget, with the 512-deep macros' setup and hold equal to the 256-deep ones
+       and the hold met by the delay cells of section 6.2.
+     - The trial layout's bank input paths (run r35, worst +1.185 ns at profile bank 3's A_DIN[7]) and sign-off's
+       slack check on it (setup +0.654 ns, hold +0.126 ns).
+   * - N3
+     - low
+     - Section 14.6 said that nothing reads the pipeline's read registers between E3 and E4, but the loop registers
+       its terms (accumulator base, incremented counts and totals) from them at E4 in the base.
+     - Section 14.6 now says that these terms follow at E5 and are first read at E14, so the move costs no stage.
+     - Bench runs workload and oam_inflight (latency 16); the bind file's load assertion and its bad patch
+       pipeline_load_early (make ulsc_480-bind-bad).
+   * - N4
+     - low
+     - The section kept the plan's estimates where r34 had measured: 561,218 um2 of placed cells against 540,000, which
+       gives 52.65% on the estimated outline, and 37,252 instances against the plan's 35,500.
+     - Sections 14.3, 14.8, 14.10 and 14.11 take the measured figures, and section 14.12 derives the outline from the
+       trial layout's placed cell area.
+     - The outline check and its bad case, an outline derived from the synthesized area (make
+       ulsc_480-outline-check, ulsc_480-outline-check-bad).
+   * - N5
+     - low
+     - The region table gave the west column as 758 um wide and also 341 um beside row R5, and channel S3 both from
+       x 341 and from x 758, so its density and the neck could not both be read from it.
+     - Section 14.9 gives each region as a box in um. With the log bank in the south-east corner there is no neck,
+       and the column is 772.8 um wide beside every row.
+     - The floorplan check and its bad case (make ulsc_480-floorplan-check-bad).
+
+The derivative's bench is the locked bench with the derivative's changes, made by the derivative's patch. The table
+lists each difference. None removes or loosens a check.
+
+==================== ==================================================================================================
+Part                 Change
+==================== ==================================================================================================
+widths               ``s_est_tuser`` 10 bits (the reset scrambler too), ``m_cmd_tdata`` 24 bits, command tables 24 bits
+cases                read from tests/cases/ulsc_480/, stream lines of 44 hex digits, command lines of 6
+windows              a good window has a cell of 0 to 11 and a slot of 0 to 4, user addresses 0 to 479, enables for 512
+                     entries
+command check        USER from bits [16:8], and a new check that bits [23:17] are zero beside the whole-word compare
+address map          the derivative's bank bases and core ranges, scratch and pending words in configuration entries 511
+                     and 510, the register-map check on the derivative's gaps, strobe checks on entry 509, the bank sweep
+                     of reset_phases over 512 entries with its watchdog doubled for twice the words
+IDENT                bits [31:8] must read 0x554C10
+clear                512 cycles until ``s_est_tready`` rises, with the released slack of 32 cycles
+runs                 edges and pause added, twelve in all; reset_core gains core resets at E1, E2 and E3 of a window
+                     and at clear cycles 53 and 289, each followed by zero reads and a checked window
+own windows          commands of the windows that the bench streams itself are checked for user, zero bits, sequence
+                     and a latency of 16 to 18
+==================== ==================================================================================================

@@ -1763,22 +1763,40 @@ input hold plan of section 6.2 holds, with one delay cell planned on each driven
 The deeper arrays are slower. Read data appear 6.42 ns after the clock at the slow corner at a light load, against
 5.15 ns for the 256-deep banks, and about 6.85 ns with the 5% derate at the loads of the base layout. A read captured at
 edge N therefore loads its read register at N+2, and every bank read, by the pipeline or by the OAM unit, is a
-two-cycle path. The table gives the read budget at the slow corner, as the plan estimates it, for one cycle and for
-two. The figures measured on the first layout join it as rows of their own, one for each kind of bank.
+two-cycle path.
 
-================================ ========= =========== ============= ========= ================================
-Read path                        Period    Uncertainty Access,       Register  Left for DOUT wire, mux and
-                                 allowed                derated      setup     clock difference
-================================ ========= =========== ============= ========= ================================
-single cycle, plan's estimate    7.518     0.25        6.85          0.31      0.11
-two cycles, plan's estimate      15.036    0.25        6.85          0.31      7.63
-================================ ========= =========== ============= ========= ================================
+The table gives the read budget at the slow corner. The first two rows are the plan's estimate for one cycle and for
+two. The others are the worst read path of each kind of bank on global routes, with single-cycle reads on the frozen
+RTL with 512-deep banks (run r34) and with two-cycle reads on the trial layout T5 (run r35). Every term is in ns. The
+pessimism removed is added to the period allowed and every other term is subtracted from it. In the plan's rows the
+last column is the time left for the DOUT wire, the mux and the lag of the bank clock.
 
-A single-cycle read would leave about 0.11 ns for the DOUT wire, the configuration bank's enable mux and the difference
-of the bank's and the register's clocks, where the speed grade's layout spent 0.26 to 0.38 ns on wire and mux alone
-(section 12.3). Clocking the eleven banks early enough to recover that would spend the 0.6 ns skew limit, which the
-register tree already uses to about 0.49 ns in the base. No layout is therefore expected to hold a single-cycle read,
-and the schedule gives every read two cycles.
+=================================== ======= =========== ========= ======= ========= ======== ========= =========
+Read path                           Period  Uncertainty Bank      Access, DOUT wire Register Pessimism Slack
+                                    allowed             clock lag derated and cells setup    removed
+=================================== ======= =========== ========= ======= ========= ======== ========= =========
+one cycle, plan's estimate          7.518   0.25        -         6.85    -         0.31     -         0.11 left
+two cycles, plan's estimate         15.036  0.25        -         6.85    -         0.31     -         7.63 left
+one cycle, profile 2, r34           7.518   0.250       0.345     6.775   0.000     0.324    0.092     -0.085
+one cycle, configuration, r34       7.518   0.250       0.359     6.786   0.131     0.308    0.113     -0.204
+one cycle, state, r34               7.518   0.250       0.252     6.783   0.177     0.307    0.121     -0.131
+one cycle, log, r34                 7.518   0.250       0.122     6.724   0.166     0.312    0.016     -0.040
+two cycles, profile 6, r35 T5       15.036  0.250       0.175     6.809   0.690     0.410    0.081     +6.781
+two cycles, configuration, r35 T5   15.036  0.250       0.089     6.787   0.772     0.328    0.016     +6.824
+two cycles, state, r35 T5           15.036  0.250       0.111     6.775   0.767     0.311    0.145     +6.968
+two cycles, log, r35 T5             15.036  0.250       0.230     6.741   0.715     0.309    0.016     +6.807
+=================================== ======= =========== ========= ======= ========= ======== ========= =========
+
+A single-cycle read would leave about 0.11 ns for the DOUT wire, the configuration bank's enable mux and the lag of the
+bank clock on its read register, where the speed grade's layout spent 0.26 to 0.38 ns on wire and mux alone (section
+12.3). The first layout bore this out. With single-cycle reads every kind of bank failed, by 0.040 ns at the log bank to
+0.204 ns at the configuration bank, and 315 of the 318 failing endpoints of that layout were bank reads (run r34). The
+access took 6.72 to 6.80 ns derated at the loads of that layout, and every bank clock arrived 0.12 to 0.36 ns after the
+clocks of its read registers, because the clock plan holds a bank clock pin at the register mean while the read
+registers hang on earlier branches. Clocking the banks early enough to recover that would spend most of the 0.6 ns skew
+limit and take the same lead from the input paths of the banks. The measurement therefore confirms the two-cycle read,
+and the schedule gives every read two cycles. On the trial layout the reads keep +6.781 to +6.968 ns, and their DOUT
+wires, which the repair no longer shortens, take up to 0.772 ns.
 
 Three rules make the two-cycle path safe.
 
@@ -1801,6 +1819,26 @@ The bind file holds the exception in every bench run with two assertions: no acc
 read of that bank, and a read register loads only at the second edge after its bank's read. Both are off while the core
 domain is in reset or clears its banks. A core reset that asserts at a read's edge sends the first clear write at the
 next edge and discards the read, whose register is then never used. Each assertion is seen to fail on a bad patch.
+
+The bank inputs (address, enables, write data and bit mask) stay single-cycle paths in both modes. The kit's Liberty
+gives the 512-deep macros the input setup and hold of the 256-deep ones at both corners, so the input window of section
+12.3 applies at 7.518 ns. It opens at the macro's hold after its clock, about 0.40 ns at the fast corner with 0.06 ns of
+uncertainty, and closes one period less 0.25 ns after the clock, extended by the macro's negative setup. The table
+gives the worst input path of each layout at the slow corner on global routes.
+
+======================================== ============================ ==========
+Layout                                   Worst bank input             Slack (ns)
+======================================== ============================ ==========
+frozen RTL, single-cycle reads, r34      profile bank 1, A_DIN[43]    -0.036
+derivative's RTL, trial layout T4, r35   profile bank 3, A_DIN[7]     +1.185
+derivative's RTL, trial layout T5, r35   profile bank 2, A_MEN        +1.224
+======================================== ============================ ==========
+
+In run r34 that pin was the only failing input endpoint, and every bank's worst input lay between -0.036 and
++3.181 ns. On the trial layouts no bank input lies within 1 ns of failing, so the input paths need no stage of their
+own. The hold side is met by the delay cells that section 6.2 plans on every driven input. Sign-off's worst hold slack
+at the fast corner is +0.126 ns on the routed T4 layout and +0.015 ns on T5, whose routing took no repair round (run
+r35), so the derivative's closure must widen it.
 
 14.4 Schedule
 -------------
@@ -1902,117 +1940,195 @@ wait for the clear either. Only the time until ``s_est_tready`` and CORE_READY r
 14.8 Outline
 ------------
 
-The outline is a rectangle of 1.4:1 at 52% starting utilization of standard cells and macros over the core, derived as
-in section 7.1 and fixed at the derivative's RTL freeze from the cell area measured after placement. The plan's
-estimate of about 540,000 um2 of cells, taken before any synthesis of the derivative, gives a core area of
-(1,580,744 + 540,000) / 0.52 = about 4,078,000 um2. The table gives the outline that this estimate yields on the row
-grid of 3.78 um rows and 0.48 um sites, with the base's margins. It is an estimate, and the sizes of sections 14.9 to
-14.11 are derived on it.
+The outline is a rectangle of 1.4:1 at 52% starting utilization of standard cells and macros over the core, derived
+as in section 7.1 from the cell area measured after placement. It is fixed at the derivative's RTL freeze (section
+14.12) from the trial layout T5, whose placement holds 563,400 um2 of cells (run r35). The core area is then
+(1,580,744 + 563,400) / 0.52 = 4,123,354 um2. At 1.4:1 that is a height of 1,716.17 um, or 454.01 rows of 3.78 um,
+which rounds to 454 rows (1,716.12 um). The width is 1.4 x 1,716.12 = 2,402.57 um, or 5,005.35 sites of 0.48 um, which
+rounds to 5,005 sites (2,402.40 um). The core of 4,122,807 um2 starts at 52.01%. The die adds the compact revision's
+margins (section 11.1), 10.08 um east and west and 10.08 um rounded up to three rows, 11.34 um, north and south. The
+table gives the fixed outline.
 
-============ ======================== ========= =====================================================
+============ ======================== ========= =========================================================
 Outline      Size                     Ratio     Derivation
-============ ======================== ========= =====================================================
-core         2,386.56 x 1,704.78 um   1.3999:1  451 rows x 3.78 um, 4,972 sites x 0.48 um, 52.13%
-die          2,406.72 x 1,727.46 um   1.3932:1  core, 10.08 um east and west, 11.34 um north and south
-============ ======================== ========= =====================================================
+============ ======================== ========= =========================================================
+core         2,402.40 x 1,716.12 um   1.3999:1  454 rows x 3.78 um, 5,005 sites x 0.48 um, 52.01%
+die          2,422.56 x 1,738.80 um   1.3932:1  core, 10.08 um east and west, 11.34 um north and south
+============ ======================== ========= =========================================================
 
-The estimated die is about 4,157,500 um2, 40% more than the base's 2,979,319 um2.
+The die is 4,212,347 um2, 41% more than the base's 2,979,319 um2.
+
+The outline started from the plan's estimate of about 540,000 um2 of cells, taken before any synthesis of the
+derivative, which gave a core of 2,386.56 x 1,704.78 um. The table gives each cell area that the outline has been
+derived from, with the core area at 52% and the grid that it gives.
+
+============================================== ============ ============ ==============
+Cell area                                      um2          Core at 52%  Rows x sites
+                                                            (um2)
+============================================== ============ ============ ==============
+plan's estimate, before synthesis              540,000      4,078,354    451 x 4,972
+frozen RTL with 512-deep banks, placed, r34    561,218      4,119,158    454 x 5,005
+trial layout T1, placed, r35                   562,205      4,121,056    454 x 5,005
+trial layout T4, placed, r35                   566,044      4,128,438    454 x 5,005
+trial layout T5, placed, r35                   563,400      4,123,354    454 x 5,005
+============================================== ============ ============ ==============
+
+The measured areas all round to the same grid, so every trial layout of run r35 stands on the fixed outline. The outline
+check holds the starting utilization and derives the core again from the settings (make ulsc_480-outline-check), and
+refuses an outline derived from the synthesized cell area (make ulsc_480-outline-check-bad).
 
 14.9 Floorplan
 --------------
 
-The base's stack of six macro rows no longer fits, because 6 x 191.34 + 200 + 200 + 130 + 2 x 10 = 1,698 um leaves
-about 7 um of the core's height for the south band. The derivative keeps five macro rows. Rows R1 to R4 and channels
-S1 and S2 are the base's with the taller banks, and row R5 holds the configuration and state banks, pins down, over
-channel S3. The stack is 5 x 191.34 + 200 + 200 + 130 + 2 x 10 = 1,506.70 um, which leaves a south band of 198 um. The
-two banks of a row and the base's 60 um corridor take 1,628.96 um, so the west column is 757.60 um wide, about twice the
-base's. The pins stand on the base's sides, and the macros keep the base's orientations and the rule that every pin
-edge faces a logic channel. The table lists the regions from north to south as the design intent.
+The derivative takes the compact revision's arrangement (section 11.2) with the taller banks. Rows R1 to R4 hold the
+profile banks and face channels S1 and S2 as in the base. Row R5 holds the configuration (west) and state banks, pins
+down over channel S3. The log bank stands alone in the south-east corner at the core's foot, pins up towards S3, and
+the south band lies beside it. The base's stack of six macro rows no longer fits, because 6 x 191.34 + 200 + 200 + 130
++ 2 x 10 = 1,698.04 um would leave 18.08 um of the core's height for the south band. The west column is 772.80 um wide
+beside every row, about twice the base's. The table gives the regions in um from the core's south-west corner, with
+the scan registers that the placed T5 layout put in each (run r35). The bank rows start at x 772.80.
 
-=============================== ========================================================================
-Region                          Contents
-=============================== ========================================================================
-row R1, north edge              profile banks 0 and 1, pins down
-channel S1 (200 um)             slices 0 to 3
-row R2                          profile banks 2 and 3, pins up
-row R3                          profile banks 4 and 5, pins down
-channel S2 (200 um)             slices 4 to 7
-row R4                          profile banks 6 and 7, pins up
-row R5                          log bank (west), configuration and state banks, pins down
-channel S3 (130 um)             ``ulsc_loop``, the log bank's writes, ``ulsc_cmd_tx`` at its east mouth
-south band (198 um)             ``ulsc_axil``, ``ulsc_oam``, clock and reset entry
-west column (758 um wide,       ``ulsc_est_rx``, ``ulsc_combiner``, ``ulsc_peak``, ``ulsc_first_path``
-341 um beside R5)
-=============================== ========================================================================
+=========== ============================ ==================================================================
+Region      Box (um)                     Contents
+=========== ============================ ==================================================================
+row R1      y 1,523.34 to 1,714.68       profile banks 0 (west) and 1, pins down
+channel S1  x 772.80 to 2,402.40,        slices 0 to 3 (544 of their 1,084 registers), channel 0's read
+            y 1,321.56 to 1,523.34       register
+row R2      y 1,130.22 to 1,321.56       profile banks 2 and 3, pins up
+row R3      y 926.10 to 1,117.44         profile banks 4 and 5, pins down
+channel S2  x 772.80 to 2,402.40,        slices 4 to 7 (527 of their 1,084 registers), channel 1's read
+            y 724.32 to 926.10           register
+row R4      y 532.98 to 724.32           profile banks 6 and 7, pins up
+row R5      y 328.86 to 520.20           configuration (west) and state banks, pins down
+channel S3  x 772.80 to 2,402.40,        ``ulsc_loop`` (376 of its 483 registers), ``ulsc_cmd_tx``, 89 of
+            y 191.34 to 328.86           ``ulsc_oam``'s 232
+log bank    x 1,985.76 to 2,402.40,      log bank, pins up
+            y 0 to 191.34
+south band  x 0 to 1,985.76,             ``ulsc_axil``, 142 of ``ulsc_oam``'s registers, the reset
+            y 0 to 191.34                synchronizers
+west column x 0 to 772.80,               ``ulsc_est_rx``, ``ulsc_combiner``, ``ulsc_peak``,
+            y 191.34 to 1,716.12         ``ulsc_first_path``, and 1,097 of the slices' 2,168 registers
+=========== ============================ ==================================================================
 
-The log bank (416.64 um wide) has no free place in the base's arrangement. Three places were weighed by the wires that
-each one must carry.
+The log bank's place was chosen from the wires that each candidate place carries, counted on the placed T4 layout
+(``scripts/cut_usage.py --style u480``), together with the bank's own 77 nets (32 read data, 32 write data, 9 address
+bits, 3 controls and the clock). The bank takes about 84,000 um2 with its halo wherever it stands. The table gives the
+boundary that each place loads.
 
-* Beside the configuration bank in R5, the log bank stands at about x 341 to 758 um, and the west column narrows to
-  about 341 um over R5's height. Every north-south wire between the column, channel S3 and the south band passes that
-  neck. The log bank's write data (position, no-path flag, peak and the upper byte of the noise floor) are nets that
-  run from the column to the loop in S3 in any case, its address and enable come from the loop, and its 32 read data
-  bits reach ``ulsc_oam`` across S3's 130 um. It adds no signal to any boundary.
-* Elsewhere in the west column, the bank must stay clear of the west edge and face cells, so it takes about 417 x 191 um
-  and its halos out of the column where the wires of the S1 and S2 mouths turn. Its 32 write data bits, 9 address bits
-  and 2 controls, and its 32 read data bits, then run 600 to 1,000 um to S3 and the south band.
-* In the south band, the bank fills the band's 198 um height over its width, so it must stand on the south edge, which
-  is a port region, and its write data from the column run along S3 for up to 1,600 um.
+================================== ======================================= ===== =========== =====
+Place of the log bank              Boundary loaded                         Nets  Tracks      Use
+================================== ======================================= ===== =========== =====
+beside the configuration bank, R5  column beside R5, a neck 346.1 um wide  570   about 1,101 52%
+west column                        S3 west mouth                           167   542         31%
+south-east corner under S3         none                                    -     -           -
+================================== ======================================= ===== =========== =====
 
-The plan's arithmetic favours R5. The neck is 340.96 um wide and carries Metal2 at 1.35 tracks per um where cells stand
-and Metal4 at 2.08 per um, 1,173 tracks, less about 80 under the via stacks of the four or five TopMetal1 pairs over
-it, so about 1,090 tracks. About 90 signals must cross it: the loop's inputs from the column (58, section 11.6's 57 and
-the ninth user address bit), CONTROL fields and counter events between ``ulsc_oam`` and the column's units (about 21),
-and scan and reset nets (about 10). That is about 8% of the neck's tracks, provided ``ulsc_est_rx`` and the combiner
-stand above R5, where the column has over 1,100 um of height beside the estimate pins. The compact's worst column cut,
-536 nets with those units across it (run r20), would still take under half of the neck. The floorplan check must hold
-the log bank's place and the neck's width, and the trial layout's global route confirms or changes the choice.
+In R5 the bank would narrow the column to a neck over the 191.3 um height of the row. The column carries 570 nets across
+the top of R5, which take 23% of the 2,461 tracks of the full column but 52% of those of the neck, where the plan had
+counted about 90 signals. The bank would also take its area from the column's foot, where the estimate receiver and the
+combiner stand beside the estimate pins. In the column the bank's 77 nets would join the 90 that cross S3's west mouth,
+and the bank would again take the column's area. In the corner the 77 nets land in S3, where the loop writes the log at
+E14, and the OAM unit's read register stands in the south band beside it. That place crosses no boundary and leaves no
+neck, and the south band keeps 89.3% of its sites free, so the log bank stands there. The derivative runs the compact
+revision's outline, pin, grid, anchor, spare and clock scripts with the 512-deep macros, since the arrangement is the
+compact's.
 
-The channel heights follow from the wires that cross each mouth and from the cells that each channel holds, counted as
-in section 11.6. A channel's west mouth carries 407 signals in the worst case, with all four slices leaving through it:
-the base's 406 and the ninth bit of the bank address. At the 85% rule that needs 407 / (0.85 x 4.25) = 113 um of open
-height, so the mouths do not set S1 and S2. Their cells do. The base's channel cells (152,600 um2 in S1 and 171,300 um2
-in S2, section 11.5) fill a 200 um channel to 52.5% and 59.0% of its open rows beside the corridor's blockage, and the
-base's routed channels ran at 48.6% to 56.1%, so S1 and S2 keep 200 um. S3 keeps 130 um for the loop's 96,700 um2
-(52.7%), and in this arrangement it also runs under the log bank. The table gives the tracks and the planned signals at
-each boundary.
+The channel heights follow from the nets that cross each west mouth on the routed T5 layout, at 4.25 tracks per um
+(section 11.6), with no boundary above 85% of its tracks. The table gives the height that each channel needs and the
+height it has.
 
-================================= ======= =========== ======== ========
-Boundary                          Open um Tracks      Planned  Planned
-                                                      signals  use
-================================= ======= =========== ======== ========
-S1 west mouth                     190     807         407      50%
-S2 west mouth                     190     807         407      50%
-S3 west mouth, at the neck's foot 120     510         58       11%
-column beside R5 (the neck)       341     about 1,090 about 90 8%
-corridor beside R2 and R3         60      232         85       37%
-corridor beside R4 and R5         60      232         117      50%
-================================= ======= =========== ======== ========
+========== =========== ============== ============= ========== =====
+Channel    Nets at the Open mouth     Channel with  Height     Use
+           west mouth  needed at 85%  its halos
+========== =========== ============== ============= ========== =====
+S1         500         138 um         148 um        201.78 um  61%
+S2         598         166 um         176 um        201.78 um  73%
+S3         99          27 um          37 um         137.52 um  18%
+========== =========== ============== ============= ========== =====
 
-The corridor's planned signals leave out the bank controls that run to every slice and the loop's wires to the state
-bank, as section 11.6 gives. The compact's routed corridor carried 176 to 193 nets (run r21), and with the two further
-address bits about 195 nets would take 84% of the derivative's 232 tracks, at the edge of the 85% rule. The corridor is
-therefore judged on the trial layout's global route, and the column can give it width.
+S1 and S2 therefore keep their 200 um, which the row grid makes 201.78 um, and S3 takes the 137.52 um left between R5
+and the log bank. The cells take 34.0% of S3's sites. The corridor keeps 60 um. Its nets were not counted on the trial
+layout, so the global route judged it, and the global routes of T4 and T5 left no overflow in the corridor (run
+r35).
+
+Global routing overflowed on Metal2 at the west ends of the bank rows in the first three trial layouts, by 76 to 110
+tracks (run r35). The wires between the channels turn north and south there, and Metal2 keeps only 65% of its tracks
+over rows that hold cells. A lane of the column 20 um wide (x 747.80 to 767.80) is therefore kept free of cells beside
+every bank row, reaching 20 um into the channels, so that Metal2 keeps all of its tracks there, as in the corridor. With
+the lane and a placement density of 0.50 the overflow fell to 2 tracks on one gcell edge at R3's south-west corner,
+beside the bank's halo (T4), where the wires from S2's top rows took the shortest way north up the halo. The lane's
+mouths are therefore kept free of cells too, from the lane to 20 um past each west bank's west end and 20 um into the
+channel (x 767.80 to 792.80), so that those wires reach the lane, and T5's global route has no overflow on any layer.
+Detailed routing left no violation on either layout. The slices keep about half of their registers in the west
+column, away from the east banks, which costs wire but no failing path.
+
+The floorplan check holds the column's least width (700 um), the channel heights and the log bank's corner, and
+refuses a layout with the log bank beside the configuration bank (make ulsc_480-floorplan-check-bad).
 
 14.10 Clock plan
 ----------------
 
-The clock plan is the base's (section 8.2). ``core_clk`` enters on the south edge at the corridor's x, about
-1,572 um, and its trunk runs north in the corridor with a tap on each side in the south band and in channels S3, S2 and
-S1. The west column hangs on the west taps through the mouths, and each bank's clock pin is held to the register
-mean, since the two-cycle read of section 14.3 needs no lead of a bank on its read registers.
+The clock plan is the compact revision's (section 11.9) on the derivative's outline. ``core_clk`` enters on the south
+edge at the corridor's centre, and its spine runs north in the corridor with a tap on each side in the south band and
+in channels S3, S2 and S1. The west column hangs on the west taps through the mouths.
 
-The insertion delay is estimated from the base's and the compact's trees, which give about 0.8 ns per mm of clock path.
-The spine to the S1 taps is about 206 um longer than the base's, and the farthest sinks of the west column lie about
-449 um farther from their tap, which adds about 0.5 ns to the base's 2.25 ns. The estimate is therefore about 2.8 ns at
-the slow corner, 0.2 ns under the 3.0 ns limit, so the tree takes no detour. The skew limit stays 0.6 ns over all
-registers and bank clock pins. The own clock-tree check measures both on the trial layout's tree and on the signed-off
-layout.
+The own clock-tree check measured the tree of the routed trial layout T5 on sign-off's slow-corner extraction. It
+reached the 3,917 ``core_clk`` sinks in 1.776 to 2.085 ns, a skew of 0.309 ns, and the bank clock pins in 1.809 to
+2.058 ns, within the limits of 3.0 ns of insertion and 0.6 ns of skew (run r35). The plan's estimate of about 2.8 ns
+was high by about 0.7 ns. The table gives every reading of the derivative's tree with the parasitics it was taken on.
+
+======================================================== ============== ========= ===============
+Layout and parasitics                                    Insertion (ns) Skew (ns) Bank clock pins
+                                                                                  (ns)
+======================================================== ============== ========= ===============
+first floorplan, global routes, estimated wires, r34     1.770 to 2.422 0.652     1.827 to 2.141
+T4, globally routed, estimated wires, r35                2.153 to 2.868 0.715     -
+T1, routed, the flow's extraction, r35                   1.838 to 2.140 0.302     -
+T4, routed, the flow's extraction, r35                   1.847 to 2.175 0.328     -
+T4, routed, sign-off's extraction, r35                   1.846 to 2.165 0.319     1.932 to 2.080
+T5, routed, the flow's extraction, r35                   1.778 to 2.094 0.316     -
+T5, routed, sign-off's extraction, r35                   1.776 to 2.085 0.309     1.809 to 2.058
+======================================================== ============== ========= ===============
+
+The two readings over 0.6 ns were taken on estimated wires, which price every clock wire at the platform's clock wire
+resistance of about 2.5 ohm per um, well above that of the trunk's own layers. Sign-off reads the extraction, and so
+does the own check. Sign-off's clocks check passed on the routed T4 and T5 layouts as well.
+
+The skew is held as in the base. The tree takes no detour, and every bank clock pin is held at the register mean, since
+the two-cycle read of section 14.3 needs no bank to lead its read registers. On the global routes of T4 the read
+registers lead their bank clocks by 0.14 to 0.17 ns, and on those of T5 by 0.09 to 0.23 ns. The own clock-tree check measures insertion and skew over all
+registers and bank clock pins on every layout of the derivative, the signed-off one included.
 
 14.11 Size
 ----------
 
-The plan counts about 35,500 instances of function, the base's 34,467 placed (run r13) with the wider user addresses,
-the delayed load enables of the read registers and the grant logic. The locked cell ceiling is 72,000 cells, twice the
-36,000 instances that the plan rounds to. The cell area estimate of section 14.8 is the plan's, and the outline follows
-the measured area at the derivative's RTL freeze.
+The plan counted about 35,500 instances of function, the base's 34,467 placed (run r13) with the wider user addresses,
+the delayed load enables of the read registers and the grant logic. The trial layout T5 placed 36,970, about 4% more,
+and the measured figure replaces the plan's. The table gives the derivative's size after its first synthesis and at
+each stage of T4 and T5 (run r35).
+
+================================== ======= ============ ====================================
+Stage                              Cells   Area (um2)   Note
+================================== ======= ============ ====================================
+first synthesis                    29,337  438,526      3,935 registers
+placement, T4                      36,982  566,044      instances
+detailed routing, T4               40,597  622,227      2,514 hold cells, 3.89% of the area
+placement, T5                      36,970  563,400      instances, the outline's cell area
+detailed routing, T5               39,661  615,063      1,343 hold cells, 2.27% of the area
+================================== ======= ============ ====================================
+
+The locked cell ceiling is 72,000 cells, twice the 36,000 instances that the plan rounded to. The routed T5 layout
+takes 55% of it.
+
+14.12 RTL freeze
+----------------
+
+The derivative's RTL is frozen at the RTL part of ``eco/ulsc_480.patch`` and the 512-deep wrappers in
+``eco/ulsc_480/`` as they stand at the commit that declares the freeze. The bench, the model, the cases and the bind
+file are not part of the freeze. The outline of section 14.8 is fixed from the cell area measured after placement of
+the trial layout T5 (run r35), which was built from that patch, and the area of its die, 4,212,347 um2, becomes the
+derivative's die goal. The plan's estimate of section 14.8 remains only as the outline's starting point.
+
+A later change to the RTL needs a reason from a report, a review or a failing test. The outline moves only if such a
+change takes the placed cell area outside about 558,500 to 568,000 um2, and it is then derived again as section 14.8
+gives.
