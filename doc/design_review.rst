@@ -754,7 +754,7 @@ named.
      - The insertion is estimated at about 2.8 ns against the 3.0 ns limit. The tree takes no detour, and the bank
        clock pins stay at the register mean. The trial layout's tree measured 1.846 to 2.165 ns on sign-off's
        extraction, so the estimate was high (section 14.10).
-     - The own clock-tree check on the trial layout's tree (run r35: skew 0.319 ns). The check on the signed-off
+     - The own clock-tree check on the trial layout's tree (run r35: skew 0.309 ns on T5). The check on the signed-off
        layout comes with the derivative's sign-off and has not been run.
 
 A second reading of specification section 14, by a reviewer who had no part in it, worked the edges E0 to E16 against
@@ -778,17 +778,18 @@ IDENT and the command word sound, and five faults, N1 to N5. The section was the
        2.422 ns (run r34), a spread of 0.652 ns against the 0.6 ns limit, with the west column twice the base's width.
      - Section 14.10 gives the measured tree and how its skew is held. r34's spread and the 0.715 ns read on a
        globally routed DEF are on the placement estimate, which prices clock wire at about 2.5 ohm per um; on
-       sign-off's extraction of the routed trial the sinks arrive at 1.846 to 2.165 ns, 0.319 ns of skew.
-     - The own clock-tree check on the routed trial layout and sign-off's clocks check on it (run r35, 0.319 and
-       0.322 ns). The check on the signed-off layout has not been run.
+       sign-off's extraction of the routed trial T5 the sinks arrive at 1.776 to 2.085 ns, 0.309 ns of skew.
+     - The own clock-tree check on the routed trial layout T5 and sign-off's clocks check on it (run r35, 0.309 and
+       0.294 ns). The check on the signed-off layout has not been run.
    * - N2
      - medium
      - The macro input paths stay single-cycle and had no budget. The write data fan out from one register to eight
        banks over a stack about 1,100 um tall, and run r34 measured profile bank 1's A_DIN[43] at -0.036 ns.
      - Section 14.3 gives the input-path budget, with the 512-deep macros' setup and hold equal to the 256-deep ones
        and the hold met by the delay cells of section 6.2.
-     - The trial layout's bank input paths (run r35, worst +1.185 ns at profile bank 3's A_DIN[7]) and sign-off's
-       slack check on it (setup +0.654 ns, hold +0.126 ns).
+     - The trial layout's bank input paths (run r35, worst +1.224 ns at profile bank 2's A_MEN on T5) and sign-off's
+       slack check on the routed T5 (setup +0.436 ns, hold +0.015 ns, a thin hold margin that the closure must
+       widen).
    * - N3
      - low
      - Section 14.6 said that nothing reads the pipeline's read registers between E3 and E4, but the loop registers
