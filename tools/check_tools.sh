@@ -5,7 +5,7 @@
 set -euo pipefail
 
 missing=0
-for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys klayout; do
+for tool in signoff gatesyn laypnr eqcheck poppy openroad verilator yosys yosys-abc sby klayout; do
     if ! command -v "$tool" >/dev/null; then
         echo "missing tool: $tool" >&2
         missing=1
