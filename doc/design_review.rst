@@ -752,7 +752,7 @@ named.
        0.8 ns per mm of clock path, and the spine to the S1 taps is about 206 um longer and the farthest west-column
        sinks about 449 um farther from their tap, about 0.5 ns more.
      - The insertion is estimated at about 2.8 ns against the 3.0 ns limit. The tree takes no detour, and the bank
-       clock pins stay at the register mean. The trial layout's tree measured 1.846 to 2.165 ns on sign-off's
+       clock pins stay at the register mean. The trial layout T5's tree measured 1.776 to 2.085 ns on sign-off's
        extraction, so the estimate was high (section 14.10).
      - The own clock-tree check on the trial layout's tree (run r35: skew 0.309 ns on T5). The check on the signed-off
        layout comes with the derivative's sign-off and has not been run.
@@ -834,3 +834,31 @@ runs                 edges and pause added, twelve in all; reset_core gains core
 own windows          commands of the windows that the bench streams itself are checked for user, zero bits, sequence
                      and a latency of 16 to 18
 ==================== ==================================================================================================
+
+Sign-off's mutants on the derivative's RTL left two survivors in the derivative's own logic with the project's seed,
+numbered 17 and 23 in that draw. The table gives each survivor of the project's seed and of seed 2, and the test that
+now catches it or the reason that none can.
+
+========== ============================================= =============================================================
+Mutant     Change                                        Test or reason
+========== ============================================= =============================================================
+23         a slice's OAM read register loads one edge    caught by bench run pause since the macros' two-cycle
+           early (``oam_waiting`` inverted)              simulation model (section 14.3) spoils the early word
+17         ``~oam_done`` stuck at 1 in the profile       the repeated access writes the same word or reads it again
+           banks' OAM grant, so a request makes a        before any pipeline access, so no output changes in the
+           second access in the cycle after it ends      bench; the bind file's one-access assertion stops it (bad
+                                                         patch oam_access_repeated, make ulsc_480-bind-bad), but
+                                                         sign-off's mutant runs are built without assertions
+106        the abort condition of a core request         the released survivor 109 of the frozen RTL: the abort answer
+           (``core_busy_seen`` stuck at 0)               comes 9 core edges after the warning instead of 7, inside the
+                                                         interface's limit of 19
+96, seed 2 ``old_pending`` without its reset             it reloads only the dither and alignment registers during
+                                                         reset, which every window loads again at E3 before use; read
+                                                         from the RTL, not proved
+========== ============================================= =============================================================
+
+With the two-cycle model and the bind file before its one-access assertion, the project's seed caught 29 of 30 mutants
+over all modules (17 surviving) and 19 of 20 in control logic, and seed 2 caught 30 of 30 and 19 of 20. The
+one-access assertion's connections renamed two nets of the loop in sign-off's reading of the RTL list, which redrew
+the project's seed: the new draw no longer holds mutant 17's change and catches 30 of 30 and 19 of 20, with 106 the
+only survivor. Mutant 17's change stays covered only by its bad patch and the bind file.

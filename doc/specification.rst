@@ -1818,7 +1818,15 @@ treat a read register's capture from a bank as unknown.
 The bind file holds the exception in every bench run with two assertions: no access reaches a bank at the edge after a
 read of that bank, and a read register loads only at the second edge after its bank's read. Both are off while the core
 domain is in reset or clears its banks. A core reset that asserts at a read's edge sends the first clear write at the
-next edge and discards the read, whose register is then never used. Each assertion is seen to fail on a bad patch.
+next edge and discards the read, whose register is then never used. A third assertion holds the grant: each OAM request
+makes at most one access to its bank. Each assertion is seen to fail on a bad patch, and the three are proved on the
+whole design with the macros and clock gates cut.
+
+The kit's SRAM model shows the read data right after the read edge, so in simulation a read register that loads one
+edge early still takes the right word. Sign-off's simulations of the derivative therefore take a model of each macro
+(``eco/ulsc_480/sram_two_cycle.v``) with the kit model's function whose read data are the inverted word until the edge
+after the read, and an access at that edge spoils the read. A read register that loads early then fails the bench
+without the bind file.
 
 The bank inputs (address, enables, write data and bit mask) stay single-cycle paths in both modes. The kit's Liberty
 gives the 512-deep macros the input setup and hold of the 256-deep ones at both corners, so the input window of section

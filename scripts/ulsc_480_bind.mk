@@ -46,11 +46,11 @@ u480_bind_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 # $(call u480_bind_run,TREE,TEST,LOG,MORE_PLUSARGS): one run from the project's root
 u480_bind_run = timeout 120 $(1)/obj/bench +verilator+seed+1 +test=$(2) $(4) +period_ns=$(U480_BIND_PERIOD) > $(3) 2>&1
 
-# Edges at which each bank's checks ran, printed once at the end of a run
+# Edges at which each bank's checks and each OAM grant check ran, printed once at the end of a run
 define U480_BIND_REPORT
 module ulsc_480_bind_report;
   final begin
-    $$display("U480_BIND edges checked: profile %0d %0d %0d %0d %0d %0d %0d %0d, config %0d, state %0d, log %0d; loads: profile %0d %0d %0d %0d %0d %0d %0d %0d, config %0d, state %0d, log %0d",
+    $$display("U480_BIND edges checked: profile %0d %0d %0d %0d %0d %0d %0d %0d, config %0d, state %0d, log %0d; loads: profile %0d %0d %0d %0d %0d %0d %0d %0d, config %0d, state %0d, log %0d; grants: profile %0d, loop %0d, log %0d",
              ulsc_tb.dut.u_profile.u_480_bind.g_bank[0].u_check.idle_checks, ulsc_tb.dut.u_profile.u_480_bind.g_bank[1].u_check.idle_checks,
              ulsc_tb.dut.u_profile.u_480_bind.g_bank[2].u_check.idle_checks, ulsc_tb.dut.u_profile.u_480_bind.g_bank[3].u_check.idle_checks,
              ulsc_tb.dut.u_profile.u_480_bind.g_bank[4].u_check.idle_checks, ulsc_tb.dut.u_profile.u_480_bind.g_bank[5].u_check.idle_checks,
@@ -62,7 +62,9 @@ module ulsc_480_bind_report;
              ulsc_tb.dut.u_profile.u_480_bind.g_bank[4].u_check.load_checks, ulsc_tb.dut.u_profile.u_480_bind.g_bank[5].u_check.load_checks,
              ulsc_tb.dut.u_profile.u_480_bind.g_bank[6].u_check.load_checks, ulsc_tb.dut.u_profile.u_480_bind.g_bank[7].u_check.load_checks,
              ulsc_tb.dut.u_loop.u_480_bind.u_config_check.load_checks, ulsc_tb.dut.u_loop.u_480_bind.u_state_check.load_checks,
-             ulsc_tb.dut.u_oam.u_480_bind.u_log_check.load_checks);
+             ulsc_tb.dut.u_oam.u_480_bind.u_log_check.load_checks,
+             ulsc_tb.dut.u_profile.u_480_bind.u_grant_check.grant_checks, ulsc_tb.dut.u_loop.u_480_bind.u_grant_check.grant_checks,
+             ulsc_tb.dut.u_oam.u_480_bind.u_grant_check.grant_checks);
   end
 endmodule
 
@@ -121,9 +123,14 @@ U480_BIND_EXPECT_oam_after_profile_read := $(U480_BIND_PROFILE)\.idle_after_read
 U480_BIND_RUN_oam_before_log_write      := edges
 U480_BIND_EXPECT_oam_before_log_write   := u_oam\.u_480_bind\.u_log_check\.idle_after_read
 
-# The loop's OAM unit takes the edge after its own read for a second access
+# The loop's OAM unit takes the edge after its own read for a second access. After a write the second access
+# breaks no bank rule, and only the grant check sees it.
 U480_BIND_RUN_oam_back_to_back          := oam_inflight
-U480_BIND_EXPECT_oam_back_to_back       := $(U480_BIND_LOOP)\.idle_after_read
+U480_BIND_EXPECT_oam_back_to_back       := ($(U480_BIND_LOOP)\.idle_after_read|u_loop\.u_480_bind\.u_grant_check\.one_access)
+
+# Loop OAM granted at E3, the edge after the pipeline's configuration and state reads
+U480_BIND_RUN_loop_oam_after_read       := edges
+U480_BIND_EXPECT_loop_oam_after_read    := $(U480_BIND_LOOP)\.idle_after_read
 
 # Configuration and state read registers loaded at E3, one edge early
 U480_BIND_RUN_pipeline_load_early       := random
@@ -132,6 +139,10 @@ U480_BIND_EXPECT_pipeline_load_early    := $(U480_BIND_LOOP)\.g_load\[0\]\.load_
 # Profile OAM read registers loaded at the edge after their read
 U480_BIND_RUN_oam_load_early            := oam_inflight
 U480_BIND_EXPECT_oam_load_early         := $(U480_BIND_PROFILE)\.g_load\[1\]\.load_after_read
+
+# A second profile access for one OAM request, granted in the cycle of the first one's done
+U480_BIND_RUN_oam_access_repeated       := oam_inflight
+U480_BIND_EXPECT_oam_access_repeated    := u_profile\.u_480_bind\.u_grant_check\.one_access
 
 ulsc_480-bind-bad: $(addprefix ulsc_480-bind-bad-,$(U480_BIND_CASES))
 	@test -n "$(U480_BIND_CASES)" || { echo "ulsc_480-bind-bad: no case in $(U480_BIND_BAD)"; exit 1; }

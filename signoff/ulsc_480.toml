@@ -25,9 +25,11 @@ gds   = "build/ulsc_480/final/ulsc_480.gds"
 # ------------------------------------------------------------------------------
 
 # The platform's copy of the 512x64 Liberty limits A_DOUT to 0.064 fF, which no cell meets, and it has no 512x32
-# views: take the kit's memory views of both
+# views: take the kit's memory views of both. Simulation takes a model of each macro whose read data are wrong until
+# the edge after the read, so that a read register loading one edge early fails the bench.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["eco/ulsc_480/sram_two_cycle.v"]
 [macro.lib]
 slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
 typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
@@ -35,6 +37,7 @@ fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["eco/ulsc_480/sram_two_cycle.v"]
 [macro.lib]
 slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
 typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"

@@ -8,6 +8,8 @@
 // because a reset at a read's edge sends the first clear write at the next
 // edge and discards the read. They are armed at the first edge at which reset
 // is high, so a start state from before the first reset is never judged.
+// Each OAM request to the profile, configuration, state or log banks makes
+// at most one bank access.
 
 // ============================================================================
 // One bank and its read registers
@@ -71,6 +73,55 @@ module ulsc_480_bind_bank #(
 endmodule
 
 // ============================================================================
+// One bank access for each OAM request
+// ============================================================================
+
+// The OAM unit holds a request from its start to the edge after its done and
+// drops it for at least one cycle before the next. The grants are counted
+// while the request is high and judged at the first edge after it falls.
+module ulsc_480_bind_grant (
+  input logic clk,
+  input logic reset,
+  input logic init_active,
+  input logic request,
+  input logic grant
+);
+
+  logic        armed        = 1'b0;
+  logic        quiet;
+  logic [1:0]  accesses     = 2'd0;
+  int unsigned grant_checks = 0;
+
+  assign quiet = reset !== 1'b0 || init_active !== 1'b0;
+
+  // Armed by the first reset
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // Grants of the current request, saturating at three
+  always_ff @(posedge clk) begin
+    if (!armed || quiet || request !== 1'b1) begin
+      accesses <= 2'd0;
+    end else if (grant !== 1'b0 && accesses != 2'd3) begin
+      accesses <= accesses + 2'd1;
+    end
+  end
+
+  // At most one access for each request
+  always_ff @(posedge clk) begin
+    if (armed && !quiet && request !== 1'b1 && accesses != 2'd0) begin
+      grant_checks <= grant_checks + 1;
+      one_access: assert (accesses == 2'd1)
+        else $error("OAM request made %0d bank accesses", accesses);
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Profile banks
 // ============================================================================
 
@@ -84,7 +135,9 @@ module ulsc_480_bind_profile (
   input logic [7:0] bank_enable,
   input logic       bank_write,
   input logic       read_load,
-  input logic [7:0] oam_capture
+  input logic [7:0] oam_capture,
+  input logic       oam_request,
+  input logic       oam_go
 );
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -100,6 +153,14 @@ module ulsc_480_bind_profile (
       .load        ({oam_capture[b], read_load})
     );
   end
+
+  ulsc_480_bind_grant u_grant_check (
+    .clk         (clk),
+    .reset       (reset),
+    .init_active (init_active),
+    .request     (oam_request),
+    .grant       (oam_go)
+  );
 
 endmodule
 
@@ -118,7 +179,10 @@ module ulsc_480_bind_loop (
   input logic state_write_pin,
   input logic read_capture,
   input logic config_oam_load,
-  input logic state_oam_load
+  input logic state_oam_load,
+  input logic oam_request,
+  input logic config_oam_issue,
+  input logic state_oam_issue
 );
 
   ulsc_480_bind_bank #(
@@ -145,6 +209,14 @@ module ulsc_480_bind_loop (
     .load        ({state_oam_load, read_capture})
   );
 
+  ulsc_480_bind_grant u_grant_check (
+    .clk         (clk),
+    .reset       (reset),
+    .init_active (init_active),
+    .request     (oam_request),
+    .grant       (config_oam_issue | state_oam_issue)
+  );
+
 endmodule
 
 // ============================================================================
@@ -157,7 +229,9 @@ module ulsc_480_bind_oam (
   input logic init_active,
   input logic log_enable,
   input logic log_write,
-  input logic log_waiting
+  input logic log_waiting,
+  input logic access_active,
+  input logic log_oam_issue
 );
 
   ulsc_480_bind_bank #(
@@ -170,6 +244,15 @@ module ulsc_480_bind_oam (
     .enable      (log_enable),
     .write       (log_write),
     .load        (log_waiting)
+  );
+
+  // Every access of the OAM unit holds access_active, whatever its target
+  ulsc_480_bind_grant u_grant_check (
+    .clk         (clk),
+    .reset       (reset),
+    .init_active (init_active),
+    .request     (access_active),
+    .grant       (log_oam_issue)
   );
 
 endmodule
@@ -187,7 +270,9 @@ bind ulsc_profile ulsc_480_bind_profile u_480_bind (
   .bank_write  (bank_write),
   .read_load   (window_pending),
   .oam_capture ({g_slice[7].oam_capture, g_slice[6].oam_capture, g_slice[5].oam_capture, g_slice[4].oam_capture,
-                 g_slice[3].oam_capture, g_slice[2].oam_capture, g_slice[1].oam_capture, g_slice[0].oam_capture})
+                 g_slice[3].oam_capture, g_slice[2].oam_capture, g_slice[1].oam_capture, g_slice[0].oam_capture}),
+  .oam_request (oam_request),
+  .oam_go      (oam_go)
 );
 
 bind ulsc_loop ulsc_480_bind_loop u_480_bind (.*);
