@@ -253,7 +253,9 @@ ulsc_480-outline-check-bad).
 5. Not run
 ==========
 
-No whole sign-off was run. The function, the bind file and its proof are the RTL's and were not run here. The shift
+No whole sign-off was run. The function, the bind file and its proof are the RTL's and were not run here. Sign-off's
+gate-level check then ran the derivative's twelve bench runs on T5's synthesized and final netlists, from three random
+starts and from all ones, and passed all 24 items (signoff run signoff/ulsc_480.toml --only gatesim, 169 s). The shift
 mode was timed only by sign-off's slack check (T5 setup +6.560 ns) and the early run. The open timer's estimate of
 the tree on global routes was read on T4 alone. T5's hold margin at sign-off's fast corner is thin (+0.015 ns), and
 its worst transition on a core net is 0.775 ns against the limit of 0.8 ns. The tightest area of T5's global routes,

@@ -77,15 +77,14 @@ step lp-early             make --no-print-directory lp-early
 step lp-floorplan         make --no-print-directory lp-check-floorplan
 step lp-outline           make --no-print-directory lp-outline-check
 
-# 480-user derivative: function from its patch, model, cases, four-state run, the two-cycle read checks, placement
-# with its early run, floorplan and outline checks
+# 480-user derivative: function from its patch, model, cases, four-state run, the two-cycle read checks (the bad
+# cases' builds and both proofs side by side), placement with its early run, floorplan and outline checks
 step u480-function        make --no-print-directory ulsc_480-function
 step u480-model-tests     make --no-print-directory ulsc_480-model-tests
 step u480-cases-current   make --no-print-directory ulsc_480-cases-check
 step u480-xcheck          make --no-print-directory ulsc_480-xcheck
-step u480-bind-bad        make --no-print-directory -j 6 ulsc_480-bind-bad THREADS=2
-step u480-bind-proof      make --no-print-directory ulsc_480-bind-proof
-step u480-bind-proof-bad  make --no-print-directory ulsc_480-bind-proof-bad
+step u480-bind-checks     make --no-print-directory -j 8 ulsc_480-bind-bad ulsc_480-bind-proof ulsc_480-bind-proof-bad \
+                              THREADS=2
 step u480-place           make --no-print-directory ulsc_480-place
 step u480-early           make --no-print-directory ulsc_480-early
 step u480-floorplan       make --no-print-directory ulsc_480-floorplan-check

@@ -11,7 +11,9 @@ layout, made on the spare cells of the base), the compact revision `ulsc_compact
 out anew on a die a fifth smaller, for a cost-down variant of the baseband chip), and the speed grade `ulsc_150` (the
 production function closed at 150 MHz on the base's die and pins, for a faster variant of the chip), and the low-power
 revision `ulsc_lp` (the production function at 133 MHz on the base's die and pins within 16.0 mW on the workload and
-3.0 mW idle, for a variant of the chip with a smaller power budget).
+3.0 mW idle, for a variant of the chip with a smaller power budget). A seventh revision, the 480-user derivative
+`ulsc_480` (the production function for twelve carrier-sectors, with every bank 512 entries deep, on an outline of its
+own), is in progress and not released: its RTL is frozen and its trial layout placed (section below).
 
 ![Routed layout of ulsc](doc/img/routed.png)
 
@@ -59,6 +61,37 @@ figure is the own check of specification section 13.9.
 The SRAMs' fast view is the kit's characterization at 1.32 V and -55 C, while the cells' is at -40 C. Read data
 therefore come out of the macros early, which makes the hold checks on them pessimistic, but the hold requirements at
 the macro inputs rest on the -55 C view with no -40 C figure to compare (specification, section 6.2).
+
+## 480-user derivative, in progress
+
+`ulsc_480` is the production function for 480 users (12 cells x 5 slots x 8 users) with every bank 512 entries deep,
+at 133 MHz with the production rules from its first layout, on an outline of its own at 1.4:1 and 52% starting
+utilization (specification, section 14; interface, section 8). Its sources are the frozen sources with one patch,
+eco/ulsc_480.patch, and its 512-deep SRAM wrappers and bind file in eco/ulsc_480/. It is not released and not signed
+off. The layout figures below come from commit 96f31c3 (runs r34 and r35), whose patch is the one committed now, and
+the function figures from commit 1a615d2.
+
+Closed: the first measurement of the frozen RTL with 512-deep banks failed every bank kind's single-cycle read by
+0.040 to 0.204 ns (run r34), so every bank read is a two-cycle path, held by the SDC exception and by the bind file's
+assertions, each seen to fail on its bad patches (seven) and proved on the whole design. The derivative's twelve bench
+runs pass on its RTL with latency 16 and 1.0 beat per cycle, and coverage (lines and branches 100%) and mutants pass;
+the runs also pass on the synthesized and final netlists of the trial layout (sign-off's gate-level check, 24 items);
+the model's 96 tests pass and the committed cases equal a fresh generation; the four-state reset run passes. The trial
+layout T5 (run r35) has +0.652 ns of setup after global placement at the slow corner against the bar of -0.376 ns, no
+global-routing overflow, a tree of 1.776 to 2.085 ns with 0.309 ns of skew on sign-off's extraction, and sign-off's
+early run, the floorplan and outline checks with their bad cases pass on it. The RTL freeze is declared in section
+14.12 with the outline derived from T5's placed cell area (563,400 um2): core 2,402.40 x 1,716.12 um, die 2,422.56 x
+1,738.80 um, 4,212,347 um2. The six released DEFs are unchanged (signoff/released_v1.4.sha256).
+
+Open: no whole sign-off has been run. Sign-off's timing subset on the routed T5 passes with a thin hold margin
+(+0.015 ns, setup +0.436 ns, worst transition 0.775 ns against 0.8 ns), so the closure must widen it. The die goal joins
+the locked limits for the next job. A mutant of the derivative's OAM logic that repeats an OAM access in the cycle
+after the access ends writes the same word or reads it again and changes no output; the bind file's one-access assertion stops
+it, but sign-off's mutant runs are built without assertions. It survived the project's seed until that assertion's
+connections redrew the seed, and it is now covered only by its bad patch and the bind file (design review, section 7).
+Sign-off simulates the derivative's macros with a model of its own whose read data are wrong until the edge after the
+read (eco/ulsc_480/sram_two_cycle.v), so that a read register loading early fails the bench. Mutant 106 is the
+released survivor 109. A scan pattern must treat a read register's capture from a bank as unknown (section 14.3).
 
 ## Release 1.4
 
@@ -216,8 +249,10 @@ their bad cases, the compact revision's placement, its early run and its floorpl
 cases, the speed grade's function checks at 6.666 ns, placement, early run, floorplan and outline checks and the
 path-class script's bad case, and the low-power revision's function checks on its patched RTL (with the bind file),
 model tests, four-state X check, the bind file's bad cases, the power census's bad case, placement, early run,
-floorplan and outline checks. It also applies every patch in eco/ to a clean copy with no fuzz and no offset. It ends
-with a line `ci: N passed, N failed`.
+floorplan and outline checks, and the 480-user derivative's function checks on its patched RTL, model tests, the check
+that its committed cases equal a fresh generation, four-state X check, the bind file's bad cases, proof and refused
+proof, placement, early run, and floorplan and outline checks with their bad cases. It also applies every patch in
+eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -230,6 +265,11 @@ with a line `ci: N passed, N failed`.
 | `make speed-classes` | the failing endpoints of a globally routed layout at 6.666 ns by path class |
 | `make lp` | the low-power revision's patched sources, then its layout through routing, GDS and pictures, into build/lp/ |
 | `make lp-function` | sign-off's lock, design, bench, coverage and mutants on the low-power RTL with its bind file |
+| `make ulsc_480-function` | sign-off's lock, design, bench, coverage and mutants on the 480-user derivative's RTL with its bind file |
+| `make ulsc_480-trial`, `make ulsc_480` | the derivative's layout through global routing, or to GDS, into build/ulsc_480/ |
+| `make ulsc_480-measure-classes ulsc_480-measure-reads` | the first measurement: the frozen RTL with 512-deep banks, by path class and bank read |
+| `make ulsc_480-bind-bad`, `make ulsc_480-bind-proof` | the derivative's two-cycle read assertions on their bad patches, and their proof |
+| `make ulsc_480-patch U480_TREE=DIR` | writes eco/ulsc_480.patch from a working copy of rtl/, model/ and tb/ |
 | `make idle-power-lp`, `make idle-power-prod` | the idle power of the routed low-power and production revisions |
 | `make power-census` | a signed-off revision's power by group, unit, register, gate, tree cell, bank and phase |
 | `make stage-power`, `make stage-idle-power` | workload and idle power of a placed or clock-tree database |
@@ -252,10 +292,10 @@ rebuilt by make.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking top-level bench |
 | model/ | the reference model, its tests and the case generator |
-| tests/cases/ | generated bench cases and the bad cases of the own checks |
+| tests/cases/ | generated bench cases (the 480-user derivative's under tests/cases/ulsc_480/) and the bad cases of the own checks |
 | constraints/ | one SDC per mode for each revision |
 | flow/ | layout scripts, one per stage, their settings, and the views |
-| eco/ | the production ECO, the metal revision's patch and ECO, the low-power revision's patch and bind file, and their settings |
+| eco/ | the production ECO, the metal revision's patch and ECO, the low-power revision's patch and bind file, the 480-user derivative's patch, wrappers, bind file and design description, and their settings |
 | tools/ | everything that names the team's tools |
 | scripts/ | CI and checks around the flow |
 | signoff/ | sign-off configuration of each revision, the locked limits and the released DEFs' hashes |
