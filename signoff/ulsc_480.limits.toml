@@ -5,7 +5,7 @@
 # The 480-user derivative is the production function of the ULSC for twelve carrier-sectors, with every bank 512
 # entries deep, at 133 MHz on an outline of its own. It is a new layout after the reliability review, so the
 # production rules hold from its first run: 60 ps hold uncertainty and 0.8 ns transition on core nets. Its outline,
-# 1.4:1 at 52% starting utilization, joins these limits at its RTL freeze.
+# 1.4:1 at 52% starting utilization, was fixed at its RTL freeze and stands below as the die goal.
 
 kind  = "block"
 kit   = "ihp-sg13g2"
@@ -107,3 +107,11 @@ max    = 18
 [[goal]]
 figure = "macro_area_um2"                 # ten 512x64 and one 512x32 SRAM, 1,580,744 um2
 min    = 1580000
+
+# 52% of (1,580,744 um2 of macros + 563,400 um2 of cells placed at RTL freeze) over the core at 1.4:1 gives 454 rows
+# of 3.78 um and 5,005 sites of 0.48 um, a core of 2,402.40 x 1,716.12 um, and with 10.08 um east and west and
+# 11.34 um north and south a die of 2,422.56 x 1,738.80 um = 4,212,347 um2
+[[goal]]
+figure = "die_area_um2"
+min    = 4204000
+max    = 4221000
