@@ -10,6 +10,12 @@ routing_setup
 
 set report_dir $::env(FLOW_DIR)/reports
 
+# A core-net transition target below the SDC's limit, where the settings give one, so that the rounds below repair
+# pins that sign-off's extraction can read a few percent slower than the flow's
+if {[info exists ::env(ROUTED_SLEW_MAX)]} {
+    set_max_transition $::env(ROUTED_SLEW_MAX) [current_design]
+}
+
 proc route_in_detail {drc_report} {
     # Fill goes in ahead of the router, so that its rails are routed around
     filler_placement $::env(FILL_CELLS)

@@ -78,3 +78,15 @@ export START_CELL_AREA   := 563400
 
 # Setup repair and the flow's setup figures hold scan_en and test_mode at 0, as sign-off's functional mode does
 export SCAN_HELD_FOR_SETUP := 1
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+
+# Trial T5 needed no round after its first extraction and ended at +0.015 ns of hold at the fast corner on sign-off's
+# extraction, where a small change in fill or wiring turns into a miss. The rounds go on until hold keeps 30 ps in
+# hand, which a repair round then lifts to the repair margin of 0.10 ns.
+export ROUTED_HOLD_MIN   := 0.03
+# T5's worst core net read 0.775 ns at sign-off against the limit of 0.8 ns. The rounds hold core nets to 0.72 ns,
+# 10% below the limit, as the production ECO's repair does.
+export ROUTED_SLEW_MAX   := 0.72
