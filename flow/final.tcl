@@ -5,7 +5,9 @@
 source flow/lib.tcl
 
 set ::clock_tree_built 1
-read_stage routed {slow fast}
+# The routed stage, or the stage of a later routing ECO where the settings name one
+set routed_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "routed"}]
+read_stage $routed_stage {slow fast}
 
 set block      [ord::get_db_block]
 set report_dir $::env(FLOW_DIR)/reports

@@ -117,7 +117,11 @@ $(1)/reports/congestion_routed.txt: $(1)/grouted.odb flow/congestion_map.py
 $(1)/routed.odb: $(1)/reports/congestion_routed.txt $$(call hashed,flow/detail_route.tcl)
 	env FLOW_DIR=$(1) FLOW_SDC=$(3) $$(U480_VARS) $$(RUN) $(1)/logs/detail_route.log $$(LAYOUT) flow/detail_route.tcl
 
-$(1)/final/ulsc.odb $(1)/final/ulsc.def $(1)/final/ulsc.v: $(1)/routed.odb $$(call hashed,flow/final.tcl)
+$(1)/rerouted.odb: $(1)/routed.odb $$(call hashed,flow/ulsc_480/reroute.tcl)
+	env FLOW_DIR=$(1) FLOW_SDC=$(3) $$(U480_VARS) $$(RUN) $(1)/logs/reroute.log $$(LAYOUT) flow/ulsc_480/reroute.tcl
+	@grep "^reroute:" $(1)/logs/reroute.log
+
+$(1)/final/ulsc.odb $(1)/final/ulsc.def $(1)/final/ulsc.v: $(1)/$$(U480_VALUE_FINAL_STAGE).odb $$(call hashed,flow/final.tcl)
 	env FLOW_DIR=$(1) FLOW_SDC=$(3) $$(U480_VARS) $$(RUN) $(1)/logs/final.log $$(LAYOUT) flow/final.tcl
 
 $(1)/final/ulsc.gds: $(1)/final/ulsc.def $$(call hashed,flow/gds.py)
