@@ -452,3 +452,4 @@ include scripts/lp_checks.mk
 include eco/ulsc_480.mk
 include scripts/ulsc_480_bind.mk
 include flow/ulsc_480/ulsc_480.mk
+include scripts/ulsc_480_checks.mk
