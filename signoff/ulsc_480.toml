@@ -98,6 +98,12 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [[allow]]
+what   = "constant_output"
+names  = ["m_cmd_tdata[17]", "m_cmd_tdata[18]", "m_cmd_tdata[19]", "m_cmd_tdata[20]", "m_cmd_tdata[21]",
+          "m_cmd_tdata[22]", "m_cmd_tdata[23]"]
+reason = "bits 23 to 17 of the command word are zero by its definition (interface specification, section 8.2)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from axil_clk to core_clk registers"
