@@ -20,23 +20,29 @@ RTL     := $(wildcard rtl/ulsc_pkg.sv) $(sort $(filter-out rtl/ulsc_pkg.sv,$(wil
 SDC     := constraints/ulsc_func.sdc constraints/ulsc_shift.sdc
 LOGS    := $(FLOW_DIR)/logs
 HASHES  := $(FLOW_DIR)/hash
-RUN     := python3 flow/run_stage.py
+RUN     := bash scripts/build_lock.sh python3 flow/run_stage.py
 
 # Content stamps: a stage reruns only when the text of an input changes
 hashed = $(patsubst %,$(HASHES)/%.sha256,$(1))
 
 $(HASHES)/%.sha256: FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call replace_changed,sha256sum $*)
 
 FORCE:
 
+# $(call replace_changed,COMMAND): the target rewritten from COMMAND's output only when that changes. Two makes in
+# one build folder can write the same stamp at once, so each writes a file of its own and renames it into place.
+replace_changed = mkdir -p $(@D) && new=$$(mktemp $@.XXXXXX) || exit 1; \
+                  { $(1); } > $$new || { rm -f $$new; exit 1; }; \
+                  if cmp -s $$new $@; then rm -f $$new; else chmod 644 $$new && mv -f $$new $@; fi
+
+# A recipe that rebuilds a shared folder runs under scripts/build_lock.sh, which reads its target from here
+export BUILD_TARGET        = $@
+export BUILD_PREREQUISITES = $(filter-out FORCE,$^)
+
 # The span in use, rewritten only when it changes
 $(FLOW_DIR)/span.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(SPAN)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call replace_changed,echo "$(SPAN)")
 
 .DELETE_ON_ERROR:
 
@@ -57,6 +63,7 @@ synth: $(FLOW_DIR)/synth/ulsc.v
 
 $(FLOW_DIR)/synth/ulsc.v: $(call hashed,$(RTL) $(SDC) $(SYNTH_SCRIPT) flow/settings.mk $(FLOW_SETTINGS)) $(FLOW_DIR)/span.txt
 	@mkdir -p $(@D) $(LOGS)
+	. scripts/build_lock.sh && \
 	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -30 $(LOGS)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(LOGS)/synth.log
 
@@ -132,8 +139,8 @@ $(FLOW_DIR)/grouted.odb: $(FLOW_DIR)/cts.odb $(call hashed,flow/global_route.tcl
 # Detailed routing starts only from global routes without overflow
 $(FLOW_DIR)/reports/congestion_routed.txt: $(FLOW_DIR)/grouted.odb flow/congestion_map.py
 	python3 flow/congestion_map.py --no-overflow $(LOGS)/global_route.log $(FLOW_DIR)/reports/congestion_routed.rpt \
-	    > $@.new || (head -8 $@.new; exit 1)
-	@mv $@.new $@
+	    > $@.$$$$.new || (head -8 $@.$$$$.new; rm -f $@.$$$$.new; exit 1); \
+	mv -f $@.$$$$.new $@
 	@head -8 $@
 
 route: $(FLOW_DIR)/routed.odb

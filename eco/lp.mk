@@ -16,22 +16,21 @@ LP_CONFIG      := signoff/ulsc_lp.toml
 
 # Whether a bind file is present, rewritten only when that changes
 $(HASHES)/eco/lp_bind.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(LP_BIND_SOURCE)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call replace_changed,echo "$(LP_BIND_SOURCE)")
 
 # The frozen RTL, model and bench with the low-power patch. The bench's cases are the released ones.
 lp-sources: $(LP_SOURCES)/design.json
 
 $(LP_SOURCES)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv $(wildcard model/*.py) design.json $(LP_PATCH) \
         eco/lp_design.py $(LP_BIND_SOURCE)) $(HASHES)/eco/lp_bind.txt
-	rm -rf $(LP_SOURCES)
-	mkdir -p $(LP_SOURCES)
-	git ls-files -z rtl model tb | xargs -0 cp --parents -t $(LP_SOURCES)
-	patch -p1 --fuzz=0 -d $(LP_SOURCES) --no-backup-if-mismatch < $(LP_PATCH)
-	$(if $(LP_BIND),cp $(LP_BIND_SOURCE) $(LP_BIND))
+	. scripts/build_lock.sh && \
+	rm -rf $(LP_SOURCES) && \
+	mkdir -p $(LP_SOURCES) && \
+	git ls-files -z rtl model tb | xargs -0 cp --parents -t $(LP_SOURCES) && \
+	patch -p1 --fuzz=0 -d $(LP_SOURCES) --no-backup-if-mismatch < $(LP_PATCH) && \
+	$(if $(LP_BIND),cp $(LP_BIND_SOURCE) $(LP_BIND) &&) \
 	python3 eco/lp_design.py design.json $(LP_SOURCES) --sdc constraints/ulsc_lp_func.sdc \
-	    $(if $(LP_BIND),--bind $(LP_BIND)) > $@.new
+	    $(if $(LP_BIND),--bind $(LP_BIND)) > $@.new && \
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------

@@ -24,12 +24,13 @@ metal-sources: $(METAL_SRC)/design.json
 
 $(METAL_SRC)/design.json: $(call hashed,$(RTL) tb/ulsc_tb.sv model/ulsc_model.py model/gen_cases.py \
         model/test_model.py design.json $(METAL_PATCH) eco/metal_design.py)
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r rtl model tb $(METAL_SRC)/
-	patch -p1 --fuzz=0 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_PATCH)
-	python3 $(METAL_SRC)/model/gen_cases.py --revision 2 --out $(METAL_SRC)/tests/cases > $(METAL_DIR)/cases.log
-	python3 eco/metal_design.py design.json $(METAL_SRC) $(METAL_RUNS) > $@.new
+	. scripts/build_lock.sh && \
+	rm -rf $(METAL_SRC) && \
+	mkdir -p $(METAL_SRC) && \
+	cp -r rtl model tb $(METAL_SRC)/ && \
+	patch -p1 --fuzz=0 -d $(METAL_SRC) --no-backup-if-mismatch < $(METAL_PATCH) && \
+	python3 $(METAL_SRC)/model/gen_cases.py --revision 2 --out $(METAL_SRC)/tests/cases > $(METAL_DIR)/cases.log && \
+	python3 eco/metal_design.py design.json $(METAL_SRC) $(METAL_RUNS) > $@.new && \
 	mv $@.new $@
 
 # The model's tests and the patched bench on the patched RTL
@@ -42,6 +43,7 @@ metal-synth: $(METAL_DIR)/synth/ulsc.v
 
 $(METAL_DIR)/synth/ulsc.v: $(METAL_SRC)/design.json $(call hashed,$(SDC) $(SYNTH_SCRIPT) flow/settings.mk)
 	@mkdir -p $(@D) $(METAL_LOGS)
+	. scripts/build_lock.sh && \
 	$(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(METAL_RTL) > $(METAL_LOGS)/synth.log 2>&1 || \
 	    (tail -30 $(METAL_LOGS)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(METAL_LOGS)/synth.log

@@ -80,8 +80,8 @@ $(COMPACT_DIR)/grouted.odb: $(COMPACT_DIR)/cts.odb $(call hashed,flow/global_rou
 # Detailed routing starts only from global routes without overflow
 $(COMPACT_DIR)/reports/congestion_routed.txt: $(COMPACT_DIR)/grouted.odb flow/congestion_map.py
 	python3 flow/congestion_map.py --no-overflow $(COMPACT_LOGS)/global_route.log \
-	    $(COMPACT_DIR)/reports/congestion_routed.rpt > $@.new || (head -8 $@.new; exit 1)
-	@mv $@.new $@
+	    $(COMPACT_DIR)/reports/congestion_routed.rpt > $@.$$$$.new || (head -8 $@.$$$$.new; rm -f $@.$$$$.new; exit 1); \
+	mv -f $@.$$$$.new $@
 	@head -8 $@
 
 $(COMPACT_DIR)/routed.odb: $(COMPACT_DIR)/reports/congestion_routed.txt $(call hashed,flow/detail_route.tcl) \

@@ -36,8 +36,8 @@ lp: lp-sources lp-base-pins
 	@echo "lp: RTL from $(LP_RTL_DIR)"
 	$(LP_MAKE) layout
 	@for kind in odb def v gds; do \
-	    cp $(LP_FINAL)/ulsc.$$kind $(LP_FINAL)/ulsc_lp.$$kind.new && \
-	    mv $(LP_FINAL)/ulsc_lp.$$kind.new $(LP_FINAL)/ulsc_lp.$$kind; done
+	    cp $(LP_FINAL)/ulsc.$$kind $(LP_FINAL)/ulsc_lp.$$kind.$$$$.new && \
+	    mv -f $(LP_FINAL)/ulsc_lp.$$kind.$$$$.new $(LP_FINAL)/ulsc_lp.$$kind; done
 	@echo "lp: $(LP_FINAL)/ulsc_lp.def"
 
 # The RTL list that synthesis takes

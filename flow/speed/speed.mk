@@ -23,8 +23,8 @@ SPEED_MAKE     := $(MAKE) --no-print-directory FLOW_DIR=$(SPEED_DIR) NETLIST=$(S
 speed: speed-base-pins
 	$(SPEED_MAKE) layout
 	@for kind in odb def v gds; do \
-	    cp $(SPEED_FINAL)/ulsc.$$kind $(SPEED_FINAL)/ulsc_150.$$kind.new && \
-	    mv $(SPEED_FINAL)/ulsc_150.$$kind.new $(SPEED_FINAL)/ulsc_150.$$kind; done
+	    cp $(SPEED_FINAL)/ulsc.$$kind $(SPEED_FINAL)/ulsc_150.$$kind.$$$$.new && \
+	    mv -f $(SPEED_FINAL)/ulsc_150.$$kind.$$$$.new $(SPEED_FINAL)/ulsc_150.$$kind; done
 	@echo "speed: $(SPEED_FINAL)/ulsc_150.def"
 
 speed-synth:

@@ -38,20 +38,22 @@ U480_MEASURE_RTL  = $(wildcard $(U480_MEASURE_SRC)/rtl/ulsc_pkg.sv) \
                     $(sort $(filter-out $(U480_MEASURE_SRC)/rtl/ulsc_pkg.sv,$(wildcard $(U480_MEASURE_SRC)/rtl/ulsc*.sv)))
 
 $(U480_MEASURE_SRC)/stamp: $(call hashed,$(RTL))
-	rm -rf $(U480_MEASURE_SRC)
-	mkdir -p $(U480_MEASURE_SRC)
-	git ls-files -z rtl | xargs -0 cp --parents -t $(U480_MEASURE_SRC)
+	. scripts/build_lock.sh && \
+	rm -rf $(U480_MEASURE_SRC) && \
+	mkdir -p $(U480_MEASURE_SRC) && \
+	git ls-files -z rtl | xargs -0 cp --parents -t $(U480_MEASURE_SRC) && \
 	sed -i -e 's/RM_IHPSG13_1P_256x\(64\|32\)_c2_bm_bist/RM_IHPSG13_1P_512x\1_c2_bm_bist/' \
 	    -e "s/(address)/({1'b0, address})/" $(U480_MEASURE_SRC)/rtl/ulsc_sram_256x64.sv \
-	    $(U480_MEASURE_SRC)/rtl/ulsc_sram_256x32.sv
+	    $(U480_MEASURE_SRC)/rtl/ulsc_sram_256x32.sv && \
 	test $$(grep -c "512x\|{1'b0, address}" $(U480_MEASURE_SRC)/rtl/ulsc_sram_256x*.sv | \
-	    awk -F: '{ s += $$2 } END { print s }') -eq 6
+	    awk -F: '{ s += $$2 } END { print s }') -eq 6 && \
 	touch $@
 
 # The production constraints, with single-cycle reads
 $(U480_MEASURE)/synth/ulsc.v: $(U480_MEASURE_SRC)/stamp $(call hashed,$(SYNTH_SCRIPT) $(U480_SETTINGS) \
         constraints/ulsc_prod_func.sdc)
 	@mkdir -p $(@D) $(U480_MEASURE)/logs
+	. scripts/build_lock.sh && \
 	env $(U480_VARS) SYNTH_SDC=constraints/ulsc_prod_func.sdc $(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) \
 	    $(U480_MEASURE_RTL) > $(U480_MEASURE)/logs/synth.log 2>&1 || (tail -30 $(U480_MEASURE)/logs/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(U480_MEASURE)/logs/synth.log
@@ -109,9 +111,9 @@ $(1)/grouted.odb $(1)/grouted.def: $(1)/cts.odb $$(call hashed,flow/global_route
 
 $(1)/reports/congestion_routed.txt: $(1)/grouted.odb flow/congestion_map.py
 	@test -f $(1)/reports/congestion_routed.rpt || : > $(1)/reports/congestion_routed.rpt
-	python3 flow/congestion_map.py --no-overflow $(1)/logs/global_route.log $(1)/reports/congestion_routed.rpt > $$@.new \
-	    || (head -8 $$@.new; exit 1)
-	@mv $$@.new $$@
+	python3 flow/congestion_map.py --no-overflow $(1)/logs/global_route.log $(1)/reports/congestion_routed.rpt \
+	    > $$@.$$$$$$$$.new || (head -8 $$@.$$$$$$$$.new; rm -f $$@.$$$$$$$$.new; exit 1); \
+	mv -f $$@.$$$$$$$$.new $$@
 	@head -8 $$@
 
 $(1)/routed.odb: $(1)/reports/congestion_routed.txt $$(call hashed,flow/detail_route.tcl)
@@ -179,6 +181,7 @@ U480_RTL = $(shell python3 -c "import json; print(' '.join(path for path in json
 
 $(U480_DIR)/synth/ulsc.v: $(U480_SOURCES)/stamp $(call hashed,$(SYNTH_SCRIPT) $(U480_SETTINGS) $(U480_SDC))
 	@mkdir -p $(@D) $(U480_DIR)/logs
+	. scripts/build_lock.sh && \
 	env $(U480_VARS) SYNTH_SDC=$(U480_SDC) $(SYNTHESIS) $(SYNTH_SCRIPT) $(@D) $(U480_RTL) \
 	    > $(U480_DIR)/logs/synth.log 2>&1 || (tail -30 $(U480_DIR)/logs/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack)" $(U480_DIR)/logs/synth.log
@@ -195,8 +198,8 @@ ulsc_480-trial: $(U480_WORK)/reports/placed.txt $(U480_WORK)/reports/congestion_
 # The layout to GDS, and the hand-off files under the derivative's name
 ulsc_480: $(U480_DIR)/final/ulsc.gds
 	@for kind in odb def v gds; do \
-	    cp $(U480_DIR)/final/ulsc.$$kind $(U480_DIR)/final/ulsc_480.$$kind.new && \
-	    mv $(U480_DIR)/final/ulsc_480.$$kind.new $(U480_DIR)/final/ulsc_480.$$kind; done
+	    cp $(U480_DIR)/final/ulsc.$$kind $(U480_DIR)/final/ulsc_480.$$kind.$$$$.new && \
+	    mv -f $(U480_DIR)/final/ulsc_480.$$kind.$$$$.new $(U480_DIR)/final/ulsc_480.$$kind; done
 	@echo "ulsc_480: $(U480_DIR)/final/ulsc_480.def"
 
 ulsc_480-picture: $(U480_WORK)/img/placed.png
