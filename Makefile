@@ -450,6 +450,7 @@ include scripts/power.mk
 include scripts/idle.mk
 include flow/compact/compact.mk
 include scripts/patch.mk
+include scripts/race.mk
 include scripts/stall.mk
 include flow/speed/speed.mk
 include eco/lp.mk

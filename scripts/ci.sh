@@ -23,6 +23,9 @@ step() {
     fi
 }
 
+# Shared build steps run by two makes at once
+step build-race      make --no-print-directory build-race-check
+
 # Model and cases
 step model-tests     python3 -m pytest -q model/test_model.py
 step cases-current   make --no-print-directory cases-check

@@ -136,6 +136,10 @@ step views-check-bad     make --no-print-directory views-check-bad
 step pin-orders          make --no-print-directory pin-orders-check
 step pin-orders-bad      make --no-print-directory pin-orders-check-bad
 
+# Shared build steps run by two makes at once
+step build-race          make --no-print-directory build-race-check
+step build-race-bad      make --no-print-directory build-race-check-bad
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi

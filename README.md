@@ -241,18 +241,18 @@ commits that the records name, and the release run r33 reproduced them on commit
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model tests, a check that the committed cases equal a
-fresh generation, the function checks of sign-off (lock, design, bench, coverage, mutants), the four-state X check, the
-bench at span 32, the metal revision's model tests and patched bench, the flow through placement, the equivalence of
-the placed netlist with the RTL, sign-off's early run on the placed layout, and the floorplan and spare checks with
-their bad cases, the compact revision's placement, its early run and its floorplan and outline checks with their bad
-cases, the speed grade's function checks at 6.666 ns, placement, early run, floorplan and outline checks and the
-path-class script's bad case, and the low-power revision's function checks on its patched RTL (with the bind file),
-model tests, four-state X check, the bind file's bad cases, the power census's bad case, placement, early run,
-floorplan and outline checks, and the 480-user derivative's function checks on its patched RTL, model tests, the check
-that its committed cases equal a fresh generation, four-state X check, the bind file's bad cases, proof and refused
-proof, placement, early run, and floorplan and outline checks with their bad cases. It also applies every patch in
-eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N passed, N failed`.
+The test command is `make ci`, which `.ci/run` calls. It runs the check of shared build steps described below, the model
+tests, a check that the committed cases equal a fresh generation, the function checks of sign-off (lock, design, bench,
+coverage, mutants), the four-state X check, the bench at span 32, the metal revision's model tests and patched bench,
+the flow through placement, the equivalence of the placed netlist with the RTL, sign-off's early run on the placed
+layout, and the floorplan and spare checks with their bad cases, the compact revision's placement, its early run and its
+floorplan and outline checks with their bad cases, the speed grade's function checks at 6.666 ns, placement, early run,
+floorplan and outline checks and the path-class script's bad case, and the low-power revision's function checks on its
+patched RTL (with the bind file), model tests, four-state X check, the bind file's bad cases, the power census's bad
+case, placement, early run, floorplan and outline checks, and the 480-user derivative's function checks on its patched
+RTL, model tests, the check that its committed cases equal a fresh generation, four-state X check, the bind file's bad
+cases, proof and refused proof, placement, early run, and floorplan and outline checks with their bad cases. It also
+applies every patch in eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -278,6 +278,18 @@ eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N pass
 | `make ci` | the checks above |
 | `make cases` | regenerates tests/cases from the model |
 | `make span-sweep` | places spans 24, 28 and 32 side by side |
+| `make build-race-check` | two makes at once on an empty build folder, against one make's result |
+
+Two makes can work in one build folder at once, as CI's side-by-side steps and `make signoff` do. Each content stamp
+is written to a temporary file of its own and renamed into place. The patched sources folders, synthesis and every
+layout stage run under a lock in build/locks/ (scripts/build_lock.sh), so that a second make waits and then finds the
+target current. `make build-race-check` starts two makes together three times on an empty build folder, each making
+the sources of the metal, low-power and 480-user revisions with their stamps, and passes when both exit 0 and the
+folder equals that of one make alone. It took 14 to 19 s in run r36. Its bad case, `make build-race-check-bad`, puts
+back the stamp rule with one fixed temporary name and a sources rule without the lock, and in ten invocations of each
+(run r36) both failed within two tries. The lock on synthesis and the layout stages was not yet exercised on a real
+run. Commands that only read a sources folder take no lock, so an input edited while two makes run can still give
+them different views of it.
 
 The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, layout, simulation
 and equivalence tools, whose versions and roles are in [tools/README.rst](tools/README.rst). Open tools do the rest:
