@@ -403,6 +403,20 @@ runs/          the table of runs and their records
 7.5 Build steps safe to run at once
 -----------------------------------
 
+Two makes can work in one build folder at once, as CI's side-by-side steps and ``make signoff`` do. Each content stamp
+is written to a temporary file of its own and renamed into place. The patched sources folders, synthesis and every
+layout stage run under a lock in build/locks/ (scripts/build_lock.sh), so that a second make waits and then finds the
+target current. ``make build-race-check`` starts two makes together three times on an empty build folder, each making
+the sources of the metal, low-power and 480-user revisions with their stamps, and passes when both exit 0 and the
+folder equals that of one make alone. It took 14 to 19 s in run r36. Its bad case, ``make build-race-check-bad``, puts
+back the stamp rule with one fixed temporary name and a sources rule without the lock, and in ten invocations of each
+(run r36) both failed within two tries.
+
+The following weaknesses remain. The lock on synthesis and the layout stages was exercised only on a stand-in stage of
+two seconds in run r36. Commands that only read a sources folder take no lock, so an input edited while two makes run
+can still give them different views of it. A waiting make that is interrupted can make delete the target that the
+other make built, and the next make then rebuilds it.
+
 7.6 Views, pin orders and port budgets of the derivative
 --------------------------------------------------------
 

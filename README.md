@@ -60,6 +60,7 @@ The main make targets are listed in the table. The others are given in the relea
 | `make views` | the hand-off views of the six released revisions, into build/views/ |
 | `make signoff` | the six released revisions, their sign-off runs, the views and the project's own checks with their bad inputs |
 | `make ci` | the checks of CI, ending with a line `ci: N passed, N failed` |
+| `make build-race-check` | two makes at once on an empty build folder, against one make alone (safe shared build steps) |
 
 `make ci` is the test command that `.ci/run` calls. It runs the function checks, model tests, four-state check,
 placement, sign-off's early run and the floorplan and outline checks of every revision, with their bad cases, and
