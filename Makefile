@@ -345,16 +345,24 @@ COMPACT_PIN_DEF    ?= build/compact/final/ulsc_compact.def
 COMPACT_PIN_SOURCE ?= build/compact/final/ulsc_compact.def, layout of run r21
 COMPACT_PIN_ORDER  := python3 scripts/pin_order.py --revision compact --source "$(COMPACT_PIN_SOURCE)"
 
+# The 480-user derivative's wider s_est_tuser and m_cmd_tdata move pins from the base's places, so it has tables of
+# its own from its routed layout, which is read as built
+U480_PIN_DEF    ?= build/ulsc_480/final/ulsc_480.def
+U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, trial layout of DEF SHA-256 c475cdcf8a68
+U480_PIN_ORDER  := python3 scripts/pin_order.py --revision 480 --source "$(U480_PIN_SOURCE)"
+
 pin-orders:
 	$(PIN_ORDER) --def $(PIN_DEF) --out doc
 	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out doc
+	$(U480_PIN_ORDER) --def $(U480_PIN_DEF) --out doc
 
 # The committed tables must equal a fresh generation
 pin-orders-check:
 	$(PIN_ORDER) --def $(PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
 	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
+	$(U480_PIN_ORDER) --def $(U480_PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
 
-# A layout with m_cmd_tready moved 30 um north must be refused in either outline, and so must a missing
+# A layout with m_cmd_tready moved 30 um north must be refused in each of the three outlines, and so must a missing
 # compact layout
 pin-orders-check-bad:
 	@mkdir -p $(PORTS_DIR)/pin_orders_bad
@@ -370,6 +378,12 @@ pin-orders-check-bad:
 	grep -q "^FAIL pin_order_compact_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
 	grep -q "^PASS pin_order_compact_west.rst" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
 	@echo "pin-orders-check-bad: the moved command pin of the compact was refused"
+	python3 tests/cases/pin_order_bad/derive.py $(U480_PIN_DEF) $(PORTS_DIR)/pin_orders_bad/ulsc_480.def
+	! $(U480_PIN_ORDER) --def $(PORTS_DIR)/pin_orders_bad/ulsc_480.def --out $(PORTS_DIR)/pin_orders_bad \
+	    --check doc > $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	grep -q "^FAIL pin_order_480_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	grep -q "^PASS pin_order_480_west.rst" $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	@echo "pin-orders-check-bad: the moved command pin of the 480-user derivative was refused"
 	! $(MAKE) --no-print-directory pin-orders-check COMPACT_PIN_DEF=$(PORTS_DIR)/pin_orders_bad/absent.def \
 	    > $(PORTS_DIR)/pin_orders_bad/check_absent.txt 2>&1
 	grep -q "absent.def is missing" $(PORTS_DIR)/pin_orders_bad/check_absent.txt
