@@ -407,12 +407,22 @@ else ifeq ($(PORT_REVISION),compact)
 SPEF_FROM     ?= build/signoff/ulsc_compact/parasitics
 PORT_DEF      ?= build/compact/final/ulsc_compact.def
 PORT_SDC      ?= constraints/ulsc_prod_func.sdc
+else ifeq ($(PORT_REVISION),480)
+SPEF_FROM     ?= build/signoff/ulsc_480/parasitics
+PORT_DEF      ?= build/ulsc_480/final/ulsc_480.def
+PORT_SDC      ?= constraints/ulsc_480_func.sdc
+PORT_RUNS     ?= DEF c475cdcf8a68, sign-off SPEF
+PORT_KIT       = MACRO_LEFS='$(U480_VALUE_MACRO_LEFS)'
+PORT_SLOW_LIBS = $(U480_VALUE_SLOW_LIBS)
+PORT_FAST_LIBS = $(U480_VALUE_FAST_LIBS)
 else
 PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
 PORT_SDC      ?= constraints/ulsc_func.sdc
 PORT_RUNS     ?= layout r13, sign-off r13
 endif
 SPEF_FROM     ?= build/signoff/ulsc/parasitics
+PORT_SLOW_LIBS ?= $(SLOW_LIBS)
+PORT_FAST_LIBS ?= $(FAST_LIBS)
 
 port-spef:
 	@mkdir -p $(TIMING_DIR)
@@ -423,15 +433,16 @@ port-timing:
 	@mkdir -p $(TIMING_DIR)
 	echo "$(PORT_RUNS)" > $(TIMING_DIR)/runs.txt
 	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(SLOW_CORNER) \
-	    TIMING_LIBS="$(SLOW_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(SLOW_CORNER).spef \
+	    TIMING_LIBS="$(PORT_SLOW_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(SLOW_CORNER).spef $(PORT_KIT) \
 	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/slow.log 2>&1 || (tail -20 $(TIMING_DIR)/slow.log; exit 1)
 	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(FAST_CORNER) \
-	    TIMING_LIBS="$(FAST_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(FAST_CORNER).spef \
+	    TIMING_LIBS="$(PORT_FAST_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(FAST_CORNER).spef $(PORT_KIT) \
 	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/fast.log 2>&1 || (tail -20 $(TIMING_DIR)/fast.log; exit 1)
 	@grep -h "^\(setup\|hold\) design" $(TIMING_DIR)/port_timing_*.txt
 
 # Budget tables from the base reports, and from the production reports once port-timing has made them. The
-# compact revision, the speed grade and the low-power revision write tables of their own from their own reports.
+# compact revision, the speed grade, the low-power revision and the 480-user derivative write tables of their own from
+# their own reports.
 port-budgets: port-timing
 ifeq ($(PORT_REVISION),compact)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --compact $(TIMING_DIR) --out doc
@@ -439,10 +450,33 @@ else ifeq ($(PORT_REVISION),speed)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --speed $(TIMING_DIR) --out doc
 else ifeq ($(PORT_REVISION),lp)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --lp $(TIMING_DIR) --out doc
+else ifeq ($(PORT_REVISION),480)
+	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --u480 $(TIMING_DIR) --out doc
 else
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --base $(PORTS_DIR)/base \
 	    $$(test -f $(PORTS_DIR)/prod/runs.txt && echo --production $(PORTS_DIR)/prod) --out doc
 endif
+
+# The derivative's committed tables must equal a fresh generation from its routed layout and sign-off's SPEF
+U480_BUDGET     := python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --u480 $(PORTS_DIR)/480
+U480_BUDGET_BAD := $(PORTS_DIR)/480_bad
+
+.PHONY: ulsc_480-port-timing ulsc_480-port-budgets-check ulsc_480-port-budgets-check-bad
+
+ulsc_480-port-timing:
+	$(MAKE) --no-print-directory port-spef port-timing PORT_REVISION=480
+
+ulsc_480-port-budgets-check: ulsc_480-port-timing
+	$(U480_BUDGET) --out $(PORTS_DIR)/480/tables --check doc
+
+# Tables whose command outputs keep 10 ps more setup slack than the layout must be refused
+ulsc_480-port-budgets-check-bad: ulsc_480-port-timing
+	python3 tests/cases/ulsc_480_port_budget_bad/derive.py doc $(U480_BUDGET_BAD)
+	! $(U480_BUDGET) --out $(PORTS_DIR)/480/tables --check $(U480_BUDGET_BAD) > $(U480_BUDGET_BAD)/check.txt
+	grep -q "^FAIL port_budget_480_east.rst: line" $(U480_BUDGET_BAD)/check.txt
+	grep -q "^PASS port_budget_480_west.rst" $(U480_BUDGET_BAD)/check.txt
+	grep -q "^PASS port_budget_480_south.rst" $(U480_BUDGET_BAD)/check.txt
+	@echo "ulsc_480-port-budgets-check-bad: the stale command slack was refused"
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks

@@ -2,8 +2,8 @@
 # ==============================================================================
 # port_budget.py  Port budget tables from the port timing reports
 # ==============================================================================
-"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR | --speed DIR | --lp DIR)
-                      --out DIR"""
+"""Usage: port_budget.py --slow CORNER --fast CORNER (--base DIR [--production DIR] | --compact DIR | --speed DIR | --lp DIR
+                      | --u480 DIR) --out DIR [--check DIR]"""
 
 import argparse
 import re
@@ -212,6 +212,29 @@ def render(edge, revisions, source, slow, fast, prefix="", owner="base"):
     return "\n".join(text).rstrip() + "\n"
 
 
+def check_tables(paths, folder):
+    """Number of generated tables that differ from the committed ones in folder, each reported."""
+    failures = 0
+    for path in paths:
+        committed = folder / path.name
+        if not committed.exists():
+            print(f"FAIL {path.name}: {committed} is missing")
+            failures += 1
+            continue
+        old, new = committed.read_text().splitlines(), path.read_text().splitlines()
+        if old == new:
+            print(f"PASS {path.name}: equals a fresh generation")
+            continue
+        failures += 1
+        number = next((number for number, (before, after) in enumerate(zip(old, new), 1) if before != after),
+                      min(len(old), len(new)) + 1)
+        before = old[number - 1] if number <= len(old) else ""
+        after = new[number - 1] if number <= len(new) else ""
+        print(f"FAIL {path.name}: line {number} differs\n  committed: {before}\n  generated: {after}")
+    print(f"port_budget: {failures} of {len(paths)} tables differ from {folder}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True)
@@ -221,16 +244,19 @@ def main():
     sources.add_argument("--compact", help="folder of the compact revision's reports, for tables of its own")
     sources.add_argument("--speed", help="folder of the speed grade's reports, for tables of its own")
     sources.add_argument("--lp", help="folder of the low-power revision's reports, for tables of its own")
+    sources.add_argument("--u480", help="folder of the 480-user derivative's reports, for tables of its own")
     parser.add_argument("--production", help="folder of the production revision's reports")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check", help="folder of committed tables that must equal this generation")
     args = parser.parse_args()
     out = Path(args.out)
 
-    # The compact, the speed grade and the low-power revision have their own clock trees, so their rows stand apart
-    # from the released ones
+    # The compact, the speed grade, the low-power revision and the 480-user derivative have their own clock trees, so
+    # their rows stand apart from the released ones
     own = [(folder, prefix, name) for folder, prefix, name in ((args.compact, "compact_", "compact"),
                                                                (args.speed, "150_", "150 MHz"),
-                                                               (args.lp, "lp_", "low-power"))
+                                                               (args.lp, "lp_", "low-power"),
+                                                               (args.u480, "480_", "480-user"))
            if folder]
     if own:
         if args.production:
@@ -238,11 +264,18 @@ def main():
         folder, prefix, name = own[0]
         revision = read_revision(folder, args.slow, args.fast)
         source = f"{folder} ({revision['runs']})"
+        out.mkdir(parents=True, exist_ok=True)
+        paths = []
         for edge in EDGES:
             path = out / f"port_budget_{prefix}{edge}.rst"
             path.write_text(render(edge, [(name, revision)], source, args.slow, args.fast, prefix, name))
             print(f"port_budget: {path}")
+            paths.append(path)
+        if args.check:
+            sys.exit(1 if check_tables(paths, Path(args.check)) else 0)
         return
+    if args.check:
+        parser.error("--check goes with a revision that has tables of its own")
 
     base = read_revision(args.base, args.slow, args.fast)
     production = read_revision(args.production, args.slow, args.fast) if args.production else None
