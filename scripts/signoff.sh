@@ -125,11 +125,15 @@ step power-census-prod   make --no-print-directory power-census POWER_RUN=build/
 step power-census-lp     make --no-print-directory power-census POWER_RUN=build/signoff/ulsc_lp POWER_NETLIST=build/lp/final/ulsc_lp.v POWER_RTL=build/lp/src/rtl
 step power-census-bad    make --no-print-directory power-census-bad
 
+# Own checks of the 480-user derivative
+step u480-port-budgets   make --no-print-directory ulsc_480-port-budgets-check
+step u480-port-budgets-bad make --no-print-directory ulsc_480-port-budgets-check-bad
+
 # The released layouts against release 1.3
 step released-defs       make --no-print-directory released-defs-check
 step released-defs-bad   make --no-print-directory released-defs-check-bad
 
-# Hand-off views of the six revisions and the neighbours' pin orders
+# Hand-off views of every revision and the neighbours' pin orders, the 480-user derivative's included
 step views               make --no-print-directory views
 step views-check         make --no-print-directory views-check
 step views-check-bad     make --no-print-directory views-check-bad
