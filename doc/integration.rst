@@ -510,3 +510,112 @@ s_axil_* outputs setup slack     +7.185 ns         +7.112 ns
 
 The ``s_est_tvalid`` input now also drives the enable of two clock gates (specification, section 13.8), within the
 same 3.0 ns budget; its setup slack of +1.182 ns is to ``u_est_rx.u_gate_first_user``.
+
+14. 480-user derivative
+=======================
+
+The 480-user derivative ``ulsc_480`` carries the production function for 480 users with every bank 512 entries deep
+(specification, section 14). Its ports are the base's but for ``s_est_tuser``, which is 10 bits wide, and
+``m_cmd_tdata``, which is 24 bits wide with bits 23 to 17 tied low (interface, section 8). The clocks, resets, budgets
+and the driver and load of sections 2 to 4 hold for it. The derivative is not signed off. The tables of this section
+come from a trial layout (build/ulsc_480/final/ulsc_480.def, SHA-256 c475cdcf8a68) and from the SPEF of sign-off's
+timing subset on that layout, and they must be generated again from the layout that is signed off. Its LEF abstract,
+Liberty views, netlists, SPEF and constraints are written from the same layout by ``make views``.
+
+14.1 Outline and pins
+---------------------
+
+The die is 2,422.56 x 1,738.80 um (4,212,347 um2) with a core of 2,402.40 x 1,716.12 um, and the origin is the die's
+south-west corner. Signals use Metal1 to Metal5 as in section 1. The pins keep the base's edges and layers: Metal3 at a
+pitch of at least 0.84 um on the west and east edges, and Metal2 at a pitch of at least 0.96 um on the south edge. The
+wider ports move every pin from the base's and the compact's positions. The table gives the span of each group.
+
+================== ======= ====================== =========================
+Pins               Edge    Measured from          ulsc_480
+================== ======= ====================== =========================
+s_est_* (173)      west    die's south edge       251.580 to 735.420 um
+m_cmd_* (26)       east    die's south edge       207.900 to 286.860 um
+south pins (136)   south   die's west edge        30.240 to 1,970.400 um
+s_axil_* (114)     south   die's west edge        1,304.160 to 1,467.360 um
+axil_clk           south   die's west edge        1,376.160 um
+core_clk           south   die's west edge        1,597.440 um
+================== ======= ====================== =========================
+
+The table lists the west edge pins from north to south, with the centre of each pin measured from the die's south edge
+and the pitch to the pin before it.
+
+.. include:: pin_order_480_west.rst
+
+The table lists the east edge pins from north to south, measured in the same way.
+
+.. include:: pin_order_480_east.rst
+
+The table lists the south edge pins from west to east, with the centre of each pin measured from the die's west edge.
+
+.. include:: pin_order_480_south.rst
+
+14.2 Port budgets
+-----------------
+
+The budgets are those of section 4, with the 60 ps hold uncertainty of the production constraints. The figures come
+from the analysis of section 4 on the trial layout with sign-off's SPEF. Its worst setup and hold slack of the whole
+block, +0.622 and +0.122 ns, are within 0.001 ns of sign-off's +0.622 and +0.121 ns on the same layout. The tied
+command bits 23 to 17 have no timing path, in the tables and in the Liberty views alike. The tables give the budgets,
+slack, clock arrival and clock-to-output times of the west, east and south edges in turn.
+
+.. include:: port_budget_480_west.rst
+
+.. include:: port_budget_480_east.rst
+
+.. include:: port_budget_480_south.rst
+
+14.3 Clock arrival
+------------------
+
+The derivative has a clock tree of its own. The table gives the reference arrivals that the neighbours balance to,
+beside the production revision's.
+
+======== =============== ========================== ======================= =========
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_480 (trial layout) Change
+======== =============== ========================== ======================= =========
+core_clk slow_1p08V_125C 1.854 ns                   1.824 ns                -0.030 ns
+core_clk fast_1p32V_m40C 0.818 ns                   0.802 ns                -0.016 ns
+axil_clk slow_1p08V_125C 1.909 ns                   1.900 ns                -0.009 ns
+axil_clk fast_1p32V_m40C 0.810 ns                   0.808 ns                -0.002 ns
+======== =============== ========================== ======================= =========
+
+14.4 Changes for the neighbours
+-------------------------------
+
+Budgets, min delays, port names other than the two wider buses, sides and the driver and load of section 4 are
+unchanged. The estimator must drive the new ``s_est_tuser`` bit 9, and the burst builder must take the eight new
+command bits 16 to 23, of which bits 23 to 17 are constant. The table lists the slack and clock-to-output figures
+beside the production revision's (run r14).
+
+================ =============== ================= =======================
+Ports            Figure          ulsc_prod (r14)   ulsc_480 (trial layout)
+================ =============== ================= =======================
+s_est_* inputs   setup slack     +0.990 ns         +1.318 ns
+s_est_* inputs   hold slack      +0.071 ns         +0.169 ns
+s_est_tready     setup slack     +3.003 ns         +2.661 ns
+s_est_tready     clock-to-output 0.292 to 1.189 ns 0.399 to 1.532 ns
+m_cmd_* outputs  setup slack     +1.176 ns         +1.337 ns
+m_cmd_* outputs  hold slack      +0.194 ns         +0.200 ns
+m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.294 to 2.106 ns
+m_cmd_tready     setup slack     +1.610 ns         +1.414 ns
+m_cmd_tready     hold slack      +0.216 ns         +0.256 ns
+s_axil_* inputs  setup slack     +4.389 ns         +3.985 ns
+s_axil_* inputs  hold slack      +0.073 ns         +0.122 ns
+s_axil_* outputs setup slack     +7.185 ns         +7.180 ns
+s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.178 to 0.877 ns
+================ =============== ================= =======================
+
+14.5 Hand-off views
+-------------------
+
+The views check (``make view-check REVISION=ulsc_480``) passed on the trial layout. The LEF abstract matches the DEF's
+337 pins and die, the netlist equals the layout's, and at each of the three corners the Liberty model's port slacks
+are within 2.8 ps of the block's on its own SPEF, against a limit of 15 ps. The two-cycle bank read of the
+derivative's constraints names the banks' clock pins, so the model is written with it, and the check times the model
+without its three lines. Those paths start and end inside the block, and the block's data ports keep the same slacks
+without them.

@@ -92,6 +92,8 @@ connections redrew the seed, and it is now covered only by its bad patch and the
 Sign-off simulates the derivative's macros with a model of its own whose read data are wrong until the edge after the
 read (eco/ulsc_480/sram_two_cycle.v), so that a read register loading early fails the bench. Mutant 106 is the
 released survivor 109. A scan pattern must treat a read register's capture from a bank as unknown (section 14.3).
+The hand-off views, pin orders and port budgets (integration notes, section 14) come from a trial layout (DEF SHA-256
+c475cdcf8a68) and must be generated again from the layout that is signed off.
 
 ## Release 1.4
 
@@ -270,6 +272,8 @@ eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N pass
 | `make ulsc_480-measure-classes ulsc_480-measure-reads` | the first measurement: the frozen RTL with 512-deep banks, by path class and bank read |
 | `make ulsc_480-bind-bad`, `make ulsc_480-bind-proof` | the derivative's two-cycle read assertions on their bad patches, and their proof |
 | `make ulsc_480-patch U480_TREE=DIR` | writes eco/ulsc_480.patch from a working copy of rtl/, model/ and tb/ |
+| `make view-files view-check REVISION=ulsc_480` | the derivative's hand-off views and their check, from build/ulsc_480/final as built |
+| `make port-spef port-budgets PORT_REVISION=480`, `make ulsc_480-port-budgets-check` | the derivative's port budget tables from its routed layout and sign-off's SPEF, and their check |
 | `make idle-power-lp`, `make idle-power-prod` | the idle power of the routed low-power and production revisions |
 | `make power-census` | a signed-off revision's power by group, unit, register, gate, tree cell, bank and phase |
 | `make stage-power`, `make stage-idle-power` | workload and idle power of a placed or clock-tree database |
