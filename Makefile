@@ -352,16 +352,24 @@ COMPACT_PIN_DEF    ?= build/compact/final/ulsc_compact.def
 COMPACT_PIN_SOURCE ?= build/compact/final/ulsc_compact.def, layout of run r21
 COMPACT_PIN_ORDER  := python3 scripts/pin_order.py --revision compact --source "$(COMPACT_PIN_SOURCE)"
 
+# The 480-user derivative's wider s_est_tuser and m_cmd_tdata move pins from the base's places, so it has tables of
+# its own from its routed layout, which is read as built
+U480_PIN_DEF    ?= build/ulsc_480/final/ulsc_480.def
+U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, trial layout of DEF SHA-256 c475cdcf8a68
+U480_PIN_ORDER  := python3 scripts/pin_order.py --revision 480 --source "$(U480_PIN_SOURCE)"
+
 pin-orders:
 	$(PIN_ORDER) --def $(PIN_DEF) --out doc
 	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out doc
+	$(U480_PIN_ORDER) --def $(U480_PIN_DEF) --out doc
 
 # The committed tables must equal a fresh generation
 pin-orders-check:
 	$(PIN_ORDER) --def $(PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
 	$(COMPACT_PIN_ORDER) --def $(COMPACT_PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
+	$(U480_PIN_ORDER) --def $(U480_PIN_DEF) --out $(PORTS_DIR)/pin_orders --check doc
 
-# A layout with m_cmd_tready moved 30 um north must be refused in either outline, and so must a missing
+# A layout with m_cmd_tready moved 30 um north must be refused in each of the three outlines, and so must a missing
 # compact layout
 pin-orders-check-bad:
 	@mkdir -p $(PORTS_DIR)/pin_orders_bad
@@ -377,6 +385,12 @@ pin-orders-check-bad:
 	grep -q "^FAIL pin_order_compact_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
 	grep -q "^PASS pin_order_compact_west.rst" $(PORTS_DIR)/pin_orders_bad/check_compact.txt
 	@echo "pin-orders-check-bad: the moved command pin of the compact was refused"
+	python3 tests/cases/pin_order_bad/derive.py $(U480_PIN_DEF) $(PORTS_DIR)/pin_orders_bad/ulsc_480.def
+	! $(U480_PIN_ORDER) --def $(PORTS_DIR)/pin_orders_bad/ulsc_480.def --out $(PORTS_DIR)/pin_orders_bad \
+	    --check doc > $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	grep -q "^FAIL pin_order_480_east.rst: line" $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	grep -q "^PASS pin_order_480_west.rst" $(PORTS_DIR)/pin_orders_bad/check_480.txt
+	@echo "pin-orders-check-bad: the moved command pin of the 480-user derivative was refused"
 	! $(MAKE) --no-print-directory pin-orders-check COMPACT_PIN_DEF=$(PORTS_DIR)/pin_orders_bad/absent.def \
 	    > $(PORTS_DIR)/pin_orders_bad/check_absent.txt 2>&1
 	grep -q "absent.def is missing" $(PORTS_DIR)/pin_orders_bad/check_absent.txt
@@ -400,12 +414,22 @@ else ifeq ($(PORT_REVISION),compact)
 SPEF_FROM     ?= build/signoff/ulsc_compact/parasitics
 PORT_DEF      ?= build/compact/final/ulsc_compact.def
 PORT_SDC      ?= constraints/ulsc_prod_func.sdc
+else ifeq ($(PORT_REVISION),480)
+SPEF_FROM     ?= build/signoff/ulsc_480/parasitics
+PORT_DEF      ?= build/ulsc_480/final/ulsc_480.def
+PORT_SDC      ?= constraints/ulsc_480_func.sdc
+PORT_RUNS     ?= DEF c475cdcf8a68, sign-off SPEF
+PORT_KIT       = MACRO_LEFS='$(U480_VALUE_MACRO_LEFS)'
+PORT_SLOW_LIBS = $(U480_VALUE_SLOW_LIBS)
+PORT_FAST_LIBS = $(U480_VALUE_FAST_LIBS)
 else
 PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
 PORT_SDC      ?= constraints/ulsc_func.sdc
 PORT_RUNS     ?= layout r13, sign-off r13
 endif
 SPEF_FROM     ?= build/signoff/ulsc/parasitics
+PORT_SLOW_LIBS ?= $(SLOW_LIBS)
+PORT_FAST_LIBS ?= $(FAST_LIBS)
 
 port-spef:
 	@mkdir -p $(TIMING_DIR)
@@ -416,15 +440,16 @@ port-timing:
 	@mkdir -p $(TIMING_DIR)
 	echo "$(PORT_RUNS)" > $(TIMING_DIR)/runs.txt
 	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(SLOW_CORNER) \
-	    TIMING_LIBS="$(SLOW_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(SLOW_CORNER).spef \
+	    TIMING_LIBS="$(PORT_SLOW_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(SLOW_CORNER).spef $(PORT_KIT) \
 	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/slow.log 2>&1 || (tail -20 $(TIMING_DIR)/slow.log; exit 1)
 	TIMING_DEF=$(PORT_DEF) TIMING_SDC=$(PORT_SDC) TIMING_OUT=$(TIMING_DIR) TIMING_CORNER=$(FAST_CORNER) \
-	    TIMING_LIBS="$(FAST_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(FAST_CORNER).spef \
+	    TIMING_LIBS="$(PORT_FAST_LIBS)" TIMING_SPEF=$(TIMING_DIR)/$(FAST_CORNER).spef $(PORT_KIT) \
 	    $(LAYOUT) flow/port_timing.tcl > $(TIMING_DIR)/fast.log 2>&1 || (tail -20 $(TIMING_DIR)/fast.log; exit 1)
 	@grep -h "^\(setup\|hold\) design" $(TIMING_DIR)/port_timing_*.txt
 
 # Budget tables from the base reports, and from the production reports once port-timing has made them. The
-# compact revision, the speed grade and the low-power revision write tables of their own from their own reports.
+# compact revision, the speed grade, the low-power revision and the 480-user derivative write tables of their own from
+# their own reports.
 port-budgets: port-timing
 ifeq ($(PORT_REVISION),compact)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --compact $(TIMING_DIR) --out doc
@@ -432,10 +457,33 @@ else ifeq ($(PORT_REVISION),speed)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --speed $(TIMING_DIR) --out doc
 else ifeq ($(PORT_REVISION),lp)
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --lp $(TIMING_DIR) --out doc
+else ifeq ($(PORT_REVISION),480)
+	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --u480 $(TIMING_DIR) --out doc
 else
 	python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --base $(PORTS_DIR)/base \
 	    $$(test -f $(PORTS_DIR)/prod/runs.txt && echo --production $(PORTS_DIR)/prod) --out doc
 endif
+
+# The derivative's committed tables must equal a fresh generation from its routed layout and sign-off's SPEF
+U480_BUDGET     := python3 scripts/port_budget.py --slow $(SLOW_CORNER) --fast $(FAST_CORNER) --u480 $(PORTS_DIR)/480
+U480_BUDGET_BAD := $(PORTS_DIR)/480_bad
+
+.PHONY: ulsc_480-port-timing ulsc_480-port-budgets-check ulsc_480-port-budgets-check-bad
+
+ulsc_480-port-timing:
+	$(MAKE) --no-print-directory port-spef port-timing PORT_REVISION=480
+
+ulsc_480-port-budgets-check: ulsc_480-port-timing
+	$(U480_BUDGET) --out $(PORTS_DIR)/480/tables --check doc
+
+# Tables whose command outputs keep 10 ps more setup slack than the layout must be refused
+ulsc_480-port-budgets-check-bad: ulsc_480-port-timing
+	python3 tests/cases/ulsc_480_port_budget_bad/derive.py doc $(U480_BUDGET_BAD)
+	! $(U480_BUDGET) --out $(PORTS_DIR)/480/tables --check $(U480_BUDGET_BAD) > $(U480_BUDGET_BAD)/check.txt
+	grep -q "^FAIL port_budget_480_east.rst: line" $(U480_BUDGET_BAD)/check.txt
+	grep -q "^PASS port_budget_480_west.rst" $(U480_BUDGET_BAD)/check.txt
+	grep -q "^PASS port_budget_480_south.rst" $(U480_BUDGET_BAD)/check.txt
+	@echo "ulsc_480-port-budgets-check-bad: the stale command slack was refused"
 
 # ------------------------------------------------------------------------------
 # Own sign-off checks
