@@ -15,7 +15,9 @@ from gate_netlist import Netlist
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
                KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-               KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+               KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+               KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+               KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 CLOCKS       = ("core_clk", "axil_clk")
 LOCKUP       = "sg13g2_dllrq_1"
