@@ -17,7 +17,9 @@ MODELS = [KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
           KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
           SRAM / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           SRAM / "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-          SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+          SRAM / "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+          SRAM / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+          SRAM / "RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 TIME_LIMIT = 1800
 
 
