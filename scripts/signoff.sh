@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh  Whole sign-off of the six revisions and own checks
+# signoff.sh  Whole sign-off of the seven revisions and own checks
 # ==============================================================================
 set -uo pipefail
 
@@ -30,6 +30,7 @@ make --no-print-directory metal || { echo "signoff: the metal ECO did not build"
 make --no-print-directory compact || { echo "signoff: the compact layout did not build"; exit 1; }
 make --no-print-directory speed || { echo "signoff: the speed grade's layout did not build"; exit 1; }
 make --no-print-directory lp-sources lp || { echo "signoff: the low-power layout did not build"; exit 1; }
+make --no-print-directory ulsc_480-sources ulsc_480 || { echo "signoff: the 480-user layout did not build"; exit 1; }
 
 # Sign-off command, every check in both modes, one revision at a time
 step signoff-base        make --no-print-directory signoff-run
@@ -38,6 +39,10 @@ step signoff-metal       make --no-print-directory signoff-run-metal
 step signoff-compact     make --no-print-directory signoff-run-compact
 step signoff-speed       make --no-print-directory signoff-run-speed
 step signoff-lp          make --no-print-directory signoff-run-lp
+
+# The 480-user derivative stands without the release bars while items of its own stay open
+U480_FLAGS=$(echo "${SIGNOFF_FLAGS:-}" | sed 's/--release//')
+step signoff-480         make --no-print-directory signoff-run-480 SIGNOFF_FLAGS="$U480_FLAGS"
 
 # Own checks of the base, each with its bad input
 step scan-shift          make --no-print-directory scan-check
@@ -126,6 +131,17 @@ step power-census-lp     make --no-print-directory power-census POWER_RUN=build/
 step power-census-bad    make --no-print-directory power-census-bad
 
 # Own checks of the 480-user derivative
+step u480-floorplan      make --no-print-directory ulsc_480-routed-floorplan-check
+step u480-floorplan-bad  make --no-print-directory ulsc_480-floorplan-check-bad
+step u480-outline        make --no-print-directory ulsc_480-routed-outline-check
+step u480-outline-bad    make --no-print-directory ulsc_480-outline-check-bad
+step u480-scan-shift     make --no-print-directory ulsc_480-scan-check
+step u480-hold-area      make --no-print-directory ulsc_480-hold-area-check
+step u480-hold-area-bad  make --no-print-directory ulsc_480-hold-area-check-bad
+step u480-clock-tree     make --no-print-directory ulsc_480-signoff-clock-tree-check
+step u480-clock-tree-bad make --no-print-directory ulsc_480-signoff-clock-tree-check-bad
+step u480-bind-runs      make --no-print-directory ulsc_480-bind-runs
+step u480-bind-bad       make --no-print-directory -j 4 ulsc_480-bind-bad ulsc_480-bind-proof ulsc_480-bind-proof-bad
 step u480-port-budgets   make --no-print-directory ulsc_480-port-budgets-check
 step u480-port-budgets-bad make --no-print-directory ulsc_480-port-budgets-check-bad
 

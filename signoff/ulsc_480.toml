@@ -107,3 +107,10 @@ reason = "bits 23 to 17 of the command word are zero by its definition (interfac
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from axil_clk to core_clk registers"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+[decks]
+density = true
