@@ -177,11 +177,15 @@ Address Name           Domain   Access Fields                                   
 0x0024  COMMANDS       core     RO     [15:0] commands accepted at the command port             0
 ======= ============== ======== ====== ======================================================== ============
 
-The counters wrap at 2^16 and are cleared by the core reset. WINDOWS, FRAME_ERRORS and RANGE_DROPS count at the E0
-of their window, CMD_DROPS at E14 and COMMANDS at the edge that accepts the command, so a read during traffic returns
-the count before or after the window in flight. CONTROL is sampled where each field is used (POWER_SHIFT per beat at
-E1, ALPHA at E3, the fractions at E7; each field reaches its unit two core edges after the write's handshake), so a CONTROL write lands between windows only if firmware makes it in an idle
-gap. Otherwise the window in flight may use either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8
+The counters wrap at 2^16 and are cleared by the core reset. Each counter takes its new value at the edge after the
+one that registers its event. WINDOWS, FRAME_ERRORS and RANGE_DROPS therefore change at the edge after the one that
+registers the window's last beat (E1 of a good window), and CMD_DROPS changes at E15 of the dropped window, one edge
+after its drop decision is registered at E14. COMMANDS changes at the edge after the one that accepts the command. A
+read during traffic returns the count before or after the window in flight. These edges hold in every revision
+(``ulsc``, ``ulsc_prod``, ``ulsc_prod_m1``, ``ulsc_compact``, ``ulsc_150``, ``ulsc_lp`` and ``ulsc_480``).
+CONTROL is sampled where each field is used (POWER_SHIFT per beat at E1, ALPHA at E3, the fractions at E7; each field
+reaches its unit two core edges after the write's handshake), so a CONTROL write lands between windows only if
+firmware makes it in an idle gap. Otherwise the window in flight may use either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8
 (one half) and NOISE_FRACTION 12 (three times the noise floor). The STATUS bits follow the core's state, seen through
 a register of the ``axil_clk`` domain, and read 1, 0, 0 while the core is held in reset.
 
