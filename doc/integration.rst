@@ -619,3 +619,44 @@ are within 2.8 ps of the block's on its own SPEF, against a limit of 15 ps. The 
 derivative's constraints names the banks' clock pins, so the model is written with it, and the check times the model
 without its three lines. Those paths start and end inside the block, and the block's data ports keep the same slacks
 without them.
+
+14.6 Scan capture
+-----------------
+
+The derivative reads its banks over two core cycles, and its constraints time every path from a bank's clock pin that
+way in the functional mode, in which scan capture is timed. A bank may be read at the last shift edge, so a register
+that loads from a bank at the capture pulse takes a word that has not settled, and the banks are not scanned. The
+chip's test patterns must therefore mask at unload every register that a bank's DOUT pins reach. The table gives them
+by the names of the routed netlist, where synthesis appends the register kind after a ``$``. The counts are those of
+``make ulsc_480-capture-mask`` on the routed netlist of the current trial layout (SHA-256 ea0ba5807f05), which also
+finds that no other register, port or macro is reached. The synthesized netlist gives the same counts.
+
+================================================================ =========
+Register pattern                                                 Registers
+================================================================ =========
+``u_loop.target[*]``                                                     7
+``u_loop.enable``                                                        1
+``u_loop.sir_target[*]``                                                 8
+``u_loop.sir_floor[*]``                                                  8
+``u_loop.ss_step[*]``                                                    3
+``u_loop.ss_period[*]``                                                  4
+``u_loop.restart``                                                       1
+``u_loop.acc_word[*]``                                                  12
+``u_loop.count_word[*]``                                                 4
+``u_loop.ss_total_word[*]``                                              8
+``u_loop.tpc_total_word[*]``                                             8
+``u_loop.window_count_word[*]``                                          8
+``u_loop.config_oam_data[*]``                                           64
+``u_loop.state_oam_data[*]``                                            64
+``u_oam.log_oam_data[*]``                                               32
+``u_profile.g_slice[*].u_slice.oam_entry[*]``                          512
+``u_profile.g_slice[*].u_slice.g_lane[*].g_live.old_value[*]``         384
+all                                                                  1,128
+================================================================ =========
+
+A register whose load enable is low in the capture cycle keeps its shifted value, so a pattern generator that treats
+the banks' DOUT pins as unknown masks each register only in the patterns that load it. A generator that models the
+banks as memories must mask them all the same. A capture with two pulses of the functional clock does not make these
+registers safe by itself, because their load enables are scan registers that the shift sets independently of the
+banks' enables. The registers can be observed at the second pulse only in patterns that keep their bank disabled at
+the first pulse, and then only where the generator models the bank's contents (specification, section 14.13).

@@ -677,7 +677,8 @@ for shift and follow their functional enables during capture, where a stuck enab
 
 Eight chains are stitched by location after global placement, balanced within 10 flops. A chain that passes from
 ``axil_clk`` to ``core_clk`` registers gets a lockup latch. No chain lets a synchronizer's first stage feed anything
-but its second stage. Shift runs at 50 MHz. The SRAMs are not scanned.
+but its second stage. Shift runs at 50 MHz. The SRAMs are not scanned. The 480-user derivative's bank read registers
+must be masked in capture (section 14.13).
 
 The production revision is a script on the routed ``ulsc`` database with a hold uncertainty of 60 ps and a core-net
 transition limit of 0.8 ns. The clock tree, macros, pins and registers stay frozen, at most 4% of instances are added,
@@ -1813,7 +1814,7 @@ registers, a setup of two cycles and a hold of one in mode ``func``, with this s
 The hold check therefore stays at the launching edge, as for any single-cycle path. In mode ``shift`` the period is
 20 ns and the read paths are timed as single-cycle paths. Scan capture is timed in ``func`` and takes the same
 exception, although a bank may be read at the last shift edge, one edge before capture. A test pattern must therefore
-treat a read register's capture from a bank as unknown.
+treat a read register's capture from a bank as unknown, and section 14.13 lists the registers.
 
 The bind file holds the exception in every bench run with two assertions: no access reaches a bank at the edge after a
 read of that bank, and a read register loads only at the second edge after its bank's read. Both are off while the core
@@ -2140,3 +2141,60 @@ derivative's die goal. The plan's estimate of section 14.8 remains only as the o
 A later change to the RTL needs a reason from a report, a review or a failing test. The outline moves only if such a
 change takes the placed cell area outside about 558,500 to 568,000 um2, and it is then derived again as section 14.8
 gives.
+
+14.13 Scan capture
+------------------
+
+Scan capture is timed in ``func`` and takes the two-cycle read of section 14.3, so the capture pulse is checked one
+core period after the last shift edge. The banks' enables come from the shifted state, so a bank may be read at that edge,
+and its data settle about 6.8 ns after its clock, too late for a read register that loads at the capture pulse. The
+banks are not scanned either, so the word read depends on contents that the pattern does not set. The chip's test
+patterns must therefore mask at unload every register that a bank's DOUT pins reach.
+
+The table gives these registers by the names of the routed netlist, where synthesis appends the register kind after a
+``$`` (for example ``u_loop.acc_word[3]$_DFFE_PP_``), with the bank that each reads and its load enable in the RTL.
+The counts come from ``make ulsc_480-capture-mask`` on the routed netlist of the derivative's current trial layout
+(SHA-256 ea0ba5807f05), and its synthesized netlist gives the same.
+
+================================================================ ========= ==================== =========================
+Register pattern                                                 Registers Bank                 Load enable
+================================================================ ========= ==================== =========================
+``u_loop.target[*]``                                                     7 configuration        ``u_loop.read_capture``
+``u_loop.enable``                                                        1 configuration        ``u_loop.read_capture``
+``u_loop.sir_target[*]``                                                 8 configuration        ``u_loop.read_capture``
+``u_loop.sir_floor[*]``                                                  8 configuration        ``u_loop.read_capture``
+``u_loop.ss_step[*]``                                                    3 configuration        ``u_loop.read_capture``
+``u_loop.ss_period[*]``                                                  4 configuration        ``u_loop.read_capture``
+``u_loop.restart``                                                       1 configuration        ``u_loop.read_capture``
+``u_loop.acc_word[*]``                                                  12 state                ``u_loop.read_capture``
+``u_loop.count_word[*]``                                                 4 state                ``u_loop.read_capture``
+``u_loop.ss_total_word[*]``                                              8 state                ``u_loop.read_capture``
+``u_loop.tpc_total_word[*]``                                             8 state                ``u_loop.read_capture``
+``u_loop.window_count_word[*]``                                          8 state                ``u_loop.read_capture``
+``u_loop.config_oam_data[*]``                                           64 configuration        ``u_loop.oam_waiting``
+``u_loop.state_oam_data[*]``                                            64 state                ``u_loop.oam_waiting``
+``u_oam.log_oam_data[*]``                                               32 log                  ``u_oam.log_waiting``
+``u_profile.g_slice[*].u_slice.oam_entry[*]``                          512 profile, 64 per bank ``u_profile.oam_waiting``
+``u_profile.g_slice[*].u_slice.g_lane[*].g_live.old_value[*]``         384 profile, 48 per bank ``u_profile.window_pending``
+all                                                                  1,128
+================================================================ ========= ==================== =========================
+
+The check traces each bank's DOUT pins through combinational cells only. It fails when a pattern matches no register,
+when a register that it reaches is named by no pattern, when a DOUT reaches a port, a macro, a clock gate or any
+register pin but D, and when the exception of the constraints does not start from exactly the banks' clock pins. Its
+bad case, ``make ulsc_480-capture-mask-bad``, renames the one RESTART register and is refused on both counts. On the
+routed netlist every path from a DOUT pin ends at one of the registers above.
+
+With its load enable low, a read register keeps its shifted value in capture, the loop's and the OAM unit's registers
+through their hold path and the profile registers through their clock gates (``u_gate_oam`` and ``u_gate_read`` of
+each slice). A pattern generator that treats every DOUT pin as unknown therefore masks a register only in the
+patterns whose capture loads it. A generator that models the banks as memories must still mask the registers, because
+their timing is not met in one period.
+
+A second pulse of the functional clock does not make these registers observable by itself. Each load enable is a scan
+register, set by the shift independently of the registers from which the bank's enable at the first pulse is decoded
+(``u_loop.read_request`` and ``u_profile.read_pending`` for the pipeline's reads, and the OAM units' request and
+state registers). In operation they follow one another over two edges, but a shifted state can set both, so that the
+bank is read at the first pulse and the read register loads at the second, one period later. A two-pulse capture can observe a read register only in patterns whose
+shifted state keeps its bank disabled (``A_MEN`` low) at the first pulse, and the word captured is then the bank's
+last read during shift, which the generator knows only where it models the bank's contents.
