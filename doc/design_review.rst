@@ -699,6 +699,8 @@ limits, the released specification, interface and RTL, and the kit's SRAM Libert
 (findings D1 to D4). The reading also found sound the single-cycle read budget against the two-cycle one, the 512-deep
 macros' input setup and hold, the kit model's DOUT behaviour with the wrapper's A_REN, the widths, the address map and
 IDENT 0x554C1018, the outline and stack arithmetic, the west mouths' tracks, the pins per edge and the cell ceiling.
+Two later findings came from reading the interface's counter edges against the RTL (D5) and the two-cycle read against
+scan capture (D6).
 Each finding gives the failing case, its severity, the fix now in the specification, and the test or run that covers
 it. Every cover named below has been run unless its row says otherwise, and the runs that measured a figure are
 named.
@@ -756,6 +758,32 @@ named.
        extraction, so the estimate was high (section 14.10).
      - The own clock-tree check on the trial layout's tree (run r35: skew 0.309 ns on T5). The check on the signed-off
        layout comes with the derivative's sign-off and has not been run.
+   * - D5
+     - low
+     - The released interface counts CMD_DROPS at E14 in section 4.2 and at E15 in section 7. The drop decision is
+       registered at E14 and the counter takes its new value at the next edge, E15. The same sentence of section 4.2
+       also put WINDOWS, FRAME_ERRORS and RANGE_DROPS at E0 and COMMANDS at the accepting edge, each one edge early.
+     - Interface section 4.2 now gives CMD_DROPS at E15 of the dropped window, the window counters at E1 and COMMANDS
+       at the edge after acceptance, and names the seven revisions for which this holds. The derivative's patch changes
+       neither the drop register, the counters nor any pipeline edge from E13 on, and the low-power patch only gates
+       each counter's clock with its own increment.
+     - A reading of the RTL and of the three patches, and a simulation of the released bench's stall and malformed runs
+       and of the derivative's, with a probe that printed each counter change against E0. CMD_DROPS changed at E15
+       for each of the ten drops of both stall runs, WINDOWS at E1, FRAME_ERRORS and RANGE_DROPS at the edge after a
+       window's last beat, and COMMANDS at the edge after acceptance. The probe is not kept as a check, and the
+       low-power revision was read but not simulated.
+   * - D6
+     - medium
+     - A read register capturing from a 512-deep bank in a scan capture cycle sees the two-cycle read in one cycle. A
+       bank may be read at the last shift edge, its word settles about 6.8 ns later, and the banks are not scanned, so
+       the captured value is unknown, and a chip test pattern that expects a value there fails on the tester.
+     - Specification section 14.13 and integration section 14.6 list the 1,128 read registers in 17 patterns of the
+       routed netlist, which the chip's test patterns must mask, and say that a second capture pulse is not safe by
+       itself, because each load enable is a scan register set apart from its bank's enable.
+     - The capture-mask check on the routed netlist, which finds every register that a bank's DOUT pins reach and no
+       other endpoint (make ulsc_480-capture-mask), and its bad case, a netlist with the RESTART read register
+       renamed, refused for the unnamed register and the empty pattern (make ulsc_480-capture-mask-bad). No test
+       pattern has been generated or run.
 
 A second reading of specification section 14, by a reviewer who had no part in it, worked the edges E0 to E16 against
 OAM requests to every bank kind, the read and input path budgets with the kit's Liberty, the outline, stack, column
