@@ -311,3 +311,41 @@ ulsc_480-outline-check-bad: $(U480_MERGED)
 	grep -q "^FAIL aspect die" $(U480_BAD_DIR)/outline.txt
 	grep -q "^FAIL pins.*s_est_tvalid on north" $(U480_BAD_DIR)/outline.txt
 	@echo "ulsc_480-outline-check-bad: the outline from the synthesized area and the tall die were refused"
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+U480_NETLIST    := $(U480_DIR)/final/ulsc_480.v
+U480_STAGES     := $(U480_DIR)/synth/stages
+U480_PROOF      := $(U480_DIR)/equivalence
+U480_PROOF_BAD  := $(U480_DIR)/equivalence_bad
+U480_PROOF_JOB   = env $(U480_VARS) $(EQUIVALENCE_JOB)
+
+.PHONY: ulsc_480-equivalence ulsc_480-equivalence-bad ulsc_480-equivalence-summary-bad
+
+# The routed netlist against the patched RTL, with the 512-deep macros compared at their pins
+ulsc_480-equivalence: $(U480_SOURCES)/stamp
+	$(call need_file,$(U480_NETLIST))
+	@test -d $(U480_STAGES) || { echo "$(U480_STAGES) is missing"; exit 1; }
+	$(U480_PROOF_JOB) $(U480_PROOF) $(U480_NETLIST) $(U480_STAGES) $(U480_RTL)
+
+# A netlist with one gate of the register address decode changed must be found different (exit 1), not merely undecided
+ulsc_480-equivalence-bad: $(U480_SOURCES)/stamp
+	$(call need_file,$(U480_NETLIST))
+	@mkdir -p $(U480_PROOF_BAD)/cases
+	python3 tests/cases/ulsc_480_equivalence_bad/derive.py $(U480_NETLIST) $(U480_PROOF_BAD)/cases/ulsc_480.v
+	status=0; $(U480_PROOF_JOB) $(U480_PROOF_BAD)/gate $(U480_PROOF_BAD)/cases/ulsc_480.v $(U480_STAGES) $(U480_RTL) \
+	    > $(U480_PROOF_BAD)/gate.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q "^equivalence: FAIL .*verdict NOT" $(U480_PROOF_BAD)/gate.log
+	@echo "ulsc_480-equivalence-bad: the changed gate was found different"
+
+# The derivative's report with one compare point left undecided and its verdict kept must fail the summary
+ulsc_480-equivalence-summary-bad:
+	$(call need_file,$(U480_PROOF)/report.json)
+	@mkdir -p $(U480_PROOF_BAD)/undecided
+	python3 tests/cases/equivalence_summary_bad/derive.py $(U480_PROOF)/report.json $(U480_PROOF_BAD)/undecided/report.json
+	status=0; $(EQUIVALENCE_JOB) --summary $(U480_PROOF_BAD)/undecided > $(U480_PROOF_BAD)/undecided.txt || status=$$?; \
+	    cat $(U480_PROOF_BAD)/undecided.txt; test $$status -eq 6
+	grep -q "^equivalence: FAIL undecided 1, unproven 1$$" $(U480_PROOF_BAD)/undecided.txt
+	@echo "ulsc_480-equivalence-summary-bad: the undecided compare point failed the summary"
