@@ -41,7 +41,7 @@ $(FLOW_DIR)/span.txt: FORCE
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place congestion cts route final layout picture picture-placed picture-routed \
-        span-sweep equivalence equivalence-routed early check-floorplan check-floorplan-bad check-spares-bad \
+        span-sweep equivalence equivalence-routed equivalence-table equivalence-table-bad early check-floorplan check-floorplan-bad check-spares-bad \
         check-spare-reach check-spare-reach-bad \
         check-free-sites check-free-sites-bad check-pdn-bad FORCE cases cases-check model-tests signoff-function \
         ci xcheck bench-span32 signoff signoff-run signoff-run-prod signoff-run-metal pin-orders pin-orders-check \
@@ -208,6 +208,29 @@ equivalence: $(FLOW_DIR)/placed.v
 
 equivalence-routed: $(FINAL_DIR)/ulsc.v
 	$(EQUIVALENCE_JOB) $(FLOW_DIR)/equivalence_routed $(FINAL_DIR)/ulsc.v $(FLOW_DIR)/synth/stages $(RTL)
+
+# Compare points proven for each revision's routed netlist, from this build's equivalence folders, as the release
+# record's table
+EQUIVALENCE_TABLE   := python3 scripts/equivalence_table.py --summary "$(EQUIVALENCE_JOB) --summary"
+EQUIVALENCE_FOLDERS  = ulsc=$(FLOW_DIR)/equivalence_routed ulsc_prod=$(PROD_DIR)/equivalence \
+                       ulsc_prod_m1=$(METAL_DIR)/equivalence ulsc_compact=$(COMPACT_DIR)/equivalence \
+                       ulsc_150=$(SPEED_DIR)/equivalence ulsc_lp=$(LP_DIR)/equivalence ulsc_480=$(U480_PROOF)
+EQUIVALENCE_BAD     := build/release/equivalence_bad
+
+equivalence-table:
+	$(EQUIVALENCE_TABLE) --out build/release/equivalence.rst $(EQUIVALENCE_FOLDERS)
+
+# A table with the derivative's report left one point undecided and one folder missing must fail and list both
+equivalence-table-bad:
+	$(call need_file,$(U480_PROOF)/report.json)
+	@mkdir -p $(EQUIVALENCE_BAD)/undecided
+	python3 tests/cases/equivalence_summary_bad/derive.py $(U480_PROOF)/report.json $(EQUIVALENCE_BAD)/undecided/report.json
+	! $(EQUIVALENCE_TABLE) ulsc_lp=$(LP_DIR)/equivalence ulsc_480=$(EQUIVALENCE_BAD)/undecided \
+	    ulsc_150=$(EQUIVALENCE_BAD)/missing > $(EQUIVALENCE_BAD)/table.rst
+	grep -q "^\* ulsc_480: summary status 6$$" $(EQUIVALENCE_BAD)/table.rst
+	grep -q "^\* ulsc_150: .*missing$$" $(EQUIVALENCE_BAD)/table.rst
+	test $$(grep -c "^\* " $(EQUIVALENCE_BAD)/table.rst) -eq 2
+	@echo "equivalence-table-bad: the undecided point and the missing folder were listed"
 
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/ulsc.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out build/signoff/early
