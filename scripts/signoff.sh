@@ -40,6 +40,7 @@ step signoff-speed       make --no-print-directory signoff-run-speed
 step signoff-lp          make --no-print-directory signoff-run-lp
 
 # Own checks of the base, each with its bad input
+step equivalence         make --no-print-directory equivalence-routed
 step scan-shift          make --no-print-directory scan-check
 step scan-shift-bad      make --no-print-directory scan-check-bad
 step x-check             make --no-print-directory xcheck
@@ -124,6 +125,15 @@ step idle-power-bad      make --no-print-directory idle-power-bad
 step power-census-prod   make --no-print-directory power-census POWER_RUN=build/signoff/ulsc_prod
 step power-census-lp     make --no-print-directory power-census POWER_RUN=build/signoff/ulsc_lp POWER_NETLIST=build/lp/final/ulsc_lp.v POWER_RTL=build/lp/src/rtl
 step power-census-bad    make --no-print-directory power-census-bad
+
+# Own checks of the 480-user derivative
+step u480-equivalence    make --no-print-directory ulsc_480-equivalence
+step u480-equivalence-bad make --no-print-directory ulsc_480-equivalence-bad
+step u480-equiv-summary-bad make --no-print-directory ulsc_480-equivalence-summary-bad
+
+# Compare points proven for every revision, the release record's table
+step equivalence-table   make --no-print-directory equivalence-table
+step equivalence-table-bad make --no-print-directory equivalence-table-bad
 
 # The released layouts against release 1.3
 step released-defs       make --no-print-directory released-defs-check
