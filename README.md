@@ -269,6 +269,8 @@ eco/ to a clean copy with no fuzz and no offset. It ends with a line `ci: N pass
 | `make ulsc_480-trial`, `make ulsc_480` | the derivative's layout through global routing, or to GDS, into build/ulsc_480/ |
 | `make ulsc_480-measure-classes ulsc_480-measure-reads` | the first measurement: the frozen RTL with 512-deep banks, by path class and bank read |
 | `make ulsc_480-bind-bad`, `make ulsc_480-bind-proof` | the derivative's two-cycle read assertions on their bad patches, and their proof |
+| `make ulsc_480-equivalence` | proves the derivative's routed netlist equal to its patched RTL; `ulsc_480-equivalence-bad` and `ulsc_480-equivalence-summary-bad` are its bad cases |
+| `make equivalence-table` | the compare points proven for each of the seven revisions, from their equivalence folders, into build/release/equivalence.rst (run r36) |
 | `make ulsc_480-patch U480_TREE=DIR` | writes eco/ulsc_480.patch from a working copy of rtl/, model/ and tb/ |
 | `make idle-power-lp`, `make idle-power-prod` | the idle power of the routed low-power and production revisions |
 | `make power-census` | a signed-off revision's power by group, unit, register, gate, tree cell, bank and phase |
