@@ -45,6 +45,7 @@ U480_FLAGS=$(echo "${SIGNOFF_FLAGS:-}" | sed 's/--release//')
 step signoff-480         make --no-print-directory signoff-run-480 SIGNOFF_FLAGS="$U480_FLAGS"
 
 # Own checks of the base, each with its bad input
+step equivalence         make --no-print-directory equivalence-routed
 step scan-shift          make --no-print-directory scan-check
 step scan-shift-bad      make --no-print-directory scan-check-bad
 step x-check             make --no-print-directory xcheck
@@ -144,6 +145,15 @@ step u480-bind-runs      make --no-print-directory ulsc_480-bind-runs
 step u480-bind-bad       make --no-print-directory -j 4 ulsc_480-bind-bad ulsc_480-bind-proof ulsc_480-bind-proof-bad
 step u480-port-budgets   make --no-print-directory ulsc_480-port-budgets-check
 step u480-port-budgets-bad make --no-print-directory ulsc_480-port-budgets-check-bad
+step u480-equivalence    make --no-print-directory ulsc_480-equivalence
+step u480-equivalence-bad make --no-print-directory ulsc_480-equivalence-bad
+step u480-equiv-summary-bad make --no-print-directory ulsc_480-equivalence-summary-bad
+step u480-capture-mask   make --no-print-directory ulsc_480-capture-mask
+step u480-capture-mask-bad make --no-print-directory ulsc_480-capture-mask-bad
+
+# Compare points proven for every revision, the release record's table
+step equivalence-table   make --no-print-directory equivalence-table
+step equivalence-table-bad make --no-print-directory equivalence-table-bad
 
 # The released layouts against release 1.3
 step released-defs       make --no-print-directory released-defs-check
