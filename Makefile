@@ -509,3 +509,4 @@ include eco/ulsc_480.mk
 include scripts/ulsc_480_bind.mk
 include flow/ulsc_480/ulsc_480.mk
 include scripts/ulsc_480_checks.mk
+include scripts/compare.mk
