@@ -699,8 +699,8 @@ limits, the released specification, interface and RTL, and the kit's SRAM Libert
 (findings D1 to D4). The reading also found sound the single-cycle read budget against the two-cycle one, the 512-deep
 macros' input setup and hold, the kit model's DOUT behaviour with the wrapper's A_REN, the widths, the address map and
 IDENT 0x554C1018, the outline and stack arithmetic, the west mouths' tracks, the pins per edge and the cell ceiling.
-Two later findings came from reading the interface's counter edges against the RTL (D5) and the two-cycle read against
-scan capture (D6).
+A review of the trial layout and its records found five more faults (D5 to D9) and one in the released interface
+(I1).
 Each finding gives the failing case, its severity, the fix now in the specification, and the test or run that covers
 it. Every cover named below has been run unless its row says otherwise, and the runs that measured a figure are
 named.
@@ -756,9 +756,9 @@ named.
      - The insertion is estimated at about 2.8 ns against the 3.0 ns limit. The tree takes no detour, and the bank
        clock pins stay at the register mean. The trial layout T5's tree measured 1.776 to 2.085 ns on sign-off's
        extraction, so the estimate was high (section 14.10).
-     - The own clock-tree check on the trial layout's tree (run r35: skew 0.309 ns on T5). The check on the signed-off
-       layout comes with the derivative's sign-off and has not been run.
-   * - D5
+     - The own clock-tree check on sign-off's extraction (make ulsc_480-signoff-clock-tree-check): T5 had a skew of
+       0.309 ns (run r35), and the layout of run r37 1.778 to 2.079 ns of insertion with 0.301 ns of skew.
+   * - I1
      - low
      - The released interface counts CMD_DROPS at E14 in section 4.2 and at E15 in section 7. The drop decision is
        registered at E14 and the counter takes its new value at the next edge, E15. The same sentence of section 4.2
@@ -784,6 +784,44 @@ named.
        other endpoint (make ulsc_480-capture-mask), and its bad case, a netlist with the RESTART read register
        renamed, refused for the unnamed register and the empty pattern (make ulsc_480-capture-mask-bad). No test
        pattern has been generated or run.
+
+   * - D5
+     - medium
+     - Trial T5's first extraction had no miss, so no repair round ran, and with a routed hold floor of 0 it ended at
+       +0.015 ns of hold at the fast corner and 0.775 ns of transition against 0.8 ns. A small change in extraction or
+       fill turns either into a miss at sign-off.
+     - The derivative's settings give a routed hold floor of 30 ps and a core-net transition target of 0.72 ns for the
+       repair rounds on the extracted wires. A second round then ran, hold rose to +0.121 ns and the worst core net fell
+       to 0.571 ns at sign-off, for 1,215 more hold buffers and a hold share of 3.80% of cell area against 8%.
+     - Sign-off run r37, and the hold-share check with its bad case (make ulsc_480-hold-area-check, run r37).
+   * - D7
+     - low
+     - Sign-off's rtl check of each revision compares about 50 points on random cycles rather than by proof, and the
+       records said that the equivalence tool's proof covers them without stating that it proved every point.
+     - The equivalence job prints the compare points proven, undecided and unproven from the tool's report and fails on
+       any point left undecided, even with a pass from the tool. The release record's table gives the counts of all
+       seven revisions from the release run's own logs. A pass shows every port and macro pin equal; registers are
+       compared freely, so the combiner's power registers are not compare points of their own (run r39).
+     - The seven equivalence jobs of the release run, the derivative's routed proof and its bad cases, a netlist with
+       one gate changed and a report with an undecided point (make ulsc_480-equivalence-bad,
+       ulsc_480-equivalence-summary-bad), and the table's bad case (make equivalence-table-bad).
+   * - D8
+     - low
+     - The derivative's bench copy does not see a repeated OAM access (mutant 17, ``~oam_done`` stuck at 1). Only the
+       bind file's one-access assertion stops it, and sign-off's mutant runs have no assertions.
+     - None in the bench. The repeated access writes the same word again or reads it again with the result discarded,
+       so no port shows it, and sign-off's bench may not reach inside the design, so it cannot count accesses at the
+       bank wrappers. The count stays in the bind file, whose assertions run with the bench's twelve runs.
+     - The bind file's runs (make ulsc_480-bind-runs) and its bad patch oam_access_repeated (make ulsc_480-bind-bad),
+       in CI and in make signoff.
+   * - D9
+     - low
+     - Two makes hashing the same RTL at once failed once, on the content stamps' shared temporary file. make signoff
+       and CI start steps side by side, so a release run could fail without a cause in the design.
+     - Each stamp is written to a temporary file of its own and renamed into place, and the patched sources, synthesis
+       and layout stages run under a lock, so that a second make waits and then finds the target current.
+     - make build-race-check, two makes started together three times on an empty build folder, and its bad case with
+       the old rules (run r36).
 
 A second reading of specification section 14, by a reviewer who had no part in it, worked the edges E0 to E16 against
 OAM requests to every bank kind, the read and input path budgets with the kit's Liberty, the outline, stack, column

@@ -517,10 +517,10 @@ same 3.0 ns budget; its setup slack of +1.182 ns is to ``u_est_rx.u_gate_first_u
 The 480-user derivative ``ulsc_480`` carries the production function for 480 users with every bank 512 entries deep
 (specification, section 14). Its ports are the base's but for ``s_est_tuser``, which is 10 bits wide, and
 ``m_cmd_tdata``, which is 24 bits wide with bits 23 to 17 tied low (interface, section 8). The clocks, resets, budgets
-and the driver and load of sections 2 to 4 hold for it. The derivative is not signed off. The tables of this section
-come from a trial layout (build/ulsc_480/final/ulsc_480.def, SHA-256 c475cdcf8a68) and from the SPEF of sign-off's
-timing subset on that layout, and they must be generated again from the layout that is signed off. Its LEF abstract,
-Liberty views, netlists, SPEF and constraints are written from the same layout by ``make views``.
+and the driver and load of sections 2 to 4 hold for it. The tables of this section come from the routed layout of
+sign-off run r37 and that run's SPEF. That run passed every check but the kit's density rules, which stay open
+(no metal fill is drawn, and TopMetal2 is the chip's), so the derivative is not signed off. Its LEF abstract, Liberty
+views, netlists, SPEF and constraints are written from the same layout by ``make views``.
 
 14.1 Outline and pins
 ---------------------
@@ -558,7 +558,7 @@ The table lists the south edge pins from west to east, with the centre of each p
 -----------------
 
 The budgets are those of section 4, with the 60 ps hold uncertainty of the production constraints. The figures come
-from the analysis of section 4 on the trial layout with sign-off's SPEF. Its worst setup and hold slack of the whole
+from the analysis of section 4 on the layout of run r37 with that run's SPEF. Its worst setup and hold slack of the whole
 block, +0.622 and +0.122 ns, are within 0.001 ns of sign-off's +0.622 and +0.121 ns on the same layout. The tied
 command bits 23 to 17 have no timing path, in the tables and in the Liberty views alike. The tables give the budgets,
 slack, clock arrival and clock-to-output times of the west, east and south edges in turn.
@@ -576,7 +576,7 @@ The derivative has a clock tree of its own. The table gives the reference arriva
 beside the production revision's.
 
 ======== =============== ========================== ======================= =========
-Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_480 (trial layout) Change
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_480 (r37)       Change
 ======== =============== ========================== ======================= =========
 core_clk slow_1p08V_125C 1.854 ns                   1.824 ns                -0.030 ns
 core_clk fast_1p32V_m40C 0.818 ns                   0.802 ns                -0.016 ns
@@ -593,7 +593,7 @@ command bits 16 to 23, of which bits 23 to 17 are constant. The table lists the 
 beside the production revision's (run r14).
 
 ================ =============== ================= =======================
-Ports            Figure          ulsc_prod (r14)   ulsc_480 (trial layout)
+Ports            Figure          ulsc_prod (r14)   ulsc_480 (r37)      
 ================ =============== ================= =======================
 s_est_* inputs   setup slack     +0.990 ns         +1.318 ns
 s_est_* inputs   hold slack      +0.071 ns         +0.169 ns
@@ -613,7 +613,7 @@ s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.178 to 0.877 ns
 14.5 Hand-off views
 -------------------
 
-The views check (``make view-check REVISION=ulsc_480``) passed on the trial layout. The LEF abstract matches the DEF's
+The views check (``make view-check REVISION=ulsc_480``) passed on a layout equal to that of run r37 but for one net. The LEF abstract matches the DEF's
 337 pins and die, the netlist equals the layout's, and at each of the three corners the Liberty model's port slacks
 are within 2.8 ps of the block's on its own SPEF, against a limit of 15 ps. The two-cycle bank read of the
 derivative's constraints names the banks' clock pins, so the model is written with it, and the check times the model
@@ -628,7 +628,7 @@ way in the functional mode, in which scan capture is timed. A bank may be read a
 that loads from a bank at the capture pulse takes a word that has not settled, and the banks are not scanned. The
 chip's test patterns must therefore mask at unload every register that a bank's DOUT pins reach. The table gives them
 by the names of the routed netlist, where synthesis appends the register kind after a ``$``. The counts are those of
-``make ulsc_480-capture-mask`` on the routed netlist of the current trial layout (SHA-256 ea0ba5807f05), which also
+``make ulsc_480-capture-mask`` on the routed netlist of run r37, which also
 finds that no other register, port or macro is reached. The synthesized netlist gives the same counts.
 
 ================================================================ =========
@@ -660,3 +660,28 @@ banks as memories must mask them all the same. A capture with two pulses of the 
 registers safe by itself, because their load enables are scan registers that the shift sets independently of the
 banks' enables. The registers can be observed at the second pulse only in patterns that keep their bank disabled at
 the first pulse, and then only where the generator models the bank's contents (specification, section 14.13).
+
+14.7 Power
+----------
+
+Sign-off's power analysis of run r37 gives 21.497 mW at the typical corner on the derivative's sustained workload
+(bench run workload, one beat a cycle), against 21.434 mW for the production revision (run r14). The table splits it by
+group. Static IR drop is 2.21 mV (0.18%) on VDD against the limit of 3%, and the chip's share of the drop must allow
+for it.
+
+============== =========
+Group          mW
+============== =========
+sequential     8.799
+clock          6.356
+macro          4.385
+combinational  1.957
+total          21.497
+============== =========
+
+14.8 Address map and identification
+-----------------------------------
+
+OAM software reaches the derivative's banks through the address map of interface section 8.3, whose bank windows
+are 512 entries deep. IDENT reads 0x554C1018, whose REVISION field (bits 15 to 8) of 0x10 tells the derivative from
+the released revisions, so that software can select the map before its first access to a bank.

@@ -52,7 +52,10 @@ r34    frozen RTL, 512-deep banks    global route -0.204   -21.97   -        108
 r35    480-user trial T4, 1cc3599a   global route +0.484   0        +0.100   2          -       39,639       614,800
 r35    480-user trial T5, 1b1d99f6   global route +0.790   0        +0.100   0          -       39,661       615,063
 r36    two makes, shared build steps sources      -        -        -        -          -       -            -
+r37    480-user A1, floor 30 ps      sign-off     +0.622   0        +0.121   0          1       40,882       624,487
+r37    480-user A2, routing ECO      sign-off     +0.622   0        +0.121   0          13 (a)  40,882       624,487
 r38    r14 and ulsc_480 compared     comparison   -        -        -        -          -       -            -
+r39    compare points, seven revs    equivalence  -        -        -        -          -       -            -
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
@@ -62,7 +65,7 @@ r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-of
 r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst, r17_release.rst, r18_compact_west_column.rst,
 r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst,
 r23_compact_comparison.rst, r24_release.rst, r25_speed_measure.rst, r26_speed_signoff.rst,
-r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst, r32_lp_comparison.rst, r33_release.rst, r34_480_measure.rst, r35_480_trial.rst, r36_build_race.rst and r38_480_comparison.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
+r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst, r32_lp_comparison.rst, r33_release.rst, r34_480_measure.rst, r35_480_trial.rst, r36_build_race.rst, r37_480_signoff.rst, r38_480_comparison.rst and r39_equivalence_counts.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
 with maximum RC (hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at
 global route. The hold slack of r11, r12, r14, r15, r17 and r20 to r22, r24, r26, r28 and r30 to r33 is taken with the production revision's
 60 ps of hold uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their
@@ -75,4 +78,5 @@ last of its eight layouts (A7), and r31 sign-off's on the same layout rebuilt wi
 give the flow's figures of the derivative's fourth and fifth trial layouts at global route, whose source is the patch's hash. The
 overflows of r34 and of T4 lie on gcell edges that keep free tracks, within the share of Metal2 kept for pin access but
 for one track of r34 on Metal3, and T5 has none. The r36 row is a check of the build with two makes at once, without
-a layout.
+a layout. (a) The r37 A2 row's 13 are the kit's density rules, open with their
+figures in signoff/pending, and no other rule of the decks failed. The r39 row is a table of proofs, without a layout.

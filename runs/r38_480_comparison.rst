@@ -25,16 +25,10 @@ corner, and power at the typical corner on each revision's own workload.
    figures: wire_length_um=2.9392e+06 power_mw=21.434 period_ns=7.518 setup_slack_ns=0.27923 hold_slack_ns=0.030285
    SIGNOFF PARTIAL ulsc_prod (not signed off): 7 passed
 
-The derivative's sign-off run ended with SIGNOFF FAIL on two items, and every other check passed. One is the spacing
-fault that the routing ECO removed, and the other is the structure check, which found seven constant outputs that its
-configuration does not list.
-
-.. code-block:: text
-
-   routing    rules/Metal_Spacing/Metal1  1 ... u_peak.level[7] at 469.717 1068.900 um
-   structure  constant_output             7 constant outputs not listed under [[allow]] what = "constant_output":
-                                          m_cmd_tdata[17], m_cmd_tdata[18], m_cmd_tdata[19], m_cmd_tdata[20],
-                                          m_cmd_tdata[21] and 2 more
+That run of the derivative failed on two items, and every other check passed: the Metal1 spacing fault that the
+routing ECO then removed, and seven constant outputs (``m_cmd_tdata[23:17]``, zero by definition) that its
+configuration did not yet list. The whole run r37 on the layout after the ECO passed both and gave the same figures to
+the fourth digit (setup +0.622 ns, hold +0.121 ns, 21.497 mW, 3,042,783 um of wire), so the tables below stand for it.
 
 1. Outline and area
 ===================
@@ -289,8 +283,8 @@ at x 2,389 um), and stays far under the limit of 3%.
 6. Not run and not compared
 ===========================
 
-The derivative was judged on the layout before its routing ECO. The ECO's layout, whose one net differs, was not signed
-off here, and the derivative's run is a SIGNOFF FAIL with the two items above. ``make ulsc_480-classes-signoff`` read
+The derivative's tables come from the run before its routing ECO. Run r37 on the ECO's layout, whose one net differs,
+gave the same figures to the fourth digit, and the tables were not generated again from it. ``make ulsc_480-classes-signoff`` read
 the ECO's database with the earlier extraction, so ``u_peak.level[7]`` carries its old parasitics there. The production
 revision's partial run left out every check but the seven named, and its other figures are r14's. The class tables list
 only endpoints within 1 ns, and the bank-read terms were timed on global routes only. Power was taken at the typical
