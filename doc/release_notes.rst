@@ -391,14 +391,36 @@ runs/          the table of runs and their records
 7.1 Closure of ulsc_480
 -----------------------
 
+The derivative was laid out from trial T5's plan on its fixed outline (run r37). A routed hold floor of 30 ps and a
+core-net transition target of 0.72 ns started a second repair round, which took hold at the fast corner from +0.015 to
++0.121 ns and the worst core net from 0.775 to 0.571 ns, for 1,215 hold buffers and a share of 3.80% against 8%. A
+routing ECO stage routed one net afresh for a Metal1 spacing error that only sign-off's rule check saw. The whole run
+ended SIGNOFF OPEN: every check passes but the kit's density rules, which the derivative alone runs. The layout draws
+no metal fill, Activ reaches 31.3% against 35% with the rows full of cells and fill cells, and TopMetal2 belongs to the
+chip, so these rules stand in signoff/pending with their figures. Bits 23 to 17 of the command word are listed as
+constant outputs, zero by definition.
+
 7.2 Equivalence counts in every record
 --------------------------------------
+
+The equivalence job prints the compare points proven, undecided and unproven from the tool's report and fails on any
+point left undecided even when the tool passes. ``make equivalence-table`` gathers the seven revisions' counts from the
+same run (run r39: 3,261 for the base and the revisions that share its RTL, 3,327 for ``ulsc_lp`` and 3,315 for
+``ulsc_480``, none undecided). A pass shows every port and macro pin equal; registers are compared freely.
 
 7.3 Interface correction of CMD_DROPS's edge
 --------------------------------------------
 
+The interface, section 4.2, now gives CMD_DROPS at E15, as section 7 did and as the RTL and a simulation showed, and
+the window counters and COMMANDS one edge later than it said before. This holds for all seven revisions. The RTL is
+unchanged.
+
 7.4 Scan capture mask of the derivative
 ---------------------------------------
+
+The derivative's two-cycle bank reads make 1,128 read registers unknown in a scan capture cycle. Specification section
+14.13 and integration section 14.6 list them by pattern, and ``make ulsc_480-capture-mask`` finds them in the routed
+netlist with its bad case.
 
 7.5 Build steps safe to run at once
 -----------------------------------
@@ -420,8 +442,16 @@ other make built, and the next make then rebuilds it.
 7.6 Views, pin orders and port budgets of the derivative
 --------------------------------------------------------
 
+``make views`` writes the derivative's views with its 512-deep banks' views at every corner, one corner a session, and
+``make views-check`` covers them. Its pin orders and port budgets (doc/pin_order_480_*.rst, doc/port_budget_480_*.rst)
+come from the layout and SPEF of run r37 and are held to a fresh generation, each with a bad case.
+
 7.7 Comparison of ulsc_prod and ulsc_480
 ----------------------------------------
+
+Run r38 compares the production revision with the derivative by area, cells, wires, timing by class, tree, hold share,
+IR drop and power. The derivative takes 41% more die for 61% more bank area and 2.4% more cell area, and uses 21.497
+mW on its workload against 21.434 mW.
 
 8. Release 1.4
 ==============

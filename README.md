@@ -7,7 +7,7 @@ the SS step and the TPC bit to the downlink burst builder, at most 18 core cycle
 block is one flat level, `ulsc`, with eleven SRAMs (eight profile banks, configuration, state and log) and an AXI4-Lite
 port for OAM. It is built in seven revisions: the base `ulsc`, the production ECO `ulsc_prod`, the metal-only change
 `ulsc_prod_m1`, the compact `ulsc_compact` on a die a fifth smaller, the 150 MHz speed grade `ulsc_150`, the
-low-power `ulsc_lp`, and the 480-user derivative `ulsc_480`, which is not yet signed off or released.
+low-power `ulsc_lp`, and the 480-user derivative `ulsc_480`, whose only open items are the kit's density rules.
 
 <img src="doc/img/routed_prod.png" alt="Routed layout of ulsc_prod" width="500">
 
@@ -32,12 +32,11 @@ corner with minimum RC. Insertion delay and skew are the project's own clock-tre
 | `ulsc_compact` | [r22](runs/r22_compact_signoff.rst) | +0.148 ns | +0.022 ns | 0.718 ns | 1.973 ns, 0.277 ns | 0.078% | 21.4 mW | 16, 1.0 | 0 markers, pass |
 | `ulsc_150` | [r26](runs/r26_speed_signoff.rst) | +0.137 ns at 6.666 ns | +0.114 ns | 0.637 ns | 2.170 ns, 0.419 ns | 0.108% | 24.6 mW at 150 MHz | 16, 1.0 | 0 markers, pass |
 | `ulsc_lp` | [r31](runs/r31_lp_signoff.rst) | +0.295 ns | +0.124 ns | 0.626 ns | 1.952 to 2.402 ns, 0.450 ns | 0.091% | 12.087 mW, idle 2.852 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_480` | [r35](runs/r35_480_trial.rst), T5 | *trial:* +0.436 ns | *trial:* +0.015 ns | *trial:* 0.775 ns | *trial:* 1.776 to 2.085 ns, 0.309 ns | *open* | *open* | *trial:* 16, 1.0 | *open* |
+| `ulsc_480` | [r37](runs/r37_480_signoff.rst) | +0.622 ns | +0.121 ns | 0.571 ns | 1.778 to 2.079 ns, 0.301 ns | 0.184% | 21.497 mW | 16, 1.0 | 0 markers but 13 density rules (open), LVS pass |
 
-The first six rows are whole sign-off runs that gave SIGNOFF PASS. The `ulsc_480` row is not signed off and will be
-replaced at its closure. A cell marked *trial* holds a figure of the trial layout T5 (sign-off's timing subset on the
-routed layout and its extraction, commit 96f31c3) or, for latency and throughput, of the bench on its RTL (commit
-1a615d2). A cell marked *open* has no figure yet.
+The first six rows are whole sign-off runs that gave SIGNOFF PASS. The `ulsc_480` row is the whole run r37 at commit
+ca731c2, SIGNOFF OPEN: every check passed but the kit's density rules, which only this revision runs and which stand in
+signoff/pending (no metal fill is drawn, and TopMetal2 belongs to the chip). Its hold-buffer share is 3.80%.
 
 ## Build and check
 
@@ -57,8 +56,9 @@ The main make targets are listed in the table. The others are given in the relea
 | `make compact`, `make speed`, `make lp` | the compact revision, the speed grade and the low-power revision through routing, GDS and pictures |
 | `make ulsc_480-trial`, `make ulsc_480` | the 480-user derivative through global routing, or to GDS, into build/ulsc_480/ |
 | `make ulsc_480-function` | sign-off's lock, design, bench, coverage and mutants on the derivative's RTL with its bind file |
-| `make views` | the hand-off views of the six released revisions, into build/views/ |
-| `make signoff` | the six released revisions, their sign-off runs, the views and the project's own checks with their bad inputs |
+| `make views` | the hand-off views of the seven revisions, into build/views/ |
+| `make signoff` | the seven revisions, their sign-off runs (the derivative's without the release bars), the views and the project's own checks with their bad inputs |
+| `make equivalence-table` | the compare points proven for each revision, from the equivalence folders of the same run |
 | `make ci` | the checks of CI, ending with a line `ci: N passed, N failed` |
 | `make build-race-check` | two makes at once on an empty build folder, against one make alone (safe shared build steps) |
 
@@ -72,12 +72,18 @@ Closed: release 1.4 is commit 6be9881 (tag `v1.4`). The six released revisions p
 r14, r15, r22, r26 and r31), and `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit passed all 87
 steps with SIGNOFF PASS for each of them ([r33](runs/r33_release.rst)). The RTL of `ulsc_480` is frozen with its
 outline (specification, section 14.12), its bench, coverage and mutants pass on its RTL at commit 1a615d2, and the
-trial layout T5 at commit 96f31c3 meets the placement and tree bars (run r35).
+layout of run r37 (commit ca731c2) passes every sign-off check and own check but the density rules. Its equivalence
+proof covers 3,315 compare points with none undecided (run r39 gives every revision's count).
 
-Open: nothing stands in a pending list. The known weaknesses are listed in the release notes, sections 3.2 and 5.3.
+Open: release 1.5 is not tagged yet. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit e3c1b60, had not finished when this page was written. The known weaknesses are listed in the release notes,
+sections 3.2, 5.3 and 7.
 
-* `ulsc_480` is not signed off. No whole sign-off has been run, and the hold margin of the routed T5 is +0.015 ns.
-* An OAM mutant of `ulsc_480` is stopped only by a bind-file assertion, which sign-off's mutant runs do not build.
+* `ulsc_480` is not signed off: the kit's density rules fail (Activ 31.3%, Metal1 to Metal5 17.5 to 25.9%, TopMetal1
+  5.6% and TopMetal2 0% against 35% and 25%), and stand in signoff/pending (run r37).
+* An OAM mutant of `ulsc_480` is stopped only by a bind-file assertion, which sign-off's mutant runs do not build;
+  its bench cannot see the repeated access (design review, D8).
+* Scan capture of `ulsc_480` must mask 1,128 read registers (integration notes, section 14.6); no pattern was run.
 * Mutant 109 survives in every revision. It differs from the design only when test_mode changes during a core reset
   warning. Three more survivors appear on the low-power RTL under other seeds.
 * The low-power idle figure keeps 0.148 mW of its 3.0 mW bar.
