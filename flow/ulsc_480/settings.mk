@@ -63,6 +63,17 @@ export UTILIZATION_MIN   := 45
 export UTILIZATION_MAX   := 60
 
 # ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# The derivative alone is judged by the kit's density rules. With plain fill cells its Activ reached 31.30% of the
+# die against 35% (run r37), and the Activ filler that flow/fill.py draws outside the cells adds only 1.86 points,
+# since the rows run full. Decap cells carry more Activ than fill cells of their width (decap_8 6.36 um2 in
+# 3.36 um, fill_8 5.33 um2 in 3.84 um) and go in ahead of the detailed router like the fill cells, so that it
+# routes round their Metal1; fill cells take the gaps under four sites.
+export FILL_CELLS        := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

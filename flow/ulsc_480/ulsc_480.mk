@@ -132,6 +132,13 @@ $(1)/final/ulsc.gds: $(1)/final/ulsc.def $$(call hashed,flow/gds.py)
 	    > $(1)/logs/gds.log 2>&1 || (tail -20 $(1)/logs/gds.log; exit 1)
 	@tail -3 $(1)/logs/gds.log
 
+# The kit's density rules count filler shapes, which only the GDS holds
+$(1)/final/ulsc_filled.gds: $(1)/final/ulsc.gds $$(call hashed,flow/fill.py)
+	$$(KLAYOUT_PYTHON) flow/fill.py --gds $$< --out $$@.new > $(1)/logs/fill.log 2>&1 || \
+	    (tail -20 $(1)/logs/fill.log; exit 1)
+	mv -f $$@.new $$@
+	@grep "% of the die added" $(1)/logs/fill.log
+
 $(1)/img/placed.png: $(1)/placed.def $$(call hashed,flow/picture.py)
 	@mkdir -p $$(@D)
 	$$(KLAYOUT_PYTHON) flow/picture.py placed --def $$< --out $$@ --width $$(PICTURE_WIDTH) --tech-lef $$(TECH_LEF) \
@@ -200,10 +207,12 @@ ulsc_480-place: $(U480_WORK)/reports/placed.txt
 ulsc_480-trial: $(U480_WORK)/reports/placed.txt $(U480_WORK)/reports/congestion_routed.txt
 
 # The layout to GDS, and the hand-off files under the derivative's name
-ulsc_480: $(U480_DIR)/final/ulsc.gds
-	@for kind in odb def v gds; do \
+ulsc_480: $(U480_DIR)/final/ulsc_filled.gds
+	@for kind in odb def v; do \
 	    cp $(U480_DIR)/final/ulsc.$$kind $(U480_DIR)/final/ulsc_480.$$kind.$$$$.new && \
 	    mv -f $(U480_DIR)/final/ulsc_480.$$kind.$$$$.new $(U480_DIR)/final/ulsc_480.$$kind; done
+	@cp $(U480_DIR)/final/ulsc_filled.gds $(U480_DIR)/final/ulsc_480.gds.$$$$.new && \
+	    mv -f $(U480_DIR)/final/ulsc_480.gds.$$$$.new $(U480_DIR)/final/ulsc_480.gds
 	@echo "ulsc_480: $(U480_DIR)/final/ulsc_480.def"
 
 ulsc_480-picture: $(U480_WORK)/img/placed.png
