@@ -32,10 +32,12 @@ ulsc_lp_SDC         := constraints/ulsc_lp_func.sdc
 ulsc_480_LAYOUT     := build/ulsc_480/final
 ulsc_480_SDC        := constraints/ulsc_480_func.sdc
 
-# Kit views of a revision whose banks take masters of their own, over the exported ones
+# Kit views of a revision whose banks take masters of their own, over the exported ones, and its fill cells (decaps
+# among them), which the netlists leave out
 ulsc_480_SETTINGS   := flow/ulsc_480/settings.mk
 ulsc_480_KIT         = MACRO_LEFS='$(U480_VALUE_MACRO_LEFS)' SLOW_LIBS='$(U480_VALUE_SLOW_LIBS)' \
-                      FAST_LIBS='$(U480_VALUE_FAST_LIBS)' TYPICAL_LIBS='$(U480_TYPICAL_LIBS)'
+                      FAST_LIBS='$(U480_VALUE_FAST_LIBS)' TYPICAL_LIBS='$(U480_TYPICAL_LIBS)' \
+                      FILL_CELLS='$(U480_VALUE_FILL_CELLS)'
 U480_TYPICAL_LIBS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYPICAL_CORNER).lib \
                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(TYPICAL_CORNER).lib \
                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(TYPICAL_CORNER).lib
