@@ -150,6 +150,8 @@ step u480-equivalence-bad make --no-print-directory ulsc_480-equivalence-bad
 step u480-equiv-summary-bad make --no-print-directory ulsc_480-equivalence-summary-bad
 step u480-capture-mask   make --no-print-directory ulsc_480-capture-mask
 step u480-capture-mask-bad make --no-print-directory ulsc_480-capture-mask-bad
+step u480-chip-layers    make --no-print-directory ulsc_480-chip-layers-check
+step u480-chip-layers-bad make --no-print-directory ulsc_480-chip-layers-check-bad
 
 # Compare points proven for every revision, the release record's table
 step equivalence-table   make --no-print-directory equivalence-table

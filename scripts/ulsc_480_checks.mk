@@ -54,3 +54,28 @@ ulsc_480-signoff-clock-tree-check-bad:
 	    --max-skew 0.01 --threads $(THREADS) > $(U480_DIR)/checks/clock_bad/check.txt
 	grep -q "^FAIL core_clk: skew" $(U480_DIR)/checks/clock_bad/check.txt
 	@echo "ulsc_480-signoff-clock-tree-check-bad: the 0.01 ns skew limit was refused"
+
+# ------------------------------------------------------------------------------
+# Chip layers
+# ------------------------------------------------------------------------------
+
+# TopMetal2 and TopVia2 belong to the chip, so the derivative's GDS, fill included, draws nothing on them. The kit's
+# density rule TM2.c, which asks 25% of TopMetal2 over the die, can't be met by a block that draws none; this check
+# stands in for it.
+U480_GDS        := $(U480_FINAL)/ulsc_480.gds
+U480_CHIP_BAD   := $(U480_DIR)/checks/chip_layers_bad
+
+.PHONY: ulsc_480-chip-layers-check ulsc_480-chip-layers-check-bad
+
+ulsc_480-chip-layers-check:
+	$(call need_file,$(U480_GDS))
+	$(KLAYOUT_PYTHON) scripts/chip_layers.py $(U480_GDS)
+
+# The GDS with one TopMetal2 filler square must be refused
+ulsc_480-chip-layers-check-bad:
+	$(call need_file,$(U480_GDS))
+	@mkdir -p $(U480_CHIP_BAD)
+	$(KLAYOUT_PYTHON) scripts/chip_layers.py $(U480_GDS) --bad $(U480_CHIP_BAD)/ulsc_480.gds
+	! $(KLAYOUT_PYTHON) scripts/chip_layers.py $(U480_CHIP_BAD)/ulsc_480.gds > $(U480_CHIP_BAD)/check.txt
+	grep -q "^chip_layers: TopMetal2 (134/\*): 1 shapes" $(U480_CHIP_BAD)/check.txt
+	@echo "ulsc_480-chip-layers-check-bad: the TopMetal2 square was refused"
