@@ -22,6 +22,8 @@ Rules (SG13G2 design rules, Activ filler, Metal(n) filler and TopMetal1 filler s
   5.0 to 10.0 um).
 - TopMetal2 belongs to the chip: none is drawn.
 - Every filler shape keeps 1.0 um inside the die, so that the chip's own shapes beside the block keep their space.
+- Free polygons that touch at a corner are filled each on its own origin, so squares of both may come nearer than
+  the smallest gap of their layer; every square of such a pair is dropped, and the script fails if any pair is left.
 
 The figures printed per layer are the filler's own area over the die; the kit's density deck, run by sign-off,
 is the judge of the densities.
@@ -75,7 +77,7 @@ def flat(top, layout, layer, datatypes=None, skip=()):
     return region.merged()
 
 
-def fill_layer(layout, top, free, layer, steps):
+def fill_layer(layout, top, free, layer, steps, name):
     """Squares in FREE, the largest first: each size on its own pitch, placed by KLayout's fill with a local origin
     per polygon, and each smaller size in what the larger left, its gap away from them. The squares go into the
     top cell as plain shapes on the layer's filler datatype."""
@@ -95,7 +97,30 @@ def fill_layer(layout, top, free, layer, steps):
     holder.flatten(True)
     fill = kdb.Region(holder.shapes(index))
     layout.delete_cell(holder.cell_index())
+    fill = drop_close(layout, fill, min(gap for _, gap in steps), name)
     top.shapes(index).insert(fill)
+    return fill
+
+
+def close_pairs(layout, fill, space):
+    """Pairs of squares nearer than SPACE um, corner to corner included"""
+    return fill.isolated_check(um(layout, space), False, kdb.Metrics.Euclidian)
+
+
+def drop_close(layout, fill, space, name):
+    """Squares of free polygons that touch at a corner, each filled on its own origin, can come nearer than the
+    filler's space; every square of such a pair is dropped"""
+    fill = fill.dup()
+    fill.merged_semantics = False
+    pairs = close_pairs(layout, fill, space)
+    if not pairs.is_empty():
+        kept = fill.not_interacting(pairs.polygons(1))
+        print(f"fill:   {name}, {fill.count() - kept.count()} squares dropped from {pairs.count()} pairs nearer than "
+              f"{space} um", flush=True)
+        fill = kept
+        fill.merged_semantics = False
+    if not close_pairs(layout, fill, space).is_empty():
+        sys.exit(f"fill: {name} still has squares nearer than {space} um")
     return fill
 
 
@@ -150,7 +175,7 @@ def main():
                 flat(top, layout, PWELL_BLOCK[0], {PWELL_BLOCK[1]}, skip).sized(um(layout, 1.5)))
     free = inside - keep_out
     print(f"fill:   Activ, free region of {free.count()} polygons", flush=True)
-    added["Activ"] = fill_layer(layout, top, free, ACTIV[0], ACTIV_SQUARES)
+    added["Activ"] = fill_layer(layout, top, free, ACTIV[0], ACTIV_SQUARES, "Activ")
 
     # Metals
     for name, layer in METALS.items():
@@ -161,7 +186,7 @@ def main():
             keep_out += macros.sized(um(layout, space))
         free = inside - keep_out
         print(f"fill:   {name}, free region of {free.count()} polygons", flush=True)
-        added[name] = fill_layer(layout, top, free, layer, steps)
+        added[name] = fill_layer(layout, top, free, layer, steps, name)
 
     for name, fill in added.items():
         area = fill.area() * layout.dbu ** 2
