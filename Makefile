@@ -378,7 +378,7 @@ COMPACT_PIN_ORDER  := python3 scripts/pin_order.py --revision compact --source "
 # The 480-user derivative's wider s_est_tuser and m_cmd_tdata move pins from the base's places, so it has tables of
 # its own from its routed layout, which is read as built
 U480_PIN_DEF    ?= build/ulsc_480/final/ulsc_480.def
-U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, layout of run r37
+U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, layout of run r40
 U480_PIN_ORDER  := python3 scripts/pin_order.py --revision 480 --source "$(U480_PIN_SOURCE)"
 
 pin-orders:
@@ -441,7 +441,7 @@ else ifeq ($(PORT_REVISION),480)
 SPEF_FROM     ?= build/signoff/ulsc_480/parasitics
 PORT_DEF      ?= build/ulsc_480/final/ulsc_480.def
 PORT_SDC      ?= constraints/ulsc_480_func.sdc
-PORT_RUNS     ?= layout r37, sign-off r37
+PORT_RUNS     ?= layout r40, sign-off r40
 PORT_KIT       = MACRO_LEFS='$(U480_VALUE_MACRO_LEFS)'
 PORT_SLOW_LIBS = $(U480_VALUE_SLOW_LIBS)
 PORT_FAST_LIBS = $(U480_VALUE_FAST_LIBS)

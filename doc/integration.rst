@@ -518,9 +518,11 @@ The 480-user derivative ``ulsc_480`` carries the production function for 480 use
 (specification, section 14). Its ports are the base's but for ``s_est_tuser``, which is 10 bits wide, and
 ``m_cmd_tdata``, which is 24 bits wide with bits 23 to 17 tied low (interface, section 8). The clocks, resets, budgets
 and the driver and load of sections 2 to 4 hold for it. The tables of this section come from the routed layout of
-sign-off run r37 and that run's SPEF. That run passed every check but the kit's density rules, which stay open
-(no metal fill is drawn, and TopMetal2 is the chip's), so the derivative is not signed off. Its LEF abstract, Liberty
-views, netlists, SPEF and constraints are written from the same layout by ``make views``.
+sign-off run r40 and that run's SPEF. That run passed every check but the kit's rule TM2.c, which asks TopMetal2 to
+cover 25% of the die; TopMetal2 is the chip's, so the block draws none, and the rule stays open as one that no block
+can meet (specification, section 14.14). The derivative is therefore not signed off. Its GDS holds Activ, Metal1 to
+Metal5 and TopMetal1 filler, which the database, the DEF and the SPEF do not. Its LEF abstract, Liberty views,
+netlists, SPEF and constraints are written from the same layout by ``make views``.
 
 14.1 Outline and pins
 ---------------------
@@ -558,8 +560,8 @@ The table lists the south edge pins from west to east, with the centre of each p
 -----------------
 
 The budgets are those of section 4, with the 60 ps hold uncertainty of the production constraints. The figures come
-from the analysis of section 4 on the layout of run r37 with that run's SPEF. Its worst setup and hold slack of the whole
-block, +0.622 and +0.122 ns, are within 0.001 ns of sign-off's +0.622 and +0.121 ns on the same layout. The tied
+from the analysis of section 4 on the layout of run r40 with that run's SPEF. Its worst setup and hold slack of the whole
+block, +0.513 and +0.122 ns, are within 0.001 ns of sign-off's +0.513 and +0.121 ns on the same layout. The tied
 command bits 23 to 17 have no timing path, in the tables and in the Liberty views alike. The tables give the budgets,
 slack, clock arrival and clock-to-output times of the west, east and south edges in turn.
 
@@ -576,11 +578,11 @@ The derivative has a clock tree of its own. The table gives the reference arriva
 beside the production revision's.
 
 ======== =============== ========================== ======================= =========
-Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_480 (r37)       Change
+Clock    Corner          ulsc, ulsc_prod (r13, r14) ulsc_480 (r40)       Change
 ======== =============== ========================== ======================= =========
-core_clk slow_1p08V_125C 1.854 ns                   1.824 ns                -0.030 ns
-core_clk fast_1p32V_m40C 0.818 ns                   0.802 ns                -0.016 ns
-axil_clk slow_1p08V_125C 1.909 ns                   1.900 ns                -0.009 ns
+core_clk slow_1p08V_125C 1.854 ns                   1.821 ns                -0.033 ns
+core_clk fast_1p32V_m40C 0.818 ns                   0.800 ns                -0.018 ns
+axil_clk slow_1p08V_125C 1.909 ns                   1.899 ns                -0.010 ns
 axil_clk fast_1p32V_m40C 0.810 ns                   0.808 ns                -0.002 ns
 ======== =============== ========================== ======================= =========
 
@@ -593,29 +595,30 @@ command bits 16 to 23, of which bits 23 to 17 are constant. The table lists the 
 beside the production revision's (run r14).
 
 ================ =============== ================= =======================
-Ports            Figure          ulsc_prod (r14)   ulsc_480 (r37)      
+Ports            Figure          ulsc_prod (r14)   ulsc_480 (r40)
 ================ =============== ================= =======================
-s_est_* inputs   setup slack     +0.990 ns         +1.318 ns
-s_est_* inputs   hold slack      +0.071 ns         +0.169 ns
-s_est_tready     setup slack     +3.003 ns         +2.661 ns
-s_est_tready     clock-to-output 0.292 to 1.189 ns 0.399 to 1.532 ns
-m_cmd_* outputs  setup slack     +1.176 ns         +1.337 ns
+s_est_* inputs   setup slack     +0.990 ns         +1.291 ns
+s_est_* inputs   hold slack      +0.071 ns         +0.172 ns
+s_est_tready     setup slack     +3.003 ns         +2.637 ns
+s_est_tready     clock-to-output 0.292 to 1.189 ns 0.408 to 1.556 ns
+m_cmd_* outputs  setup slack     +1.176 ns         +1.408 ns
 m_cmd_* outputs  hold slack      +0.194 ns         +0.200 ns
-m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.294 to 2.106 ns
-m_cmd_tready     setup slack     +1.610 ns         +1.414 ns
-m_cmd_tready     hold slack      +0.216 ns         +0.256 ns
-s_axil_* inputs  setup slack     +4.389 ns         +3.985 ns
+m_cmd_* outputs  clock-to-output 0.288 to 2.266 ns 0.294 to 2.035 ns
+m_cmd_tready     setup slack     +1.610 ns         +1.339 ns
+m_cmd_tready     hold slack      +0.216 ns         +0.242 ns
+s_axil_* inputs  setup slack     +4.389 ns         +3.998 ns
 s_axil_* inputs  hold slack      +0.073 ns         +0.122 ns
-s_axil_* outputs setup slack     +7.185 ns         +7.180 ns
-s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.178 to 0.877 ns
+s_axil_* outputs setup slack     +7.185 ns         +7.183 ns
+s_axil_* outputs clock-to-output 0.187 to 0.884 ns 0.175 to 0.873 ns
 ================ =============== ================= =======================
 
 14.5 Hand-off views
 -------------------
 
-The views check (``make view-check REVISION=ulsc_480``) passed on a layout equal to that of run r37 but for one net. The LEF abstract matches the DEF's
-337 pins and die, the netlist equals the layout's, and at each of the three corners the Liberty model's port slacks
-are within 2.8 ps of the block's on its own SPEF, against a limit of 15 ps. The two-cycle bank read of the
+The views check (``make view-check REVISION=ulsc_480``) passed on the layout of run r40. The LEF abstract matches
+the DEF's 337 pins and die, the netlist equals the layout's (fill and decap cells left out of both), and at each of
+the three corners the Liberty model's port slacks are within 2.8 ps of the block's on its own SPEF, against a limit of
+15 ps. The GDS view is the filled one, so it holds the filler shapes that the DEF and the database do not. The two-cycle bank read of the
 derivative's constraints names the banks' clock pins, so the model is written with it, and the check times the model
 without its three lines. Those paths start and end inside the block, and the block's data ports keep the same slacks
 without them.
@@ -628,7 +631,7 @@ way in the functional mode, in which scan capture is timed. A bank may be read a
 that loads from a bank at the capture pulse takes a word that has not settled, and the banks are not scanned. The
 chip's test patterns must therefore mask at unload every register that a bank's DOUT pins reach. The table gives them
 by the names of the routed netlist, where synthesis appends the register kind after a ``$``. The counts are those of
-``make ulsc_480-capture-mask`` on the routed netlist of run r37, which also
+``make ulsc_480-capture-mask`` on the routed netlist of run r40, which also
 finds that no other register, port or macro is reached. The synthesized netlist gives the same counts.
 
 ================================================================ =========
@@ -664,19 +667,19 @@ the first pulse, and then only where the generator models the bank's contents (s
 14.7 Power
 ----------
 
-Sign-off's power analysis of run r37 gives 21.497 mW at the typical corner on the derivative's sustained workload
+Sign-off's power analysis of run r40 gives 21.615 mW at the typical corner on the derivative's sustained workload
 (bench run workload, one beat a cycle), against 21.434 mW for the production revision (run r14). The table splits it by
-group. Static IR drop is 2.21 mV (0.18%) on VDD against the limit of 3%, and the chip's share of the drop must allow
-for it.
+group; the combinational group holds the 0.103 mW of leakage of the decap cells in the rows. Static IR drop is 1.98 mV
+(0.165%) on VDD against the limit of 3%, and the chip's share of the drop must allow for it.
 
 ============== =========
 Group          mW
 ============== =========
-sequential     8.799
-clock          6.356
-macro          4.385
-combinational  1.957
-total          21.497
+sequential     8.800
+clock          6.366
+macro          4.386
+combinational  2.063
+total          21.615
 ============== =========
 
 14.8 Address map and identification

@@ -2153,8 +2153,8 @@ patterns must therefore mask at unload every register that a bank's DOUT pins re
 
 The table gives these registers by the names of the routed netlist, where synthesis appends the register kind after a
 ``$`` (for example ``u_loop.acc_word[3]$_DFFE_PP_``), with the bank that each reads and its load enable in the RTL.
-The counts come from ``make ulsc_480-capture-mask`` on the routed netlist of the derivative's current trial layout
-(SHA-256 ea0ba5807f05), and its synthesized netlist gives the same.
+The counts come from ``make ulsc_480-capture-mask`` on the routed netlist of the derivative's layout of run r40
+(SHA-256 f313f609e29d), and its synthesized netlist gives the same.
 
 ================================================================ ========= ==================== =========================
 Register pattern                                                 Registers Bank                 Load enable
@@ -2198,3 +2198,30 @@ state registers). In operation they follow one another over two edges, but a shi
 bank is read at the first pulse and the read register loads at the second, one period later. A two-pulse capture can observe a read register only in patterns whose
 shifted state keeps its bank disabled (``A_MEN`` low) at the first pulse, and the word captured is then the bank's
 last read during shift, which the generator knows only where it models the bank's contents.
+
+14.14 Fill and density
+----------------------
+
+The derivative alone is judged by the kit's density rules (its sign-off configuration turns them on). They count
+drawn and filler shapes over the whole die: Activ at least 35%, Metal1 to Metal5 at least 35% globally and 25% in
+every window of 800 x 800 um, TopMetal1 and TopMetal2 at least 25%, with upper bounds of 55 to 75%. The layout of
+run r37 had none of its own fill and met none of the lower bounds but GatPoly's.
+
+Two measures meet them (run r40):
+
+* The rows take ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in place of the plain fill cells, with ``sg13g2_fill_2``
+  and ``sg13g2_fill_1`` in gaps under four sites (``FILL_CELLS`` of the derivative's settings). A decap_8 carries
+  6.36 um2 of Activ in 3.36 um, a fill_8 5.33 um2 in 3.84 um. They are placed ahead of the detailed router, as the
+  fill cells are, so that the router works round their Metal1.
+* ``flow/fill.py`` draws filler shapes (datatype 22) into the top cell of the routed GDS, and nothing else: Activ
+  outside every cell, 1.1 um from their outlines, in the kit's 3.4 um squares at a 5.0 um pitch; Metal1 to Metal5 in
+  squares of 4.0, 2.0 and 1.0 um, 0.42 um from every shape of the layer, off the banks on Metal1 to Metal4 (their own
+  metal covers 37 to 48% of them) and over them on Metal5; TopMetal1 in squares of 8.0 and 5.0 um, 3.0 um from the
+  grid's stripes. Every square keeps 1.0 um inside the die. The database and the DEF hold no filler, so timing,
+  extraction and the views' parasitics leave out its coupling; the squares float.
+
+TopMetal2 belongs to the chip (section 8.1), so the block draws nothing on it and the rule TM2.c, 25% of the die,
+can't be met at the block's level. It stays open in signoff/pending with a reason that starts with 'tool:', and
+``make ulsc_480-chip-layers-check`` stands in for it: the derivative's GDS, fill included, holds no TopMetal2 or
+TopVia2 shape, and its bad case, a copy with one TopMetal2 square, is refused. The chip's own fill covers TopMetal2
+over the block.

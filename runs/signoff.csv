@@ -31,20 +31,20 @@ ulsc_150,timed_endpoints,19628
 ulsc_150,wire_length_um,2.91739e+06
 ulsc_480,bench_beats_per_cycle,1
 ulsc_480,bench_command_latency_cycles,16
-ulsc_480,cell_area_um2,624487
+ulsc_480,cell_area_um2,624190
 ulsc_480,core_area_um2,4.12281e+06
 ulsc_480,die_area_um2,4.21235e+06
 ulsc_480,excepted_endpoints,3096
 ulsc_480,exceptions,14
-ulsc_480,hold_slack_ns,0.121414
+ulsc_480,hold_slack_ns,0.121264
 ulsc_480,max_delays_ns,32.554
 ulsc_480,multicycles,3
 ulsc_480,period_ns,7.518
-ulsc_480,power_mw,21.4974
-ulsc_480,setup_slack_ns,0.621701
+ulsc_480,power_mw,21.615
+ulsc_480,setup_slack_ns,0.513398
 ulsc_480,synth_cells,29326
 ulsc_480,timed_endpoints,19786
-ulsc_480,wire_length_um,3.04278e+06
+ulsc_480,wire_length_um,3.04049e+06
 ulsc_compact,bench_beats_per_cycle,1
 ulsc_compact,bench_command_latency_cycles,16
 ulsc_compact,cell_area_um2,620804
