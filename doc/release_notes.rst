@@ -394,11 +394,15 @@ runs/          the table of runs and their records
 The derivative was laid out from trial T5's plan on its fixed outline (run r37). A routed hold floor of 30 ps and a
 core-net transition target of 0.72 ns started a second repair round, which took hold at the fast corner from +0.015 to
 +0.121 ns and the worst core net from 0.775 to 0.571 ns, for 1,215 hold buffers and a share of 3.80% against 8%. A
-routing ECO stage routed one net afresh for a Metal1 spacing error that only sign-off's rule check saw. The whole run
-ended SIGNOFF OPEN: every check passes but the kit's density rules, which the derivative alone runs. The layout draws
-no metal fill, Activ reaches 31.3% against 35% with the rows full of cells and fill cells, and TopMetal2 belongs to the
-chip, so these rules stand in signoff/pending with their figures. Bits 23 to 17 of the command word are listed as
-constant outputs, zero by definition.
+routing ECO stage routed one net afresh for a Metal1 spacing error that only sign-off's rule check saw. That layout
+passed every check but the kit's density rules, which the derivative alone runs. Bits 23 to 17 of the command word
+are listed as constant outputs, zero by definition.
+
+The layout of run r40 meets the density rules but TM2.c (section 7.8). It keeps the hold floor, the transition target
+and the routing ECO: setup +0.513 ns, hold +0.121 ns, worst core net 0.567 ns, hold share 3.75%, 21.615 mW. Its whole
+sign-off run found only filler spacing errors, since removed in the GDS, and TM2.c, which stays open as a tool item:
+TopMetal2 belongs to the chip, so no block can cover 25% of its die with it. The derivative is therefore SIGNOFF OPEN,
+not signed off.
 
 7.2 Equivalence counts in every record
 --------------------------------------
@@ -444,14 +448,27 @@ other make built, and the next make then rebuilds it.
 
 ``make views`` writes the derivative's views with its 512-deep banks' views at every corner, one corner a session, and
 ``make views-check`` covers them. Its pin orders and port budgets (doc/pin_order_480_*.rst, doc/port_budget_480_*.rst)
-come from the layout and SPEF of run r37 and are held to a fresh generation, each with a bad case.
+come from the layout and SPEF of run r40 and are held to a fresh generation, each with a bad case. The views' netlists
+leave out the derivative's decap cells, as its routed netlist does.
 
 7.7 Comparison of ulsc_prod and ulsc_480
 ----------------------------------------
 
 Run r38 compares the production revision with the derivative by area, cells, wires, timing by class, tree, hold share,
 IR drop and power. The derivative takes 41% more die for 61% more bank area and 2.4% more cell area, and uses 21.497
-mW on its workload against 21.434 mW.
+mW on its workload against 21.434 mW. The comparison was made on r37's layout; run r40 gives what its decap cells
+and filler changed (0.118 mW more, setup 0.109 ns less).
+
+7.8 Fill and density of the derivative
+--------------------------------------
+
+The derivative's rows take decap cells in place of plain fill cells, ahead of the detailed router, and
+``flow/fill.py`` draws Activ, Metal1 to Metal5 and TopMetal1 filler into its GDS, which ``make ulsc_480`` hands
+off (specification, section 14.14; run r40). Activ rose from 31.30% to 38.49% of the die, Metal1 to Metal5 from 17.5
+to 25.9% to 40.2 to 50.4%, TopMetal1 from 5.56% to 41.19%, and every window rule passes. TopMetal2 is left to the
+chip, and ``make ulsc_480-chip-layers-check`` shows that the GDS draws nothing on it or on TopVia2 in place of the
+rule TM2.c, with a bad case. The filler is not in the database, so timing, extraction and the views leave out its
+coupling.
 
 8. Release 1.4
 ==============

@@ -7,7 +7,8 @@ the SS step and the TPC bit to the downlink burst builder, at most 18 core cycle
 block is one flat level, `ulsc`, with eleven SRAMs (eight profile banks, configuration, state and log) and an AXI4-Lite
 port for OAM. It is built in seven revisions: the base `ulsc`, the production ECO `ulsc_prod`, the metal-only change
 `ulsc_prod_m1`, the compact `ulsc_compact` on a die a fifth smaller, the 150 MHz speed grade `ulsc_150`, the
-low-power `ulsc_lp`, and the 480-user derivative `ulsc_480`, whose only open items are the kit's density rules.
+low-power `ulsc_lp`, and the 480-user derivative `ulsc_480`, whose only open item is a density rule that no block
+can meet (TopMetal2 belongs to the chip).
 
 <img src="doc/img/routed_prod.png" alt="Routed layout of ulsc_prod" width="500">
 
@@ -32,11 +33,14 @@ corner with minimum RC. Insertion delay and skew are the project's own clock-tre
 | `ulsc_compact` | [r22](runs/r22_compact_signoff.rst) | +0.148 ns | +0.022 ns | 0.718 ns | 1.973 ns, 0.277 ns | 0.078% | 21.4 mW | 16, 1.0 | 0 markers, pass |
 | `ulsc_150` | [r26](runs/r26_speed_signoff.rst) | +0.137 ns at 6.666 ns | +0.114 ns | 0.637 ns | 2.170 ns, 0.419 ns | 0.108% | 24.6 mW at 150 MHz | 16, 1.0 | 0 markers, pass |
 | `ulsc_lp` | [r31](runs/r31_lp_signoff.rst) | +0.295 ns | +0.124 ns | 0.626 ns | 1.952 to 2.402 ns, 0.450 ns | 0.091% | 12.087 mW, idle 2.852 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_480` | [r37](runs/r37_480_signoff.rst) | +0.622 ns | +0.121 ns | 0.571 ns | 1.778 to 2.079 ns, 0.301 ns | 0.184% | 21.497 mW | 16, 1.0 | 0 markers but 13 density rules (open), LVS pass |
+| `ulsc_480` | [r40](runs/r40_480_fill.rst) | +0.513 ns | +0.121 ns | 0.567 ns | 1.770 to 2.063 ns, 0.293 ns | 0.165% | 21.615 mW | 16, 1.0 | 0 markers but TM2.c (open, tool), LVS pass |
 
-The first six rows are whole sign-off runs that gave SIGNOFF PASS. The `ulsc_480` row is the whole run r37 at commit
-ca731c2, SIGNOFF OPEN: every check passed but the kit's density rules, which only this revision runs and which stand in
-signoff/pending (no metal fill is drawn, and TopMetal2 belongs to the chip). Its hold-buffer share is 3.80%.
+The first six rows are whole sign-off runs that gave SIGNOFF PASS. The `ulsc_480` row is the whole run r40 at commit
+06d8eb6 with the filler fix of commit 48714fa: every check passed but drc, whose filler spacing errors that fix
+removed, and the kit's density rule TM2.c (TopMetal2 over 25% of the die), which only this revision runs. TopMetal2
+belongs to the chip, so no block can meet the rule: it stands in signoff/pending as a tool item, and the project's
+own check that the GDS draws nothing on TopMetal2 (`make ulsc_480-chip-layers-check`) stands in for it. Its
+hold-buffer share is 3.75%, and its Activ and metal densities are 38.5% and 40.2 to 50.4% with decap cells and filler.
 
 ## Build and check
 
@@ -54,7 +58,7 @@ The main make targets are listed in the table. The others are given in the relea
 | `make layout` | the base through routing, GDS and pictures |
 | `make prod`, `make metal` | the production ECO on a copy of the routed base, and the metal-only ECO on a copy of the production layout |
 | `make compact`, `make speed`, `make lp` | the compact revision, the speed grade and the low-power revision through routing, GDS and pictures |
-| `make ulsc_480-trial`, `make ulsc_480` | the 480-user derivative through global routing, or to GDS, into build/ulsc_480/ |
+| `make ulsc_480-trial`, `make ulsc_480` | the 480-user derivative through global routing, or to its filled GDS, into build/ulsc_480/ |
 | `make ulsc_480-function` | sign-off's lock, design, bench, coverage and mutants on the derivative's RTL with its bind file |
 | `make views` | the hand-off views of the seven revisions, into build/views/ |
 | `make signoff` | the seven revisions, their sign-off runs (the derivative's without the release bars), the views and the project's own checks with their bad inputs |
