@@ -388,6 +388,12 @@ runs/          the table of runs and their records
 7. Release 1.5
 ==============
 
+Release 1.5 is commit 835844f (tag ``v1.5``). It adds the 480-user derivative ``ulsc_480``, SIGNOFF OPEN on the
+density rule TM2.c alone, and leaves the six released revisions as they were: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of that commit passed all 113 steps, with SIGNOFF PASS under the release
+bars for the six and their routed DEFs equal to release 1.4's (run r41). The changes since release 1.4 (commit
+6be9881) are listed below.
+
 7.1 Closure of ulsc_480
 -----------------------
 

@@ -72,19 +72,20 @@ applies every patch in eco/ to a clean copy (release notes, section 6.1).
 
 ## Status
 
-Closed: release 1.4 is commit 6be9881 (tag `v1.4`). The six released revisions pass the whole sign-off (runs r13,
-r14, r15, r22, r26 and r31), and `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit passed all 87
-steps with SIGNOFF PASS for each of them ([r33](runs/r33_release.rst)). The RTL of `ulsc_480` is frozen with its
-outline (specification, section 14.12), its bench, coverage and mutants pass on its RTL at commit 1a615d2, and the
-layout of run r37 (commit ca731c2) passes every sign-off check and own check but the density rules. Its equivalence
-proof covers 3,315 compare points with none undecided (run r39 gives every revision's count).
+Closed: the six released revisions pass the whole sign-off (runs r13, r14, r15, r22, r26 and r31). Release 1.5 is commit 835844f (tag `v1.5`): `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it
+passed all 113 steps, SIGNOFF PASS under the release bars for the six released revisions, SIGNOFF OPEN for
+`ulsc_480` on TM2.c alone, and the six released DEFs equal to release 1.4's ([r41](runs/r41_release.rst)). The
+figures on this page come from that commit's runs. The RTL of `ulsc_480` is frozen with its outline (specification,
+section 14.12), its bench, coverage and mutants pass on its RTL, and the layout of run r40 passes every sign-off check
+and own check but the density rule TM2.c. Its equivalence proof covers 3,315 compare points with none undecided (run
+r41 gives every revision's count from the release run).
 
-Open: release 1.5 is not tagged yet. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit e3c1b60, had not finished when this page was written. The known weaknesses are listed in the release notes,
-sections 3.2, 5.3 and 7.
+Open: the known weaknesses are listed in the release notes, sections 3.2, 5.3 and 7.
 
-* `ulsc_480` is not signed off: the kit's density rules fail (Activ 31.3%, Metal1 to Metal5 17.5 to 25.9%, TopMetal1
-  5.6% and TopMetal2 0% against 35% and 25%), and stand in signoff/pending (run r37).
+* `ulsc_480` is not signed off (SIGNOFF OPEN): the kit's density rule TM2.c asks TopMetal2 to cover 25% of the die,
+  and TopMetal2 belongs to the chip, so the block draws none (run r40). The row in signoff/pending is a tool item;
+  `make ulsc_480-chip-layers-check` stands in, showing that the GDS draws nothing on TopMetal2 or TopVia2.
+* The derivative's filler lives in its GDS only, so timing, extraction and its views leave out the filler's coupling.
 * An OAM mutant of `ulsc_480` is stopped only by a bind-file assertion, which sign-off's mutant runs do not build;
   its bench cannot see the repeated access (design review, D8).
 * Scan capture of `ulsc_480` must mask 1,128 read registers (integration notes, section 14.6); no pattern was run.
