@@ -1693,6 +1693,93 @@ module ulsc_tb;
     run_case("reset_b", 1'b0, CUT_NONE);
   endtask
 
+  // A window of 32 beats of one user at one beat per cycle, with the same I
+  // and Q on every antenna and beat
+  task automatic stream_own_window(input logic [8:0] tag, input logic [9:0] level);
+    for (int beat = 0; beat < 32; beat++) begin
+      core_drive_point();
+      s_est_tvalid = 1'b1;
+      s_est_tlast  = (beat == 31);
+      s_est_tuser  = tag;
+      for (int antenna = 0; antenna < 8; antenna++) begin
+        s_est_tdata[20 * antenna +: 20] = {level, level};
+      end
+    end
+    core_drive_point();
+    quiet_inputs();
+  endtask
+
+  // AXI4-Lite reset of minimum length with nothing in flight
+  task automatic idle_axil_reset();
+    reset_trigger     = TRIGGER_EDGE;
+    reset_edge        = core_edge + 2;
+    reset_core_cycles = 0;
+    reset_axil_cycles = AXIL_RESET_CYCLES;
+    reset_stops       = 1'b0;
+    reset_requests++;
+    wait (reset_done == reset_requests);
+    wait_core_cycles(4 * AXIL_RESET_CYCLES + 4);
+    axil_drive_point();
+  endtask
+
+  // One core request follows an AXI4-Lite reset, so the next reset comes
+  // after an odd number of them. That reset alone must leave the banks as
+  // they are, here the update of a profile word that a window made after
+  // the request cleared it.
+  task automatic check_idle_axil_reset();
+    int          user;
+    logic [8:0]  tag;
+    logic [15:0] address;
+    logic [31:0] value;
+    set_phase("AXI4-Lite reset after a window", 4000);
+    user    = $urandom_range(0, 239);
+    tag     = {3'(user / 40), 3'((user / 8) % 5), 3'(user % 8)};
+    address = 16'h4000 + 16'(16'h0800 * $urandom_range(0, 7)) + 16'(8 * user);
+    axil_drive_point();
+    write_checked(CONFIG_BASE + 16'(8 * user), 32'd0, 4'hF, OKAY, "user disabled");
+    idle_axil_reset();
+    write_checked(address, 32'd0, 4'hF, OKAY, "profile word cleared");
+    stream_own_window(tag, 10'd300);
+    wait_core_cycles(40);
+    idle_axil_reset();
+    read_value(address, value, "profile word after an idle AXI4-Lite reset");
+    if (value[15:0] == 16'd0 || value[31:16] == 16'd0) begin
+      fail($sformatf("profile word %h reads %h after an idle AXI4-Lite reset, without the window's update", address, value));
+    end
+  endtask
+
+  // The master lowers its valids as axil_rst_n falls in the cycle in which
+  // the readys are high, then drives another address and data, so no
+  // transfer takes place (AXI4, A3.1.2 and A3.2.1). The entry at the address
+  // that the bus shows after the valids fell must keep its value.
+  task automatic check_reset_at_ready();
+    logic [15:0] presented;
+    logic [15:0] other;
+    logic [31:0] kept;
+    set_phase("AXI4-Lite reset with the readys high", 4000);
+    presented = CONFIG_BASE + 16'(8 * 250);
+    other     = CONFIG_BASE + 16'(8 * 251);
+    kept      = {8'h69, 24'($urandom)};
+    axil_drive_point();
+    write_checked(other, kept, 4'hF, OKAY, "entry to keep");
+    s_axil_awaddr  = presented;
+    s_axil_wdata   = {8'h96, 24'($urandom)};
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    do axil_drive_point(); while (s_axil_awready !== 1'b1);
+    axil_rst_n     = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_awaddr  = other;
+    s_axil_wdata   = ~kept;
+    #(2 * AXIL_RESET_CYCLES * period_ns * 1ns);
+    axil_rst_n = 1'b1;
+    wait_core_cycles(4 * AXIL_RESET_CYCLES + 4);
+    axil_drive_point();
+    read_checked(other, kept, 32'hFFFF_FFFF, "entry whose address the bus showed after the valids fell");
+  endtask
+
   task automatic run_reset_axil();
     logic [31:0] value;
     logic [31:0] fresh;
@@ -1709,6 +1796,8 @@ module ulsc_tb;
     fresh = {8'h3C, 24'($urandom)};
     write_checked(SCRATCH_ADDRESS, fresh, 4'hF, OKAY, "scratch after the reset");
     read_checked(SCRATCH_ADDRESS, fresh, 32'hFFFF_FFFF, "scratch after the reset");
+    check_idle_axil_reset();
+    check_reset_at_ready();
   endtask
 
   task automatic run_reset_both();
