@@ -58,7 +58,7 @@
    input  logic        core_warning,
    input  logic        core_init,
    input  logic        s_axil_awvalid,
-@@ -257,7 +258,17 @@
+@@ -268,7 +269,17 @@
      end
    end
  
@@ -384,7 +384,7 @@
      if (reset) begin
        init_active  <= 1'b1;
        init_address <= 8'd0;
-@@ -120,7 +132,16 @@
+@@ -122,7 +134,16 @@
      end
    end
  
@@ -402,7 +402,7 @@
      if (start) begin
        serving_toggle <= request_toggle;
        access_write   <= request_write;
-@@ -155,7 +176,16 @@
+@@ -157,7 +178,16 @@
    // Only CONTROL reaches the core as a register write
    assign control_write = finish & access_register & access_write & ~discard & ~axil_reset_seen;
  
@@ -420,7 +420,7 @@
      if (reset) begin
        power_shift    <= 3'd6;
        alpha          <= 3'd3;
-@@ -184,29 +214,58 @@
+@@ -186,29 +216,58 @@
      end
    end
  
@@ -500,7 +500,7 @@
      end
    end
  
-@@ -262,7 +321,16 @@
+@@ -264,7 +323,16 @@
      end
    end
  
@@ -518,7 +518,7 @@
      if (log_issued) begin
        log_oam_data <= log_rdata;
      end
-@@ -293,7 +361,17 @@
+@@ -295,7 +363,17 @@
      end
    end
  

@@ -713,7 +713,7 @@
      end
    endtask
  
-@@ -2147,7 +2148,7 @@
+@@ -2236,7 +2237,7 @@
      read_ident();
  
      case (test_name)

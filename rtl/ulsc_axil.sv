@@ -154,12 +154,19 @@ module ulsc_axil #(
   phase_t phase;
   logic   write_offer;
   logic   read_offer;
+  logic   write_taken;
+  logic   read_taken;
   logic   core_answered;
 
   // Every core address waits with ready low while the core is busy, even one that ends in SLVERR
   assign write_offer   = s_axil_awvalid & s_axil_wvalid & (~write_in_core | ~core_busy);
   assign read_offer    = s_axil_arvalid & (~read_in_core | ~core_busy);
   assign core_answered = acknowledge_toggle == request_toggle;
+
+  // A request is taken only at an edge at which its valids and readys are high; valids that fell with the
+  // ready high (a master in reset) make nothing
+  assign write_taken = phase == WRITE_ACCEPT & s_axil_awvalid & s_axil_wvalid;
+  assign read_taken  = phase == READ_ACCEPT & s_axil_arvalid;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -187,7 +194,9 @@ module ulsc_axil #(
         WRITE_ACCEPT: begin
           s_axil_awready <= 1'b0;
           s_axil_wready  <= 1'b0;
-          if (write_to_core) begin
+          if (!write_taken) begin
+            phase <= IDLE;
+          end else if (write_to_core) begin
             phase <= CORE_WAIT;
           end else begin
             s_axil_bvalid <= 1'b1;
@@ -197,7 +206,9 @@ module ulsc_axil #(
         end
         READ_ACCEPT: begin
           s_axil_arready <= 1'b0;
-          if (read_to_core) begin
+          if (!read_taken) begin
+            phase <= IDLE;
+          end else if (read_to_core) begin
             phase <= CORE_WAIT;
           end else begin
             s_axil_rvalid <= 1'b1;
@@ -243,8 +254,8 @@ module ulsc_axil #(
   logic launch_write;
   logic launch_read;
 
-  assign launch_write = phase == WRITE_ACCEPT && write_to_core;
-  assign launch_read  = phase == READ_ACCEPT && read_to_core;
+  assign launch_write = write_taken && write_to_core;
+  assign launch_read  = read_taken && read_to_core;
 
   // Both sides return to zero while the core is busy, so no stale request survives a core reset
   always_ff @(posedge clk or posedge reset) begin

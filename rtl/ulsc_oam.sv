@@ -94,8 +94,10 @@ module ulsc_oam (
     end
   end
 
-  // Requests start only outside warning, initialization and AXI4-Lite reset
-  assign start           = (request_toggle != acknowledge_toggle) & ~access_active & ~warning & ~init_active & ~axil_reset_seen;
+  // Requests start only outside warning, initialization and AXI4-Lite reset. The reset clears request_toggle at
+  // once but reaches axil_reset_seen an edge later, so start also looks at the reset itself.
+  assign start           = (request_toggle != acknowledge_toggle) & ~access_active & ~warning & ~init_active &
+                           ~axil_reset & ~axil_reset_seen;
   assign access_register = access_target == TARGET_REGISTER;
   assign finish          = access_active & (access_register | loop_done | profile_done | log_done);
 
