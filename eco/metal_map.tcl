@@ -66,6 +66,20 @@ proc logic_driver_of {net} {
     }
 }
 
+# Loads of a net past buffers and delay cells: repair can put those behind a register
+proc logic_loads_of {net} {
+    set found {}
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [master_of $inst]]} {
+            lappend found {*}[logic_loads_of [net_of $inst X]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
 proc expect_master {inst pattern what} {
     if {![string match $pattern [master_of $inst]]} {
         error "$what: [$inst getName] is a [master_of $inst], not $pattern"
@@ -161,19 +175,21 @@ proc new_net {name} {
 # TPC after a missing path
 # ------------------------------------------------------------------------------
 
-# The NOR2 that reads below_target gives not tpc_up; its other input is no_path
+# The NOR2 that reads below_target, directly or through buffers, gives not tpc_up; its other input is no_path
 set below_target [inst_named {u_loop.below_target$*}]
 set tpc_nor ""
-foreach iterm [loads_of [net_of $below_target Q]] {
+set tpc_nor_pin ""
+foreach iterm [logic_loads_of [net_of $below_target Q]] {
     if {[string match sg13g2_nor2_* [master_of [$iterm getInst]]]} {
         lappend tpc_nor [$iterm getInst]
+        lappend tpc_nor_pin [[$iterm getMTerm] getName]
     }
 }
 if {[llength $tpc_nor] != 1} {
     error "[llength $tpc_nor] NOR2 gates read below_target"
 }
 set tpc_low [net_of $tpc_nor Y]
-set no_path [net_of $tpc_nor [expr {[net_of $tpc_nor A] eq [net_of $below_target Q] ? "B" : "A"}]]
+set no_path [net_of $tpc_nor [expr {$tpc_nor_pin eq "A" ? "B" : "A"}]]
 set tpc_loads [loads_of $tpc_low]
 
 set restart      [net_of [inst_named {u_loop.restart$*}] Q]
@@ -229,42 +245,67 @@ foreach iterm $tpc_loads {
 # IDENT revision 0x02
 # ------------------------------------------------------------------------------
 
-# Bit 8's D is a NAND2 of the read mux and the inverted IDENT read term; bit 9's is an inverter of its read mux.
-# Bit 8 gets a constant one for that term, and bit 9 a spare NAND2 of its mux and the term.
+# Bit 9's D is an inverter of its read mux. Bit 8's D is a NAND2 of the read mux and the inverted IDENT read term, or
+# a NAND2B whose inverted input takes the term itself. Bit 8 loses the term (a constant one on the NAND2's input, a
+# constant zero on the NAND2B's), and bit 9 gets a spare NAND2 of its mux and the inverted term, which a spare
+# inverter makes where synthesis left none.
 set bit8 [inst_named {u_axil.s_axil_rdata\[8\]$*}]
 set bit9 [inst_named {u_axil.s_axil_rdata\[9\]$*}]
 set bit8_gate [logic_driver $bit8 D]
 set bit9_gate [logic_driver $bit9 D]
-expect_master $bit8_gate sg13g2_nand2_* "IDENT bit 8"
 expect_master $bit9_gate sg13g2_inv_* "IDENT bit 9"
 
-set term_pin ""
-foreach pin {A B} {
-    if {[string match sg13g2_inv_* [master_of [logic_driver $bit8_gate $pin]]]} {
-        lappend term_pin $pin
+if {[string match sg13g2_nand2b_* [master_of $bit8_gate]]} {
+    set term_pin A_N
+    set ident_read [net_of $bit8_gate A_N]
+    set ident_term ""
+} else {
+    expect_master $bit8_gate sg13g2_nand2_* "IDENT bit 8"
+    set term_pin ""
+    foreach pin {A B} {
+        if {[string match sg13g2_inv_* [master_of [logic_driver $bit8_gate $pin]]]} {
+            lappend term_pin $pin
+        }
     }
+    if {[llength $term_pin] != 1} {
+        error "IDENT bit 8: [llength $term_pin] NAND2 inputs come from an inverter"
+    }
+    set ident_term [net_of $bit8_gate $term_pin]
+    set ident_read $ident_term
 }
-if {[llength $term_pin] != 1} {
-    error "IDENT bit 8: [llength $term_pin] NAND2 inputs come from an inverter"
-}
-set ident_term [net_of $bit8_gate $term_pin]
-set bit9_mux   [net_of $bit9_gate A]
-set bit9_d     [net_of $bit9_gate Y]
+set bit9_mux [net_of $bit9_gate A]
+set bit9_d   [net_of $bit9_gate Y]
 
 # No register is taken here, so the group's clock only keeps the AXI4-Lite spare registers free for later changes
-set ident_group [nearest_group [list $bit8_gate $bit9_gate [driver_inst $ident_term] [driver_inst $bit9_mux] \
+set ident_group [nearest_group [list $bit8_gate $bit9_gate [driver_inst $ident_read] [driver_inst $bit9_mux] \
     [[lindex [loads_of $bit9_d] 0] getInst]] core_clk]
-puts "metal: IDENT change on $ident_group"
-
-set one [net_of [spare $ident_group tie_hi] L_HI]
-join_pin $bit8_gate $term_pin $one
+puts "metal: IDENT change on $ident_group ([master_of $bit8_gate] on bit 8)"
 
 $bit9_gate setDoNotTouch 0
 [$bit9_gate findITerm Y] disconnect
 dict set touched [$bit9_d getName] 1
+if {$ident_term eq ""} {
+    set ident_term [new_net metal_ident_term]
+    join_pin [spare $ident_group inv0] A $ident_read
+    join_pin [spare $ident_group inv0] Y $ident_term
+}
 join_pin [spare $ident_group nand0] A $bit9_mux
 join_pin [spare $ident_group nand0] B $ident_term
 join_pin [spare $ident_group nand0] Y $bit9_d
+
+if {$term_pin eq "A_N"} {
+    # The group's tie-low output with the fewest loads left
+    set constant ""
+    foreach role {tie_lo0 tie_lo1 tie_lo2} {
+        set net [net_of [spare $ident_group $role] L_LO]
+        if {$constant eq "" || [llength [loads_of $net]] < [llength [loads_of $constant]]} {
+            set constant $net
+        }
+    }
+} else {
+    set constant [net_of [spare $ident_group tie_hi] L_HI]
+}
+join_pin $bit8_gate $term_pin $constant
 
 # ------------------------------------------------------------------------------
 # Record
