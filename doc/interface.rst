@@ -10,7 +10,7 @@ ULSC uplink synchronization controller: interface
 ========
 
 The block has one estimate stream in, one command stream out, an AXI4-Lite slave for OAM and the scan ports. The
-table lists every port of ``ulsc``.
+table lists every port of ``ulsc``. ``test_mode`` is high only for scan test; functional operation needs it low.
 
 ================ ===== ===== ========== ====== ===================================================================
 Port             Dir   Width Clock      Edge   Function
@@ -55,7 +55,8 @@ scan_out         out   8                south  scan chain outputs, stitched by t
 
 The estimate stream is AXI4-Stream without backpressure in normal operation. ``s_est_tready`` is high except during
 core reset and bank initialization, and a beat is taken at each edge at which ``s_est_tvalid`` and ``s_est_tready``
-are high. Window framing and the checks on each window are given in the specification, section 4.1.
+are high. ``s_est_tready`` stays high through the reset synchronizer and the warning, and falls when the core domain
+reset asserts. Window framing and the checks on each window are given in the specification, section 4.1.
 
 1.2 Command stream
 ------------------
@@ -80,8 +81,8 @@ Bits    Field      Meaning
 2:0     SEQUENCE   number of commands put into the FIFO since core reset, modulo 8
 ======= ========== =====================================================================
 
-The first command after a core reset carries sequence 0. A dropped command takes no sequence number, so the burst
-builder can count drops.
+The first command after a core reset carries sequence 0. A dropped command takes no sequence number, and CMD_DROPS
+counts it.
 
 A window with a path sets TPC from SIR_TARGET in every revision. The table gives TPC for a window without a path
 (specification, section 4.6).
@@ -100,10 +101,12 @@ ulsc_prod_m1   0 when LAST_NO_PATH of the user's state read is 1, else 1 (the re
 3.1 Transfers
 -------------
 
-The slave has a 16-bit byte address and 32-bit data, and handles one transfer at a time. A write is accepted when
-both its address and its data are valid, and ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle. A
-read is accepted with ``s_axil_arready``. Requests to the status and identification registers are answered in the
-``axil_clk`` domain. Requests to core addresses are handed to the core domain and answered when the core returns.
+The slave has a 16-bit byte address and 32-bit data, and handles one transfer at a time. A write is accepted when both
+its address and its data are valid, and ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle. A read is
+accepted with ``s_axil_arready``. A request is taken only at an edge at which its valid and ready are both high, so one
+whose valids fall first, as when ``axil_rst_n`` asserts, is not made. Requests to the status and identification
+registers are answered in the ``axil_clk`` domain. Requests to core addresses are handed to the core domain and answered
+when the core returns.
 
 ``s_axil_rdata`` and ``s_axil_rresp`` change only with the rise of ``s_axil_rvalid`` and hold their values until the
 next read response, and ``s_axil_bresp`` likewise holds until the next write response. A request that the core reset
@@ -128,10 +131,11 @@ Code    Name      Cause
 3       DECERR    no register or bank at the address
 ======= ========= ===================================================================================
 
-A read that ends with SLVERR or DECERR returns zero data. An address with no register or bank answers DECERR even when it is not a multiple of 4. A request for an error
-inside a core region waits like any core request while the core is busy, and is then refused. An access that ends
-with SLVERR or DECERR has no effect, except that an access aborted by a core reset may have been
-made before the reset cleared it.
+A read that ends with SLVERR or DECERR returns zero data. An address with no register or bank answers DECERR even when
+it is not a multiple of 4. An address in no region answers DECERR at once, whatever the core's state. A request for an
+error inside a core region waits like any core request while the core is busy, and is then refused. An access that ends
+with SLVERR or DECERR has no effect, except that an access aborted by a core reset may have been made before the reset
+cleared it.
 
 4. Address map
 ==============
@@ -164,8 +168,10 @@ The table lists the registers. Register writes honour the strobes. Unlisted bits
 ======= ============== ======== ====== ======================================================== ============
 Address Name           Domain   Access Fields                                                   Reset
 ======= ============== ======== ====== ======================================================== ============
-0x0000  STATUS         axil     RO     [0] CORE_RESET: core in reset or reset warning           see text
-                                       [1] CORE_INIT: banks being initialized
+0x0000  STATUS         axil     RO     [0] CORE_RESET: core in reset or its four-cycle warning, see text
+                                       before bank initialization
+                                       [1] CORE_INIT: banks being initialized (CORE_RESET
+                                       reads 0)
                                        [2] CORE_READY: neither of the above
 0x0004  IDENT          axil     RO     [31:16] 0x554C, [15:8] REVISION, [7:0] L                 see text
 0x0010  CONTROL        core     RW     [2:0] POWER_SHIFT, [6:4] ALPHA, [11:8] PEAK_FRACTION,    0x000C0836
@@ -177,17 +183,18 @@ Address Name           Domain   Access Fields                                   
 0x0024  COMMANDS       core     RO     [15:0] commands accepted at the command port             0
 ======= ============== ======== ====== ======================================================== ============
 
-The counters wrap at 2^16 and are cleared by the core reset. Each counter takes its new value at the edge after the
-one that registers its event. WINDOWS, FRAME_ERRORS and RANGE_DROPS therefore change at the edge after the one that
+The counters wrap at 2^16 and are cleared by the core reset. Each counter takes its new value at the edge after the one
+that registers its event. WINDOWS, FRAME_ERRORS and RANGE_DROPS therefore change at the edge after the one that
 registers the window's last beat (E1 of a good window), and CMD_DROPS changes at E15 of the dropped window, one edge
 after its drop decision is registered at E14. COMMANDS changes at the edge after the one that accepts the command. A
 read during traffic returns the count before or after the window in flight. These edges hold in every revision
-(``ulsc``, ``ulsc_prod``, ``ulsc_prod_m1``, ``ulsc_compact``, ``ulsc_150``, ``ulsc_lp`` and ``ulsc_480``).
-CONTROL is sampled where each field is used (POWER_SHIFT per beat at E1, ALPHA at E3, the fractions at E7; each field
-reaches its unit two core edges after the write's handshake), so a CONTROL write lands between windows only if
-firmware makes it in an idle gap. Otherwise the window in flight may use either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8
-(one half) and NOISE_FRACTION 12 (three times the noise floor). The STATUS bits follow the core's state, seen through
-a register of the ``axil_clk`` domain, and read 1, 0, 0 while the core is held in reset.
+(``ulsc``, ``ulsc_prod``, ``ulsc_prod_m1``, ``ulsc_compact``, ``ulsc_150``, ``ulsc_lp`` and ``ulsc_480``). CONTROL is
+sampled where each field is used (POWER_SHIFT per beat at E1, ALPHA at E3, the fractions at E7). CONTROL takes the
+written value at the second core edge after the write's handshake, and a unit that samples at a later edge uses it, so a
+CONTROL write lands between windows only if firmware makes it in an idle gap. Otherwise the window in flight may use
+either value. CONTROL resets to POWER_SHIFT 6, ALPHA 3, PEAK_FRACTION 8 (one half) and NOISE_FRACTION 12 (three times
+the noise floor). The STATUS bits follow the core's state, seen through a register of the ``axil_clk`` domain, and read
+1, 0, 0 while the core is held in reset.
 
 IDENT is a constant of each revision. The table gives its REVISION field and its value at the built span L = 24.
 
@@ -235,7 +242,7 @@ Bits    Field          Meaning
 39      LAST_NO_PATH   no-path flag of the last window, read by the TPC rule of ulsc_prod_m1
 47:40   WINDOW_COUNT   windows that wrote the state, wrapping
 48      LAST_DROPPED   the last window's command was dropped
-63:49   zero
+63:49   zero           zero in every write-back; an OAM write stores them until the next write-back
 ======= ============== ===========================================================================
 
 5.3 Log entry
@@ -269,8 +276,6 @@ Case                                                 Outcome
 OAM write to a profile or state entry of a user      held until the write-back edge (E6 or E15) and made after it, so
 with a good window between its E2 read and its       the OAM value is stored. The hold ends at that edge whether or not
 write-back                                           the pipeline writes.
-OAM write whose AXI4-Lite transfer completes at or   as above, or made before the next read of that entry, so the OAM
-after E0 of the user's window                        value is always the one stored after that window
 OAM write that reaches the bank before E2            the window reads the OAM value and updates it
 OAM read of a profile or state entry in flight       returns the value before or after the write-back; the order is free
 OAM write to a configuration entry                   used by every window whose E2 read follows the write; with a
@@ -281,7 +286,9 @@ core reset while a core request is in flight         SLVERR; the access may have
                                                      initialization clear it
 core request while the core is in reset or           waits with ready low until initialization ends
 initialization
-axil_rst_n while a core request is in flight         the core drops the request; a write already made in a bank stays
+axil_rst_n while a core request is in flight         A core request in flight gets no response. Its access is made at
+                                                     its usual edge, a held write at the end of its hold, or not at
+                                                     all if the core had not started it.
 both resets                                          both of the above; the order of release is free
 STATUS read at any time outside axil_rst_n           answered at once in the axil_clk domain
 ==================================================== ===================================================================
@@ -458,9 +465,10 @@ above 4                                                hold
 back-to-back good windows of one user                  the second window's E0 is at least 32 edges after the first's,
                                                        so its E2 reads follow the first's writes at E6, E14 and E15,
                                                        and a write held by the first is made before the second's E1
-core reset during the bank clear                       the clear restarts at entry 0 and takes 512 cycles from the
-                                                       reset's release; ``s_est_tready`` stays low and core requests
-                                                       wait with ready low, as in section 3.1
+core reset during the bank clear                       the clear restarts at entry 0; ``s_est_tready`` rises 518 core
+                                                       cycles after ``core_rst_n`` rises: two for the synchronizer,
+                                                       four for the warning and 512 for the clear; until then core
+                                                       requests wait with ready low, as in section 3.1
 core reset at the edge of a pipeline read              the read is discarded and the clear's first write follows at
                                                        the next edge; an OAM request in flight ends with SLVERR
 OAM write to the log bank                              SLVERR, no effect

@@ -89,11 +89,11 @@ Each domain sees the other's reset state through a register of its own domain, t
 mode the port drives the domain reset directly.
 
 The core domain reset is delayed behind a reset warning. The synchronized core reset raises the warning at once and
-asserts the core domain reset four core cycles later. The warning stays raised through reset and bank initialization.
-The AXI4-Lite side samples the warning and lowers its ready signals for core addresses within two core cycles, so no
-request is accepted while the core logic is in reset. A request that the AXI4-Lite side accepted before its ready fell,
-and that has not completed, ends with SLVERR. Its access may or may not have reached the core, and the reset and the
-bank initialization clear any effect it had.
+asserts the core domain reset four core cycles later. The warning stays raised through reset, and bank initialization
+follows it. The AXI4-Lite side samples the warning and lowers its ready signals for core addresses within two core
+cycles, so no request is accepted while the core logic is in reset. A request that the AXI4-Lite side accepted before
+its ready fell, and that has not completed, ends with SLVERR. Its access may or may not have reached the core, and the
+reset and the bank initialization clear any effect it had.
 
 The table gives what each reset alone does.
 
@@ -105,8 +105,9 @@ core_rst_n alone          All core registers are reset, the command FIFO is empt
                           requests to core addresses end with SLVERR or wait, as above. The status register stays
                           readable.
 axil_rst_n alone          The AXI4-Lite slave is reset and its valid and ready outputs are low. The core keeps
-                          processing windows and drops any OAM request in flight. A write already made in a bank
-                          stays.
+                          processing windows. A core request in flight gets no response. Its access is made at its
+                          usual edge, a held write at the end of its hold, or not at all if the core had not started
+                          it. A write already made in a bank stays.
 both                      Both of the above. The order in which they release is free.
 ========================= ============================================================================================
 
@@ -116,10 +117,10 @@ may be missed.
 ============ ============================= ==================================================================
 Reset        Minimum length                Reason
 ============ ============================= ==================================================================
-core_rst_n   3 core_clk periods (22.6 ns)  one period to be captured, two for the synchronizer; the warning
-                                           that the AXI4-Lite side sees lasts through bank initialization
+core_rst_n   3 core_clk periods (22.6 ns)  one period to be captured, two for the synchronizer; the AXI4-Lite
+                                           side then sees the warning and bank initialization in turn
 axil_rst_n   3 axil_clk periods (45.1 ns)  two for the synchronizer, one for the core to see it through its
-                                           register and drop the request in flight
+                                           register
 ============ ============================= ==================================================================
 
 2.3 Modes
@@ -293,9 +294,10 @@ loop reads the state entry, or zeros in its place while RESTART is set, and deci
        acc' = 0,  count' = 0
    else:                                      ss = hold
 
-ACC and COUNT wrap at their field widths (12 and 4 bits). With RESTART set, the values read are the zeros that
-replace the stored state. A positive error means that the path arrives later than its target, so the user equipment is told to advance its
-transmission. SS is held while the SIR is too low to trust or no path is found.
+ACC and COUNT wrap at their field widths (12 and 4 bits), and acc' is compared after the wrap. With RESTART set, the
+values read are the zeros that replace the stored state. A positive error means that the path arrives later than its
+target, so the user equipment is told to advance its transmission. SS is held while the SIR is too low to trust or no
+path is found.
 
 The command is offered to the FIFO. When the FIFO is full (section 5.2) the command is dropped, CMD_DROPS is
 incremented, and the state is written as if no command had been sent: acc, count, SS_TOTAL and TPC_TOTAL keep the
@@ -463,8 +465,10 @@ values, and A_DLY is tied high as the macro's datasheet asks.
 ------------------
 
 The banks power up with unknown contents. After every core reset the core writes zeros to all eleven banks in
-parallel, one address per cycle for 256 cycles, before it raises ``s_est_tready``. The user enables in the
-configuration bank are then clear. OAM requests to core addresses wait until initialization ends.
+parallel, one address per cycle for 256 cycles, before it raises ``s_est_tready``. ``s_est_tready`` rises 262 core
+cycles after ``core_rst_n`` rises (518 in ``ulsc_480``): two for the synchronizer, four for the warning and 256 (512)
+for the clear. The user enables in the configuration bank are then clear. OAM requests to core addresses wait until
+initialization ends.
 
 7. Floorplan
 ============
@@ -1936,13 +1940,14 @@ reports both.
 
 After every core reset the core writes zeros to all eleven banks in parallel, one address per cycle for 512 cycles,
 before it raises ``s_est_tready``. STATUS shows CORE_INIT for those 512 cycles, and OAM requests to core addresses wait
-with their ready signals low until the clear ends. A core reset during the clear restarts it at entry 0, and the clear
-then takes 512 cycles from the release of that reset.
+with their ready signals low until the clear ends. A core reset during the clear restarts it at entry 0, and
+``s_est_tready`` rises 518 core cycles after ``core_rst_n`` rises: two for the synchronizer, four for the warning and
+512 for the clear.
 
 The resets behave as section 2.2 gives, and their minimum lengths are unchanged: 3 ``core_clk`` periods (22.6 ns) for
 ``core_rst_n`` and 3 ``axil_clk`` periods (45.1 ns) for ``axil_rst_n``. Neither length depends on the clear. The core
-reset's length covers its capture and the synchronizer, and the warning that the AXI4-Lite side sees lasts through the
-clear however long the clear is. The AXI4-Lite reset's length covers its synchronizer and the core's register that
+reset's length covers its capture and the synchronizer, and the AXI4-Lite side sees the warning and then the clear
+however long the clear is. The AXI4-Lite reset's length covers its synchronizer and the core's register that
 sees it, and a request aborted by a core reset is answered within 8 ``axil_clk`` cycles of the warning, which does not
 wait for the clear either. Only the time until ``s_est_tready`` and CORE_READY rise grows, by 256 cycles.
 
