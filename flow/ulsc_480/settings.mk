@@ -106,11 +106,6 @@ export ROUTED_SLEW_MAX   := 0.72
 # Routing ECO
 # ------------------------------------------------------------------------------
 
-# Sign-off's rule check of the routed layout found one Metal1 spacing error, at u_peak.level[7]'s access to its
-# register's Q pin, where the router led the wire east off the pin to a via beyond the cell (marked at x 469.40 to
-# 469.69, y 1068.74 to 1068.82 um). The router's own check passed it, and routing the net again took the same
-# access. The net is routed afresh with the Metal1 east of the pin kept free, which moves the access onto the
-# pin's upright rectangle.
-export REROUTE_NETS      := u_peak.level[7]
-export REROUTE_BLOCKS    := Metal1 469.70 1068.60 470.20 1069.20
-export FINAL_STAGE       := rerouted
+# The layout needs none: GDS and DEF are written from the routed stage. flow/ulsc_480/reroute.tcl, which routes named
+# nets afresh round kept-free boxes (REROUTE_NETS, REROUTE_BLOCKS, FINAL_STAGE = rerouted), stays outside the build.
+export FINAL_STAGE       := routed
