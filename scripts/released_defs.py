@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# released_defs.py  Routed DEFs of the released revisions against the last release
+# released_defs.py  Routed DEFs of the released revisions against a list of their hashes
 # ==============================================================================
 """Usage: released_defs.py --expect LIST [--write --source TEXT] [--root DIR]
 
 Compares the SHA-256 of each routed DEF named in LIST, under DIR (the checkout by default), with the hash that LIST
-holds. LIST names the six released revisions, in order, and names the release in its header. With --write, LIST is
+holds. LIST names the six released revisions, in order, and names its source in its header. With --write, LIST is
 generated from the DEFs under DIR instead.
 """
 

@@ -157,7 +157,7 @@ step u480-chip-layers-bad make --no-print-directory ulsc_480-chip-layers-check-b
 step equivalence-table   make --no-print-directory equivalence-table
 step equivalence-table-bad make --no-print-directory equivalence-table-bad
 
-# The released layouts against release 1.3
+# The routed layouts of the six released revisions against those that sign-off passed
 step released-defs       make --no-print-directory released-defs-check
 step released-defs-bad   make --no-print-directory released-defs-check-bad
 

@@ -238,10 +238,10 @@ compact-routed-outline-check: $(COMPACT_MERGED)
 	$(COMPACT_OUTLINE_CHECK) --def $(COMPACT_DEF)
 
 # ------------------------------------------------------------------------------
-# Released layouts unchanged
+# Routed layouts of the six released revisions as sign-off passed them
 # ------------------------------------------------------------------------------
 
-RELEASED_DEFS := python3 scripts/released_defs.py --expect signoff/released_v1.4.sha256
+RELEASED_DEFS := python3 scripts/released_defs.py --expect signoff/layouts.sha256
 
 released-defs-check:
 	$(RELEASED_DEFS)
