@@ -367,18 +367,18 @@ signoff-run-metal:
 
 PORTS_DIR  := build/ports
 PIN_DEF    ?= $(FINAL_DIR)/ulsc.def
-PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r13
+PIN_SOURCE ?= build/flow/final/ulsc.def, layout of run r42
 PIN_ORDER  := python3 scripts/pin_order.py --source "$(PIN_SOURCE)"
 
 # The base's tables serve the production and metal revisions too, and the compact has tables of its own
 COMPACT_PIN_DEF    ?= build/compact/final/ulsc_compact.def
-COMPACT_PIN_SOURCE ?= build/compact/final/ulsc_compact.def, layout of run r21
+COMPACT_PIN_SOURCE ?= build/compact/final/ulsc_compact.def, layout of run r45
 COMPACT_PIN_ORDER  := python3 scripts/pin_order.py --revision compact --source "$(COMPACT_PIN_SOURCE)"
 
 # The 480-user derivative's wider s_est_tuser and m_cmd_tdata move pins from the base's places, so it has tables of
 # its own from its routed layout, which is read as built
 U480_PIN_DEF    ?= build/ulsc_480/final/ulsc_480.def
-U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, layout of run r40
+U480_PIN_SOURCE ?= build/ulsc_480/final/ulsc_480.def, layout of run r48
 U480_PIN_ORDER  := python3 scripts/pin_order.py --revision 480 --source "$(U480_PIN_SOURCE)"
 
 pin-orders:
@@ -441,14 +441,14 @@ else ifeq ($(PORT_REVISION),480)
 SPEF_FROM     ?= build/signoff/ulsc_480/parasitics
 PORT_DEF      ?= build/ulsc_480/final/ulsc_480.def
 PORT_SDC      ?= constraints/ulsc_480_func.sdc
-PORT_RUNS     ?= layout r40, sign-off r40
+PORT_RUNS     ?= layout r48, sign-off r48
 PORT_KIT       = MACRO_LEFS='$(U480_VALUE_MACRO_LEFS)'
 PORT_SLOW_LIBS = $(U480_VALUE_SLOW_LIBS)
 PORT_FAST_LIBS = $(U480_VALUE_FAST_LIBS)
 else
 PORT_DEF      ?= $(FINAL_DIR)/ulsc.def
 PORT_SDC      ?= constraints/ulsc_func.sdc
-PORT_RUNS     ?= layout r13, sign-off r13
+PORT_RUNS     ?= layout r42, sign-off r42
 endif
 SPEF_FROM     ?= build/signoff/ulsc/parasitics
 PORT_SLOW_LIBS ?= $(SLOW_LIBS)

@@ -28,9 +28,12 @@ or run that covers it. Every cover named below has been run and passes.
        request with some address bits cleared, and another user's entry is overwritten. A core reset clears the
        command valid inside the burst builder's capture window.
      - Each reset port reaches only its synchronizer's first stage, and every domain reset asserts and releases on
-       an edge of its own clock. Each domain sees the other's reset through a timed register.
-     - Bench runs reset_core, reset_axil, reset_both and reset_phases; recovery and removal slack in sign-off
-       (run r08).
+       an edge of its own clock. Each domain sees the other's reset through a timed register. The core starts no
+       request while the AXI4-Lite domain reset is high, and the slave takes a request only at an edge at which its
+       valid and ready are both high.
+     - Bench runs reset_core, reset_axil, reset_both and reset_phases, reset_axil with an idle AXI4-Lite reset after
+       a window and a reset that falls with the readys high (runs r42 to r48); recovery and removal slack in
+       sign-off (run r08).
    * - R2
      - high
      - SRAMs power up unknown, so the first window reads unknown configuration and state and sends a command with

@@ -10,7 +10,7 @@ ULSC uplink synchronization controller: release notes
 ============
 
 The ULSC is built in seven revisions. The RTL of ``ulsc``, ``ulsc_prod``, ``ulsc_compact`` and ``ulsc_150`` is frozen
-at commit 0e76059, and the metal, low-power and 480-user revisions are patches on it in eco/, which make applies to a
+at commit 2681a42, and the metal, low-power and 480-user revisions are patches on it in eco/, which make applies to a
 copy under build/. The table gives each revision with its purpose, its source, the make target that builds it and the
 release that brought it.
 
@@ -32,6 +32,12 @@ ulsc_480       production function for twelve carrier-sectors      eco/ulsc_480.
                with every bank 512 entries deep, on an outline of  eco/ulsc_480/
                its own
 ============== =================================================== ======================== ============== ============
+
+The frozen RTL of commit 2681a42 carries the AXI4-Lite reset repair (interface, section 3.1, and specification,
+section 2.2), which every revision takes, so the layouts that make builds differ from the released ones, pins
+included. They passed sign-off in runs r42 to r48, whose figures the README gives, and no release holds them yet.
+Sections 2 and 3 give release 1.4's. The derivative's routing ECO, ``flow/ulsc_480/reroute.tcl``, served the layout of
+commit 835844f and stays outside the build, since the present layout needs none.
 
 2. Results of release 1.4
 =========================
@@ -379,7 +385,7 @@ eco/           the production ECO, the metal revision's patch and ECO, the low-p
                the 480-user derivative's patch, wrappers, bind file and design description, and their settings
 tools/         everything that names the team's tools
 scripts/       CI and checks around the flow
-signoff/       sign-off configuration of each revision, the locked limits and the released DEFs' hashes
+signoff/       sign-off configuration of each revision, the locked limits and the routed DEFs' hashes
 designs/       the speed grade's design description for sign-off (clocks at 6.666 ns)
 doc/           specification, interface, integration with pin orders and budgets, design review, release notes
 runs/          the table of runs and their records

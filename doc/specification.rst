@@ -757,10 +757,10 @@ The spare register that holds the captured bit is in a scan chain and now captur
 patterns and the chain map of ``ulsc_prod`` must be generated again for ``ulsc_prod_m1``. The chains themselves, their
 order and their length are unchanged.
 
-The frozen sources of ``ulsc`` and ``ulsc_prod`` are not edited. The RTL and the reference model of ``ulsc_prod_m1`` are
-the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build time, which also holds
-the bench and case generator of the metal revision. The model selects the rule with its revision setting, 1 for ``ulsc``
-and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the value that IDENT[15:8] reads.
+The metal revision leaves the frozen sources of ``ulsc`` and ``ulsc_prod`` as they are. The RTL and the reference model
+of ``ulsc_prod_m1`` are the frozen ones with one unified patch (``eco/ulsc_prod_m1.patch``) applied to a copy at build
+time, which also holds the bench and case generator of the metal revision. The model selects the rule with its revision
+setting, 1 for ``ulsc`` and ``ulsc_prod`` and 2 for ``ulsc_prod_m1``, which is the value that IDENT[15:8] reads.
 
 11. Compact derivative
 ======================
@@ -1216,26 +1216,26 @@ Every register-to-register path at the slow corner has the period less 0.25 ns o
 output and 0.31 ns of setup of the scan flop, and 0.10 ns for the launch and capture clocks' difference, which leaves
 5.61 ns for logic and wire. The table gives each path class with its budget, the figure of the frozen netlist on the
 base layout (run r25), and the speed grade's own figures at global routing (GR) and on sign-off's extraction (SO) of the
-routed layout (run r26), all as the worst slack of the class at 6.666 ns. A class whose endpoints all have over 1 ns of
-slack shows a dash.
+routed layouts of runs r26 and r46, all as the worst slack of the class at 6.666 ns. A class whose endpoints all have
+over 1 ns of slack shows a dash.
 
-================================= ============================= ======== ======== ========
-Path class                        Budget at 6.666 ns            r25      r26, GR  r26, SO
-================================= ============================= ======== ======== ========
-SRAM read                         section 12.3                  -0.362   +0.160   +0.163
-SRAM setup                        section 12.3                  +0.336   -        +0.137
-squarers and power sum            5.61 ns                       -0.169   +0.447   +0.497
-broadcast and lane update         5.61 ns                       -0.253   +0.308   +0.347
-peak compare tree                 5.61 ns, channel to peak      -0.240   +0.341   +0.211
-noise floor and threshold         5.61 ns                       -0.080   +0.428   +0.634
-above-threshold and earliest lane 5.61 ns                       +0.014   +0.718   +0.677
-interpolation and SIR products    5.61 ns                       -0.079   +0.583   +0.548
-loop decision and state write     5.61 ns                       +0.543   +0.789   +0.649
-command FIFO and ports            section 12.5                  +0.328   +0.657   +0.546
-AXI4-Lite and OAM                 13.332 ns, or 6.666 ns across -        -        -
-clock-gate enables                5.61 ns, gate's own setup     +0.483   -        -
-reset and scan-enable trees       recovery in one core period   -        -        -
-================================= ============================= ======== ======== ========
+================================= ============================= ======== ======== ======== ======== ========
+Path class                        Budget at 6.666 ns            r25      r26, GR  r26, SO  r46, GR  r46, SO
+================================= ============================= ======== ======== ======== ======== ========
+SRAM read                         section 12.3                  -0.362   +0.160   +0.163   +0.163   +0.159
+SRAM setup                        section 12.3                  +0.336   -        +0.137   +0.867   +0.578
+squarers and power sum            5.61 ns                       -0.169   +0.447   +0.497   +0.527   +0.649
+broadcast and lane update         5.61 ns                       -0.253   +0.308   +0.347   +0.423   +0.380
+peak compare tree                 5.61 ns, channel to peak      -0.240   +0.341   +0.211   +0.276   +0.222
+noise floor and threshold         5.61 ns                       -0.080   +0.428   +0.634   +0.350   +0.445
+above-threshold and earliest lane 5.61 ns                       +0.014   +0.718   +0.677   +0.720   +0.717
+interpolation and SIR products    5.61 ns                       -0.079   +0.583   +0.548   +0.602   +0.473
+loop decision and state write     5.61 ns                       +0.543   +0.789   +0.649   +0.804   +0.874
+command FIFO and ports            section 12.5                  +0.328   +0.657   +0.546   +0.761   +0.665
+AXI4-Lite and OAM                 13.332 ns, or 6.666 ns across -        -        -        -        -
+clock-gate enables                5.61 ns, gate's own setup     +0.483   -        -        -        -
+reset and scan-enable trees       recovery in one core period   -        -        -        -        -
+================================= ============================= ======== ======== ======== ======== ========
 
 The setup figures of the flow and of this table hold ``scan_en`` and ``test_mode`` at 0, as sign-off's functional mode
 does. The flow's hold repair times them free, so that the shift paths get hold buffers.
@@ -1268,7 +1268,10 @@ compared alike. The register's setup is 0.31 ns at a sharp edge and 0.385 ns at 
 and the macro's access at the loads of this layout (up to 50 fF) is 5.47 to 5.52 ns derated. On these figures the
 configuration bank, with its mux, keeps its read path with a lag of at most 0.074 ns in the own check, and a profile
 bank with one of up to 0.187 ns. The own check's bound is therefore 0.05 ns for every bank, which leaves 0.024 ns on the
-configuration bank's read. A new layout must derive the bound again from its own read paths.
+configuration bank's read. A new layout must derive the bound again from its own read paths. On the layout of run
+r46 the worst read of each bank keeps +0.159 to +0.390 ns on sign-off's extraction at lags of -0.111 to +0.020 ns in
+the own check, so every bank keeps its read with a lag of at least 0.125 ns (profile bank 2, worst read plus lag), and
+the bound of 0.05 ns stands.
 
 The inputs of a bank (address, data, bit mask and enables) must arrive within a window that opens the macro's hold
 after its clock (about 0.40 ns at the fast corner, with 0.06 ns of uncertainty) and closes one period less 0.25 ns
@@ -1277,7 +1280,8 @@ ahead of its launching registers narrows the window from the setup side by its l
 data of profile bank 0, from ``u_profile.write_pending`` through the fan-out of the 512 write-data muxes of the eight
 banks: the bank is clocked 0.258 ns ahead of the register, the fan-out takes 5.6 ns of buffering, and four hold
 buffers on the segment that it shares with a short path from the lane registers take 0.5 ns. It keeps +0.137 ns, the
-worst slack of the layout, while that pin's hold has +0.202 ns at the fast corner. The class is measured on sign-off's
+worst slack of the layout of run r26, while that pin's hold has +0.202 ns at the fast corner. On the layout of run r46
+the bank inputs keep +0.578 ns and the worst slack is a read of profile bank 2, +0.159 ns. The class is measured on sign-off's
 extraction by ``make speed-classes-signoff``.
 
 Section 6.2's read budget of 1.76 ns at 133 MHz assumed 0.1 ns of register setup; the scan flop's own Liberty setup is
@@ -2158,8 +2162,8 @@ patterns must therefore mask at unload every register that a bank's DOUT pins re
 
 The table gives these registers by the names of the routed netlist, where synthesis appends the register kind after a
 ``$`` (for example ``u_loop.acc_word[3]$_DFFE_PP_``), with the bank that each reads and its load enable in the RTL.
-The counts come from ``make ulsc_480-capture-mask`` on the routed netlist of the derivative's layout of run r40
-(SHA-256 f313f609e29d), and its synthesized netlist gives the same.
+The counts come from ``make ulsc_480-capture-mask`` on the routed netlist of the derivative's layout of run r48
+(SHA-256 30bab9f6fe7e), and its synthesized netlist gives the same.
 
 ================================================================ ========= ==================== =========================
 Register pattern                                                 Registers Bank                 Load enable
@@ -2212,7 +2216,8 @@ drawn and filler shapes over the whole die: Activ at least 35%, Metal1 to Metal5
 every window of 800 x 800 um, TopMetal1 and TopMetal2 at least 25%, with upper bounds of 55 to 75%. The layout of
 run r37 had none of its own fill and met none of the lower bounds but GatPoly's.
 
-Two measures meet them (run r40):
+Two measures meet them (runs r40 and r48; on the layout of run r48 Activ is 38.49%, Metal1 to Metal5 39.95 to 50.21%
+and TopMetal1 41.19%):
 
 * The rows take ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in place of the plain fill cells, with ``sg13g2_fill_2``
   and ``sg13g2_fill_1`` in gaps under four sites (``FILL_CELLS`` of the derivative's settings). A decap_8 carries
