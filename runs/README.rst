@@ -58,6 +58,13 @@ r38    r14 and ulsc_480 compared     comparison   -        -        -        -  
 r39    compare points, seven revs    equivalence  -        -        -        -          -       -            -
 r40    480-user A3, decaps and fill  sign-off     +0.513   0        +0.121   0          1 (b)   40,846       624,190
 r41    835844f clean clone, seven    release      -        -        -        -          -       -            -
+r42    2681a42 RTL, ulsc             sign-off     +0.165   0        +0.124   0          0       39,753       613,463
+r43    r42 layout, production ECO    sign-off     +0.161   0        +0.069   0          0       39,837       614,225
+r44    r43 layout, metal ECO         sign-off     +0.161   0        +0.069   0          0       39,837       614,225
+r45    2681a42 RTL, compact          sign-off     +0.358   0        +0.035   0          0       40,593       623,148
+r46    2681a42 RTL, 150 MHz          sign-off     +0.162   0        +0.124   0          0       41,863       636,127
+r47    2681a42 RTL, low-power patch  sign-off     +0.522   0        +0.027   0          0       40,271       602,421
+r48    2681a42 RTL, 480-user patch   sign-off     +0.442   0        +0.035   0          1 (c)   39,630       615,437
 ====== ============================= ============ ======== ======== ======== ========== ======= ============ ============
 
 The run r03 row gives the span chosen (24). Records: r01_trial_placement.rst, r02_shared_bist_nets.rst,
@@ -67,7 +74,7 @@ r12_release.rst, r13_spares_base.rst (with the first spare layout, whose sign-of
 r14_production_spares.rst, r15_metal_eco.rst, r16_bench_differential.rst, r17_release.rst, r18_compact_west_column.rst,
 r19_compact_corridor.rst, r20_compact_anchor_lane.rst, r21_compact_eco.rst, r22_compact_signoff.rst,
 r23_compact_comparison.rst, r24_release.rst, r25_speed_measure.rst, r26_speed_signoff.rst,
-r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst, r32_lp_comparison.rst, r33_release.rst, r34_480_measure.rst, r35_480_trial.rst, r36_build_race.rst, r37_480_signoff.rst, r38_480_comparison.rst, r39_equivalence_counts.rst, r40_480_fill.rst and r41_release.rst. From r06 on, WNS and hold are sign-off's own figures at its slow corner
+r27_speed_comparison.rst, r28_release.rst, r29_power_census.rst, r30_lp_layouts.rst, r31_lp_signoff.rst, r32_lp_comparison.rst, r33_release.rst, r34_480_measure.rst, r35_480_trial.rst, r36_build_race.rst, r37_480_signoff.rst, r38_480_comparison.rst, r39_equivalence_counts.rst, r40_480_fill.rst, r41_release.rst and r42_axil_reset.rst (runs r42 to r48). From r06 on, WNS and hold are sign-off's own figures at its slow corner
 with maximum RC (hold at its fast corner), and DRC counts the router's checker. The r10 row gives the flow's figures at
 global route. The hold slack of r11, r12, r14, r15, r17 and r20 to r22, r24, r26, r28 and r30 to r33 is taken with the production revision's
 60 ps of hold uncertainty. The rows r18 to r21 give the flow's figures; for r18 and r19 only the figures in their
@@ -84,4 +91,7 @@ a layout. (a) The r37 A2 row's 13 are the kit's density rules, open with their
 figures in signoff/pending, and no other rule of the decks failed. The r39 row is a table of proofs, without a layout. (b) The r40 row's 1 is the density rule TM2.c, which
 no block can meet and which stays open as a tool item; the filler spacing errors of its whole run were removed in
 the GDS alone and its drc check was run again (r40_480_fill.rst, section 3). The r41 row is the release run of
-release 1.5, whose figures per revision equal the rows of runs/signoff.csv.
+release 1.5, whose figures per revision equal the rows of runs/signoff.csv as they stood at that release. The rows
+r42 to r48 are the seven revisions laid out anew with the AXI4-Lite reset repair and signed off with --record; their
+hold slack takes each revision's own hold uncertainty (40 ps in r42, 60 ps in the others). (c) The r48 row's 1 is
+TM2.c, as in r40; no other rule failed.

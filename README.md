@@ -10,7 +10,7 @@ port for OAM. It is built in seven revisions: the base `ulsc`, the production EC
 low-power `ulsc_lp`, and the 480-user derivative `ulsc_480`, whose only open item is a density rule that no block
 can meet (TopMetal2 belongs to the chip).
 
-<img src="doc/img/routed_prod.png" alt="Routed layout of ulsc_prod" width="500">
+<img src="doc/img/r43_routed_ulsc_prod.png" alt="Routed layout of ulsc_prod, run r43" width="500">
 
 The design is described in the [specification](doc/specification.rst), the
 [interface specification](doc/interface.rst), the [integration notes](doc/integration.rst) and the
@@ -27,20 +27,23 @@ corner with minimum RC. Insertion delay and skew are the project's own clock-tre
 | Revision | Run | Setup slack | Hold slack | Worst transition | Insertion, skew | IR drop | Power, workload | Latency, throughput | DRC, LVS |
 |---|---|---|---|---|---|---|---|---|---|
 | Target | | 7.518 ns, 0.25 ns uncertainty | 40 ps uncertainty in the base, 60 ps in the others | 1.2 ns base, 0.8 ns others, 0.5 ns clock | at most 3.0 ns, 0.6 ns | within 3% per rail | `ulsc_lp` at most 16.0 mW, idle 3.0 mW | at most 18 cycles, 1 beat per cycle | clean |
-| `ulsc` | [r13](runs/r13_spares_base.rst) | +0.260 ns | +0.050 ns | no pin over | 2.245 ns, 0.490 ns | 0.091% | 21.4 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_prod` | [r14](runs/r14_production_spares.rst) | +0.279 ns | +0.030 ns | 0.743 ns | 2.246 ns, 0.490 ns | 0.091% | 21.4 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_prod_m1` | [r15](runs/r15_metal_eco.rst) | +0.279 ns | +0.030 ns | 0.743 ns | 2.246 ns, 0.490 ns | 0.091% | 21.4 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_compact` | [r22](runs/r22_compact_signoff.rst) | +0.148 ns | +0.022 ns | 0.718 ns | 1.973 ns, 0.277 ns | 0.078% | 21.4 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_150` | [r26](runs/r26_speed_signoff.rst) | +0.137 ns at 6.666 ns | +0.114 ns | 0.637 ns | 2.170 ns, 0.419 ns | 0.108% | 24.6 mW at 150 MHz | 16, 1.0 | 0 markers, pass |
-| `ulsc_lp` | [r31](runs/r31_lp_signoff.rst) | +0.295 ns | +0.124 ns | 0.626 ns | 1.952 to 2.402 ns, 0.450 ns | 0.091% | 12.087 mW, idle 2.852 mW | 16, 1.0 | 0 markers, pass |
-| `ulsc_480` | [r40](runs/r40_480_fill.rst) | +0.513 ns | +0.121 ns | 0.567 ns | 1.770 to 2.063 ns, 0.293 ns | 0.165% | 21.615 mW | 16, 1.0 | 0 markers but TM2.c (open, tool), LVS pass |
+| `ulsc` | [r42](runs/r42_axil_reset.rst) | +0.165 ns | +0.124 ns | 0.430 ns | 2.084 ns, 0.354 ns | 0.096% | 21.6 mW | 16, 1.0 | 0 markers, pass |
+| `ulsc_prod` | [r43](runs/r42_axil_reset.rst) | +0.161 ns | +0.069 ns | 0.733 ns | 2.083 ns, 0.353 ns | 0.096% | 21.6 mW | 16, 1.0 | 0 markers, pass |
+| `ulsc_prod_m1` | [r44](runs/r42_axil_reset.rst) | +0.161 ns | +0.069 ns | 0.733 ns | 2.083 ns, 0.353 ns | 0.096% | 21.6 mW | 16, 1.0 | 0 markers, pass |
+| `ulsc_compact` | [r45](runs/r42_axil_reset.rst) | +0.358 ns | +0.035 ns | 0.729 ns | 2.013 ns, 0.357 ns | 0.069% | 21.6 mW | 16, 1.0 | 0 markers, pass |
+| `ulsc_150` | [r46](runs/r42_axil_reset.rst) | +0.162 ns at 6.666 ns | +0.124 ns | 0.626 ns | 1.951 ns, 0.451 ns | 0.114% | 24.6 mW at 150 MHz | 16, 1.0 | 0 markers, pass |
+| `ulsc_lp` | [r47](runs/r42_axil_reset.rst) | +0.522 ns | +0.027 ns | 0.740 ns | 2.040 to 2.360 ns, 0.320 ns | 0.067% | 11.662 mW, idle 2.937 mW | 16, 1.0 | 0 markers, pass |
+| `ulsc_480` | [r48](runs/r42_axil_reset.rst) | +0.442 ns | +0.035 ns | 0.718 ns | 1.769 to 2.126 ns, 0.357 ns | 0.157% | 21.568 mW | 16, 1.0 | 0 markers but TM2.c (open, tool), LVS pass |
 
-The first six rows are whole sign-off runs that gave SIGNOFF PASS. The `ulsc_480` row is the whole run r40 at commit
-06d8eb6 with the filler fix of commit 48714fa: every check passed but drc, whose filler spacing errors that fix
-removed, and the kit's density rule TM2.c (TopMetal2 over 25% of the die), which only this revision runs. TopMetal2
-belongs to the chip, so no block can meet the rule: it stands in signoff/pending as a tool item, and the project's
-own check that the GDS draws nothing on TopMetal2 (`make ulsc_480-chip-layers-check`) stands in for it. Its
-hold-buffer share is 3.75%, and its Activ and metal densities are 38.5% and 40.2 to 50.4% with decap cells and filler.
+The rows are whole sign-off runs with `--record` on the layouts of commit 5438057, the frozen RTL with the AXI4-Lite
+reset repair of commit 2681a42; the later commits change no layout. The first six gave SIGNOFF PASS. `ulsc_480` gave
+SIGNOFF OPEN: every check passed but drc, whose only failure is the kit's density rule TM2.c (TopMetal2 over 25% of the
+die), which only this revision runs. TopMetal2 belongs to the chip, so no block can meet the rule: it stands in
+signoff/pending as a tool item, and the project's own check that the GDS draws nothing on TopMetal2
+(`make ulsc_480-chip-layers-check`) stands in for it. Its hold-buffer share is 2.63%, and its Activ and metal
+densities are 38.5% and 40.0 to 50.2% with decap cells and filler. The worst transition is the tightest pin against
+its limit; the power is sign-off's on the workload at the typical corner, and the low-power idle figure the project's
+own check.
 
 ## Build and check
 
@@ -72,29 +75,34 @@ applies every patch in eco/ to a clean copy (release notes, section 6.1).
 
 ## Status
 
-Closed: the six released revisions pass the whole sign-off (runs r13, r14, r15, r22, r26 and r31). Release 1.5 is commit 835844f (tag `v1.5`): `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it
-passed all 113 steps, SIGNOFF PASS under the release bars for the six released revisions, SIGNOFF OPEN for
-`ulsc_480` on TM2.c alone, and the six released DEFs equal to release 1.4's ([r41](runs/r41_release.rst)). The
-figures on this page come from that commit's runs. The RTL of `ulsc_480` is frozen with its outline (specification,
-section 14.12), its bench, coverage and mutants pass on its RTL, and the layout of run r40 passes every sign-off check
-and own check but the density rule TM2.c. Its equivalence proof covers 3,315 compare points with none undecided (run
-r41 gives every revision's count from the release run).
+Closed: the six released revisions pass the whole sign-off on the layouts of the repaired RTL (runs r42 to r47), and
+every own check of `make signoff` and its bad cases passed on them ([record](runs/r42_axil_reset.rst)). The figures on
+this page come from those runs, at commit 5438057 for the layouts. Their routed DEFs stand in signoff/layouts.sha256,
+which `make released-defs-check` holds later builds to. `ulsc_480` passes every sign-off check and own check but the
+density rule TM2.c (run r48), and its equivalence proof covers 3,315 compare points with none undecided. Release 1.5
+is commit 835844f (tag `v1.5`, run [r41](runs/r41_release.rst)); its layouts are those of the RTL before the repair,
+and no release holds the present ones.
 
-Open: the known weaknesses are listed in the release notes, sections 3.2, 5.3 and 7.
+Open: the known weaknesses are listed in the release notes, sections 3.2, 5.3 and 7, and below.
 
 * `ulsc_480` is not signed off (SIGNOFF OPEN): the kit's density rule TM2.c asks TopMetal2 to cover 25% of the die,
-  and TopMetal2 belongs to the chip, so the block draws none (run r40). The row in signoff/pending is a tool item;
-  `make ulsc_480-chip-layers-check` stands in, showing that the GDS draws nothing on TopMetal2 or TopVia2.
+  and TopMetal2 belongs to the chip, so the block draws none (runs r40 and r48). The row in signoff/pending is a tool
+  item; `make ulsc_480-chip-layers-check` stands in, showing that the GDS draws nothing on TopMetal2 or TopVia2.
+* The layouts of the repaired RTL place the pins afresh: every revision's pin order differs from release 1.5's within
+  the same edges and layers, and the reference clock arrivals moved (integration notes, sections 5 to 7 and 11 to
+  14). A chip built on release 1.5 must be routed to the new tables.
+* The derivative's routing ECO `flow/ulsc_480/reroute.tcl` is outside the build: it served the layout of commit
+  835844f (release 1.5), and the present layout needs none.
 * The derivative's filler lives in its GDS only, so timing, extraction and its views leave out the filler's coupling.
 * An OAM mutant of `ulsc_480` is stopped only by a bind-file assertion, which sign-off's mutant runs do not build;
   its bench cannot see the repeated access (design review, D8).
 * Scan capture of `ulsc_480` must mask 1,128 read registers (integration notes, section 14.6); no pattern was run.
 * Mutant 109 survives in every revision. It differs from the design only when test_mode changes during a core reset
   warning. Three more survivors appear on the low-power RTL under other seeds.
-* The low-power idle figure keeps 0.148 mW of its 3.0 mW bar.
-* The speed grade's worst path (+0.137 ns) is below the flow's routed margin of 0.15 ns.
-* The compact's corridor between the banks is full, so a metal-only change has no free track along it.
+* The low-power idle figure keeps 0.063 mW of its 3.0 mW bar (run r47).
 * Sign-off's power is about 2.5 mW below the power by cause, because the banks follow the write pin's probability.
+* The compact's corridor between the banks is full, so a metal-only change has no free track along it.
+* No release run from a clean clone was made on the present layouts.
 
 Unchecked: the released bench on the metal netlist after its 20th error, the metal revision's scan patterns, power
 beyond the typical corner and without glitches, at-speed capture with test_mode high, the views' GDS, chip SDC and
