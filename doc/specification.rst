@@ -84,9 +84,11 @@ add it to the setup and hold uncertainty of every path between the two clocks, i
 ----------
 
 Each reset port reaches only the first stage of a two-flop synchronizer in its own domain (``ulsc_reset_sync``). The
-domain reset therefore asserts and releases on an edge of the domain's own clock, and the clocks run during reset.
-Each domain sees the other's reset state through a register of its own domain, timed as a synchronous path. In test
-mode the port drives the domain reset directly.
+domain reset therefore asserts and releases on an edge of the domain's own clock, and the clocks run during reset. Each
+domain sees the other's reset state through a register of its own domain, timed as a synchronous path. The core's
+request start also takes the AXI4-Lite domain reset itself, a register of the ``axil_clk`` domain, so that it starts no
+request in the cycle in which that reset has cleared the request toggle. In test mode the port drives the domain reset
+directly.
 
 The core domain reset is delayed behind a reset warning. The synchronized core reset raises the warning at once and
 asserts the core domain reset four core cycles later. The warning stays raised through reset, and bank initialization

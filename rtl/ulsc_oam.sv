@@ -85,7 +85,7 @@ module ulsc_oam (
   logic        access_register;
   logic        log_done;
 
-  // The AXI4-Lite reset is seen through this register only
+  // The AXI4-Lite reset is seen through this register, and by start directly below
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       axil_reset_seen <= 1'b1;

@@ -123,6 +123,9 @@ ulsc_480     3315           3315   0         0        0    0           0      0 
 The six released revisions' routed DEFs are recorded in signoff/layouts.sha256 from these builds, and
 ``make released-defs-check`` holds later builds to them.
 
+The derivative's cell area after placement is 565,427 um2 (``make ulsc_480-judge U480_STAGE=placed``), inside the
+band of about 558,500 to 568,000 um2 of specification section 14.12, so its outline stands.
+
 4. Pins and ports
 =================
 
