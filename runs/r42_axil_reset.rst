@@ -139,7 +139,10 @@ grade's 0.130 ns earlier than the base's, and the low-power revision's 0.271 ns 
 5. Not done here
 ================
 
-No release run from a clean clone was made on these layouts, and no tag marks them. The integration notes and the
+No release run from a clean clone was made on these layouts, and no tag marks them. After commit 8b0865e, which
+changes one comment of the OAM unit, the seven layouts were built again: the six released revisions' DEFs equal
+signoff/layouts.sha256 and the derivative's DEF is unchanged. The GDS files carry their write time, so their hashes
+were not compared. The integration notes and the
 specification give the figures of these runs where they name them; the plan figures of the low-power revision (runs
 r29 and r32) and the term table of the speed grade's read path (run r26) are those of the earlier layouts. The layout
 pictures are doc/img/r42_routed_ulsc.png to doc/img/r48_routed_ulsc_480.png, drawn by flow/picture.py from the routed
