@@ -77,7 +77,7 @@ applies every patch in eco/ to a clean copy (release notes, section 6.1).
 
 Closed: the six released revisions pass the whole sign-off on the layouts of the repaired RTL (runs r42 to r47), and
 every own check of `make signoff` and its bad cases passed on them ([record](runs/r42_axil_reset.rst)). The figures on
-this page come from those runs, at commit 5438057 for the layouts. Their routed DEFs stand in signoff/layouts.sha256,
+this page come from those runs, on the layouts of commit 5438057, which commit 8b0865e rebuilds to the same DEFs. Their routed DEFs stand in signoff/layouts.sha256,
 which `make released-defs-check` holds later builds to. `ulsc_480` passes every sign-off check and own check but the
 density rule TM2.c (run r48), and its equivalence proof covers 3,315 compare points with none undecided. Release 1.5
 is commit 835844f (tag `v1.5`, run [r41](runs/r41_release.rst)); its layouts are those of the RTL before the repair,
